@@ -1,0 +1,476 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and behaviour at the boundary
+.. ===========================================================================
+
+=====================================
+Bronzewing-TRG interface specification
+=====================================
+
+1 Overview
+==========
+
+Bronzewing-TRG takes four channels of 16 signed 8-bit samples per cycle of
+``clk_acq`` (150 MHz), delays each channel by its own deskew, finds where the
+signal crosses two thresholds at 1/32-sample resolution, qualifies runts, pulse
+widths and a four-channel pattern against programmable limits, and issues one
+timestamped trigger per cycle at most. Every trigger is also written to a
+256-record event log, which is read over a register port on ``clk_reg``
+(50 MHz, asynchronous to ``clk_acq``).
+
+This document defines everything that can be seen at the ports of ``trg_top``
+and ``trg_tile``. The reference model (``model/``) implements sections 4 to 8
+bit for bit. Where requests can meet on one resource, the outcome is stated.
+
+2 Ports of trg_top
+==================
+
+The ports of the top partition are listed below. Every output is driven from a
+register. All ``smp_``, ``trig_`` and ``scan_`` ports belong to ``clk_acq``,
+all ``reg_`` ports to ``clk_reg``.
+
+===================== ===== ========= =================================================
+Port                  Width Direction Function
+===================== ===== ========= =================================================
+clk_acq               1     in        acquisition clock, 150 MHz
+rst_acq_n             1     in        asynchronous reset of the clk_acq domain, low
+clk_reg               1     in        register port clock, 50 MHz
+rst_reg_n             1     in        asynchronous reset of the clk_reg domain, low
+smp_ch0_data ..       128   in        16 samples of channel K, lane l in bits
+smp_ch3_data                          [8l+7:8l], two's complement, lane 0 earliest
+smp_ch0_valid ..      1     in        the word on smp_chK_data holds samples
+smp_ch3_valid
+trig_valid            1     out       a trigger is issued in this cycle
+trig_cycle            48    out       cycle of the trigger event (section 4.1)
+trig_lane             4     out       lane of the trigger event
+trig_frac             5     out       fraction of the trigger event, 1/32 sample
+trig_kind             2     out       0 runt, 1 width, 2 pattern
+trig_channel          2     out       channel of a runt or width event, 0 for pattern
+trig_overrun          1     out       the event's cycle had an overrun (section 5.3)
+reg_req               1     in        register request, four-phase
+reg_we                1     in        1 for a write
+reg_addr              16    in        register address (word address)
+reg_wdata             32    in        write data
+reg_ack               1     out       register acknowledge, four-phase
+reg_rdata             32    out       read data, valid while reg_ack is 1
+scan_en               1     in        scan shift enable
+scan_mode             1     in        scan mode: clock gates open, reset bypass
+scan_in               4     in        scan chain inputs
+scan_out              4     out       scan chain outputs
+===================== ===== ========= =================================================
+
+When ``trig_valid`` is 0, every other ``trig_`` output is 0. When ``reg_ack`` is
+0, ``reg_rdata`` is 0. Chains 0 and 1 pass through the four tiles, chain 2
+holds the top's ``clk_acq`` flip-flops and chain 3 its ``clk_reg`` flip-flops.
+In the RTL the chains are not yet stitched and ``scan_out`` is 0.
+
+3 Ports of trg_tile
+===================
+
+The channel tile is hardened once and placed four times. Its ports follow the
+data flow: samples enter from the south, crossings leave to the north, and the
+broadcast enters on the west edge and leaves on the east edge at the same
+offsets.
+
+===================== ===== ========= =================================================
+Port                  Width Direction Function
+===================== ===== ========= =================================================
+clk_acq               1     in        acquisition clock
+rst_acq_n             1     in        synchronized reset (released by the top)
+smp_data              128   in        samples of the word entering the tile
+smp_valid             1     in        the word holds samples
+scan_en               1     in        scan shift enable
+scan_mode             1     in        scan mode
+scan_in               2     in        scan chain inputs (west)
+scan_out              2     out       scan chain outputs (east)
+bcast_in_timebase     48    in        cycle of the word at smp_data (section 3.1)
+bcast_in_cmd          3     in        command marks {stop, arm, apply}
+bcast_in_hop          2     in        index of this tile, 0 to 3
+bcast_in_cfg_valid    1     in        configuration write
+bcast_in_cfg_addr     8     in        configuration address (low 8 bits of reg_addr)
+bcast_in_cfg_data     32    in        configuration data
+bcast_out_*           ..    out       the bcast_in_* set, registered once, east
+xing_valid            1     out       the bundle describes a cycle with samples
+xing_cycle            48    out       cycle of the bundle
+xing_state_prev       1     out       S before interval 0 of the cycle
+xing_state            16    out       S after interval l, bit l
+xing_frac             80    out       fraction of the S change in interval l, bits [5l+4:5l]
+xing_overrun          1     out       a threshold had more than N crossings in the cycle
+xing_restart          1     out       the cycle is a restart (section 5.4)
+xing_cmd              3     out       command marks {stop, arm, apply} of the cycle
+qual_valid            1     out       a runt or width event was qualified in the cycle
+qual_lane             4     out       lane of the earliest qualified event
+qual_frac             5     out       fraction of that event
+qual_kind             2     out       0 positive runt, 1 negative runt, 2 positive width,
+                                      3 negative width
+===================== ===== ========= =================================================
+
+A ``xing_frac`` field is 0 in an interval without a change of S. The ``qual_``
+fields other than ``qual_valid`` are 0 when it is 0.
+
+3.1 Broadcast timing
+--------------------
+
+The value of ``bcast_in_timebase`` sampled at clock edge E is the cycle number
+of the word that ``smp_data`` presents at the same edge. The tile registers
+every ``bcast_in_`` signal once and drives ``bcast_out_timebase`` with the
+registered value plus 1 and ``bcast_out_hop`` with the registered hop plus 1, so
+that the next tile, one register further on, sees the true cycle too. The other
+broadcast signals pass unchanged.
+
+A command mark on ``bcast_in_cmd`` sampled at edge E applies to the word of
+cycle E + 3 - ``bcast_in_hop``. Each tile delays the mark by 3 - hop cycles, so
+all four tiles mark the same cycle. The marked word's bundle carries the mark on
+``xing_cmd``.
+
+A configuration write on the ``cfg`` signals is taken by tile k when its address
+lies in the channel block of channel k (section 7).
+
+3.2 Tile latency
+----------------
+
+The tile's bundle for cycle c leaves the north registers a fixed number of
+edges after the word of cycle c entered the tile's input register. This tile
+latency is 12 registers, counted from the input register to the north
+registers inclusive (section 9).
+
+4 Time and samples
+==================
+
+4.1 Cycles and timestamps
+-------------------------
+
+The ``clk_acq`` domain leaves reset through a two-stage reset synchronizer.
+The first edge at which registers of the domain update is edge 0: it is the
+third rising edge of ``clk_acq`` at which ``rst_acq_n`` is sampled high.
+
+The feeder of channel K samples ``smp_chK_data`` and ``smp_chK_valid`` at every
+edge. The word sampled at edge n enters the tile at edge c = n + L + D_K, where
+L = 7 is the feeder's fixed latency and D_K (0 to 127) is the channel's applied
+deskew. The number c is the word's cycle. Its samples are x(c, 0) to x(c, 15).
+
+A timestamp (c, l, f) denotes 16c + l + f/32 sample periods, with cycle c
+(48 bits), lane l (0 to 15) and fraction f (0 to 31). In units of 1/32
+sample a timestamp is 512c + 32l + f, and durations are differences in these
+units.
+
+The cycle count is 48 bits wide and starts again at 0 after a reset of
+``clk_acq``. It does not wrap within the life of the block.
+
+4.2 Intervals and validity
+--------------------------
+
+Interval l of cycle c runs from x(c, l) to the next sample: x(c, l+1) for
+l < 15, and x(c+1, 0) for l = 15. Only *live* intervals have crossings.
+Intervals 0 to 14 of a valid cycle are live. Interval 15 of cycle c is live
+when cycles c and c+1 are both valid and c+1 is not a restart (section 5.4).
+
+A word is valid when its ``smp_valid`` is 1 after the feeder's blanking
+(section 6).
+
+5 Channel function (tile)
+=========================
+
+Each channel has a lower threshold ``lower`` and an upper threshold ``upper``,
+each a signed 8-bit value, and its own qualification settings. All of them are
+the *applied* values of the cycle (section 7.2). Both samples of an interval are
+compared against the values applied in the interval's own cycle.
+
+5.1 Crossings and fractions
+---------------------------
+
+A sample x is above threshold T when x > T, so the crossing level is T + 1/2
+and a crossing always lies strictly inside its interval. A live interval from
+x(k) to x(k+1) crosses T upward when x(k) <= T < x(k+1) and downward when
+x(k) > T >= x(k+1). Its fraction is
+
+    f = floor(16 a / d),  a = |2T + 1 - 2 x(k)|,  d = |x(k+1) - x(k)|
+
+which always lies in 0 to 31. An interval can cross both thresholds, in the
+same direction.
+
+5.2 First-N rule
+----------------
+
+Each threshold's crossings of a cycle (intervals 0 to 15, upward and downward
+together) are numbered in lane order. The first N get their fraction. Later
+crossings of that threshold get fraction 0. N is the sizing parameter of the
+design (section 9), between 3 and 8.
+
+5.3 Overrun
+-----------
+
+A cycle is an overrun cycle of the channel when either threshold has more than
+N crossings in it. ``xing_overrun`` is 1 for that cycle.
+
+5.4 Restart
+-----------
+
+A valid cycle c is a restart when cycle c-1 was not valid (the first valid cycle
+after reset is one), or when an apply command marks cycle c (section 7.2),
+whatever the applied values are. At a restart:
+
+- S is loaded from the first sample: S = 1 when x(c, 0) > ``upper``, else 0;
+- no edge is reported, since interval 15 of cycle c-1 is not live;
+- runt and width measurements in progress are dropped;
+- ``xing_restart`` is 1 for the cycle, and the merge drops its pattern
+  measurement (section 8.2).
+
+5.5 Channel state S
+-------------------
+
+Outside a restart S changes only at crossings. It rises at an upward crossing
+of ``upper`` while S is 0, and falls at a downward crossing of ``lower`` while
+S is 1, at that crossing's timestamp. A monotonic interval cannot do both, so
+S changes at most once in an interval. For ``upper`` >= ``lower`` and
+consecutive valid samples this equals the rule that S is 1 after x > ``upper``,
+0 after x <= ``lower`` and unchanged otherwise. With ``upper`` < ``lower`` the
+crossing rule above still holds as written.
+
+Through cycles that are not valid, S keeps its value. In the bundle of a cycle,
+``xing_state_prev`` is S before interval 0 (after the load at a restart),
+``xing_state[l]`` is S after interval l, and ``xing_frac[l]`` is the fraction
+of the change in interval l.
+
+5.6 Pulse widths
+----------------
+
+A positive pulse runs from a rise of S to the next fall of S, a negative pulse
+from a fall to the next rise. Its duration is the difference of the two
+timestamps. It is qualified when its kind is enabled and
+``min <= duration <= max`` with the channel's ``WIDTH_MIN`` and ``WIDTH_MAX``
+(unsigned 32 bits). A duration of 2^32 units or more is never qualified. The
+event's timestamp is that of the ending change.
+
+5.7 Runts
+---------
+
+A positive runt runs from an upward crossing of ``lower`` to the next downward
+crossing of ``lower``, when no sample strictly between the two crossings is
+above ``upper``. A negative runt runs from a downward crossing of ``upper`` to
+the next upward crossing of ``upper``, when no sample strictly between them is
+at or below ``lower``. A candidate that meets such a sample is dropped, and the
+next starting crossing begins a new one. A runt is qualified against
+``RUNT_MIN`` and ``RUNT_MAX`` as in section 5.6, and its event is the ending
+crossing.
+
+5.8 Dropping measurements
+-------------------------
+
+A restart (section 5.4) and an arm mark (section 8.3) on cycle c drop every
+pulse and runt measurement whose start lies before cycle c. Crossings in cycle
+c itself may start new ones.
+
+5.9 Qualified event of the tile
+-------------------------------
+
+Of the qualified events whose ending crossing lies in cycle c, the tile reports
+the earliest (lane, then fraction) on ``qual_``. Events at the same timestamp
+are ordered positive runt, negative runt, positive width, negative width.
+
+6 Feeder and deskew (top)
+=========================
+
+Each channel's deskew D_K is a shadow register (section 7) applied by an apply
+command. When the applied deskew changes from D_old to D_new at cycle T:
+
+- the word of cycle c >= T is the word sampled at edge c - L - D_new;
+- when D_new < D_old, the word of cycle T is made not valid (the seam);
+- when D_new > D_old, the words of cycles T to T + (D_new - D_old) - 1 are made
+  not valid (the span that was already delivered).
+
+No interval therefore joins unrelated samples, and no sample is processed
+twice. After reset the feeders deliver D_K = 0 and no valid word until a word
+sampled after edge 0 arrives.
+
+7 Registers
+===========
+
+7.1 Register port
+-----------------
+
+Transfers use a four-phase handshake on ``clk_reg``. The host drives
+``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``. The block
+raises ``reg_ack``, with ``reg_rdata`` on a read. The host then lowers
+``reg_req``, and the block lowers ``reg_ack``. The host keeps its outputs stable
+from raising ``reg_req`` until it sees ``reg_ack``, and raises ``reg_req`` again
+no earlier than the cycle after it sees ``reg_ack`` low. Writes to unused
+addresses are ignored, and reads of them return 0. A write returns
+``reg_rdata`` = 0.
+
+Accesses to the log (0x1000 to 0x11FF) and to ``ID`` are served in ``clk_reg``.
+All other registers live in ``clk_acq`` and are reached through a four-phase
+handshake with two-stage synchronizers in each direction.
+
+7.2 Shadow registers and commands
+---------------------------------
+
+Every register marked *shadow* below is written to a shadow copy, which reads
+back at once. The values that the data path uses, the *applied* values, change
+only when an apply command takes effect. A command is written to ``CMD`` with
+a target cycle T given by its low 16 bits. It takes effect on the word of the
+first cycle c with c mod 2^16 = T that lies at least 32 cycles after the write
+reaches ``clk_acq``, in every tile, the feeders and the merge at once:
+
+- ``APPLY``: all shadow values become the applied values from cycle c on,
+  every channel restarts at c (section 5.4), and the pattern measurement is
+  dropped.
+- ``ARM``: the engine is armed at the start of cycle c (section 8.3).
+- ``STOP``: the engine is disarmed at the start of cycle c.
+
+A write to ``CMD`` replaces a command that has not taken effect yet. The host
+chooses T at least 64 cycles after the value read from ``TIMEBASE_LO``, or the
+command waits for the next time the low 16 bits match. A shadow write made
+after a ``CMD`` write and before its cycle may or may not be included, so the
+host writes the shadows first. ``STATUS.pending`` is 1 from the ``CMD`` write
+until the command takes effect.
+
+7.3 Register map
+----------------
+
+The registers are listed below. Addresses are word addresses on ``reg_addr``.
+Channel K's block starts at 0x0010 + 0x10 K. Reset values are 0 unless listed.
+
+======== ============= ====== ====== ==========================================
+Address  Name          Access Domain Fields
+======== ============= ====== ====== ==========================================
+0x0000   ID            RO     reg    0x42575447
+0x0001   STATUS        RO     acq    [0] armed, [1] pending, [2] log full
+0x0002   CMD           WO     acq    [15:0] target T, [16] APPLY, [17] ARM,
+                                     [18] STOP; reads 0
+0x0003   TIMEBASE_LO   RO     acq    cycle count [31:0]; a read also latches
+                                     [47:32] into TIMEBASE_HI
+0x0004   TIMEBASE_HI   RO     acq    [15:0] cycle count [47:32] as latched
+0x0005   MODE          shadow acq    [0] continuous, [1] pattern enable
+0x0006   PATTERN_TABLE shadow acq    [15:0] bit v is 1 when vector v is true
+0x0007   PATTERN_MIN   shadow acq    [31:0] minimum pattern-true duration
+0x0008   PATTERN_MAX   shadow acq    [31:0] maximum pattern-true duration
+0x0009   LOG_COUNT     RO     acq    [8:0] records in the log, 0 to 256
+0x000A   LOG_CLEAR     WO     acq    any write empties the log; reads 0
++0x0     THRESHOLD     shadow acq    [7:0] lower, [15:8] upper, signed
++0x1     QUALIFY       shadow acq    [0] positive runt, [1] negative runt,
+                                     [2] positive width, [3] negative width
++0x2     RUNT_MIN      shadow acq    [31:0]
++0x3     RUNT_MAX      shadow acq    [31:0]
++0x4     WIDTH_MIN     shadow acq    [31:0]
++0x5     WIDTH_MAX     shadow acq    [31:0]
++0x6     DESKEW        shadow acq    [6:0] deskew D_K in cycles
+0x1000+  LOG           RO     reg    record i at 0x1000 + 2i: low word, then
+                                     high word (section 8.5)
+======== ============= ====== ====== ==========================================
+
+``TIMEBASE_LO`` returns a cycle count within a few cycles of the words then
+entering the tiles. Unwritten bits of a register read as 0.
+
+7.4 Resets of one domain
+------------------------
+
+A reset of ``clk_acq`` alone (``rst_acq_n`` low, ``rst_reg_n`` high) clears the
+whole ``clk_acq`` domain: the cycle count, every shadow and applied value, the
+tile and merge state, the pending command and the log count. The triggers and
+records of the cycles before it are gone. The register port keeps working for
+``ID`` and the log, which then reads as empty. A ``clk_acq`` access that is
+waiting when the reset begins, or that is requested during it, is not
+acknowledged while the domain is in reset. It is carried out once, on the reset
+state, after the domain leaves reset, and then acknowledged.
+
+A reset of ``clk_reg`` alone clears the register port: ``reg_ack`` falls and a
+transfer in progress ends. A write in progress takes effect once or not at
+all, and is never partly applied. The ``clk_acq`` domain keeps running, with its
+configuration, triggers and log. A new access can be made in the first
+``clk_reg`` cycle after the reset ends and is served normally.
+
+Each domain sees the other's reset through a reset synchronizer in its own
+clock followed by a two-stage synchronizer, and uses it only as a synchronous
+clear of its side of the handshake.
+
+8 Merge and trigger (top)
+=========================
+
+8.1 Pattern
+-----------
+
+The merge forms the vector V = {S3, S2, S1, S0} of the four channels' states
+and looks up P = ``PATTERN_TABLE``[V]. At the start of cycle c, V is formed from
+the four ``xing_state_prev`` values. Within the cycle, the changes of all four
+channels are taken in timestamp order. Changes with equal timestamps apply
+together, and P is evaluated after each group.
+
+8.2 Pattern duration
+--------------------
+
+A pattern-true interval runs from a change that takes P from 0 to 1 to the next
+change that takes it from 1 to 0. Its duration is qualified against
+``PATTERN_MIN`` and ``PATTERN_MAX`` as in section 5.6, and its event is the
+ending change. A restart of any channel, an apply command or an arm mark on
+cycle c drops the measurement at the start of c: a pattern that is already true
+then is not measured until P has been 0 and rises again. A change of V at the
+start of a cycle (a restart's load) never starts a measurement.
+
+8.3 Arm, stop and trigger selection
+-----------------------------------
+
+The engine is armed or disarmed at the start of a cycle, before that cycle's
+events. ``ARM`` on cycle A arms it and drops every runt, width and pattern
+measurement that began before A. ``STOP`` on cycle c disarms it. When ``ARM``
+and ``STOP`` mark the same cycle, the engine ends up armed.
+
+In a cycle in which the engine is armed, the trigger is the earliest qualified
+event of the enabled sources: each tile's ``qual_`` event and, when
+``MODE.pattern`` is 1, the pattern event. Events at the same timestamp are
+ordered channel 0, 1, 2, 3, then pattern. At most one trigger is issued per
+cycle. In single mode (``MODE.continuous`` = 0) a trigger disarms the engine
+from the next cycle on. In continuous mode every armed cycle with an event
+triggers. After reset the engine is disarmed.
+
+``trig_overrun`` is the event channel's ``xing_overrun`` of the event cycle, and
+for a pattern event the OR of all four.
+
+8.4 Trigger output
+------------------
+
+A trigger for an event of cycle c is presented on ``trig_`` for one cycle,
+a fixed number of edges after the word of cycle c entered the tiles. The
+trigger latency, counted in registers from a tile's input register to the
+``trig_`` output registers inclusive, is 20 (limit 21).
+
+8.5 Event log
+-------------
+
+Each trigger is written to the log as the next record, from index 0 after reset
+or a clear, until 256 records are held; later triggers are not logged and
+``STATUS.log_full`` is 1. A record holds, from bit 0: cycle [47:0], lane
+[51:48], fraction [56:52], kind [58:57], channel [60:59], overrun [61], and 0 in
+[63:62].
+
+``LOG_CLEAR`` empties the log when the write reaches ``clk_acq``. A trigger in
+the same cycle as the clear is the first record of the emptied log. Which of
+the triggers near the clear are kept is free, but the log always holds a
+contiguous run of the trigger sequence.
+
+The register port keeps a copy of the record count in ``clk_reg``, which may lag
+the true count but never leads it. The copy is loaded from every completed
+``clk_acq`` access, which also returns the count, and is set to 0 when a
+``LOG_CLEAR`` write is issued and while ``clk_acq`` is in reset. A log read at
+an index at or above the copy returns 0 without reading the SRAM, so a read
+never meets the write of the same record. A host reads ``LOG_COUNT`` first and
+then the records below it.
+
+9 Sizing and latency
+====================
+
+The sizing parameter N is the number of crossings interpolated per threshold
+per channel per cycle. The pipeline of a word through the block is:
+
+============================ ========= ==========================================
+Section                      Registers Content
+============================ ========= ==========================================
+Tile input                   2         input register, wait for the next word
+Compare and select           2         compares, operands, first-N selection
+Interpolate                  3         restoring division, 2 + 2 + 1 bits
+Scatter and qualify          4         fractions to lanes, scans, durations
+Tile output                  1         north registers
+Merge transport              2         above each tile, at the merge band
+Merge                        5         order, pattern, last rise, duration, select
+Output                       1         trig_ registers
+Total                        20        limit 21
+============================ ========= ==========================================
