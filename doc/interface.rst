@@ -105,7 +105,11 @@ qual_kind             2     out       0 positive runt, 1 negative runt, 2 positi
 ===================== ===== ========= =================================================
 
 A ``xing_frac`` field is 0 in an interval without a change of S. The ``qual_``
-fields other than ``qual_valid`` are 0 when it is 0.
+fields other than ``qual_valid`` are 0 when it is 0. The bundle of a cycle
+without samples has ``xing_valid`` = 0, carries its ``xing_cycle`` and
+``xing_cmd``, holds S (``xing_state_prev`` and every ``xing_state`` bit equal
+the held value), and has every other field 0. An arm mark on such a cycle still
+drops the measurements in progress.
 
 3.1 Broadcast timing
 --------------------
@@ -271,16 +275,24 @@ are ordered positive runt, negative runt, positive width, negative width.
 =========================
 
 Each channel's deskew D_K is a shadow register (section 7) applied by an apply
-command. When the applied deskew changes from D_old to D_new at cycle T:
+command. From the cycle T on which a new deskew D_new is applied, the word of
+cycle c >= T is the word sampled at edge c - L - D_new.
 
-- the word of cycle c >= T is the word sampled at edge c - L - D_new;
-- when D_new < D_old, the word of cycle T is made not valid (the seam);
-- when D_new > D_old, the words of cycles T to T + (D_new - D_old) - 1 are made
-  not valid (the span that was already delivered).
+The feeder keeps a blanking count R, which is 0 after reset. At an apply on
+cycle T that changes the deskew by delta = D_new - D_old, R becomes R + delta,
+and at least 1 when delta is negative. The word of every cycle on which R is
+above 0 is made not valid, and R falls by one after each such cycle. For a
+single change this blanks:
 
-No interval therefore joins unrelated samples, and no sample is processed
-twice. After reset the feeders deliver D_K = 0 and no valid word until a word
-sampled after edge 0 arrives.
+- the word of cycle T when the delay shrinks (the seam, where samples are
+  skipped);
+- the words of cycles T to T + delta - 1 when the delay grows (the span that
+  was already delivered).
+
+Changes closer together than their spans add up in R, so no interval joins
+unrelated samples and no sample is delivered twice. The samples of a word made
+not valid are of no consequence. After reset the feeders deliver D_K = 0 and no
+valid word until the word sampled at edge 0 arrives.
 
 7 Registers
 ===========
