@@ -1,0 +1,309 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration
+.. ===========================================================================
+
+================================
+Bronzewing-TRG integration notes
+================================
+
+1 Block
+=======
+
+Bronzewing-TRG (``trg_top``) is the four-channel runt and pattern-width
+trigger engine of the acquisition ASIC. It is delivered as a hardened partition
+in IHP SG13G2 that contains four copies of the hardened channel tile
+``trg_tile`` and 18 SRAM macros. It runs on ``clk_acq`` at 150 MHz, with a
+register port on ``clk_reg`` at 50 MHz. Its ports, registers and behaviour are
+defined in the interface specification. These notes give what the chip must
+provide around it and how software drives it.
+
+2 Deliverables
+==============
+
+The block is handed over as the views listed below. They are built by the
+Makefile from the repository and the installed tools. Figures that are still
+estimates in the block specification are measured in the run records.
+
+==================== ========== ================================================
+View                 Level      Content
+==================== ========== ================================================
+LEF                  trg_tile   outline, pins, Metal1 to Metal4 blockage,
+                                Metal5 supply straps
+GDS                  trg_tile   layout of one tile
+Netlist              trg_tile   routed gate-level Verilog
+Liberty              trg_tile   timing models at slow (1.08 V, 125 C), typical
+                                (1.20 V, 25 C) and fast (1.32 V, -40 C)
+GDS                  trg_top    layout of the whole block, tiles included
+Netlist              trg_top    routed gate-level Verilog, tiles and SRAMs as
+                                instances
+Constraints          trg_top    SDC for the ``func`` and ``shift`` modes
+Parasitics           both       SPEF per corner, for flat timing
+Run records          both       table of runs, a record of each deciding run,
+                                sign-off reports
+==================== ========== ================================================
+
+No abstract or timing model of ``trg_top`` is part of the hand-off. The chip
+times the block flat from its netlist, parasitics and constraints.
+
+The SRAM models are the PDK's. Their fast corner is characterized at -55 C,
+not -40 C.
+
+3 Outline, pins and layers
+==========================
+
+3.1 Outline
+-----------
+
+The block is an L, 3,900 um wide, with a notch of 1,910 x 260 um at the
+southeast corner that the deserializer occupies. Its corners, in um from the
+southwest corner, are (0, 0), (1,990, 0), (1,990, 260), (3,900, 260),
+(3,900, H) and (0, H). The height H follows from the synthesized cell area at
+62% utilization and is estimated at about 1,474 um (5.25 mm2). The delivered
+GDS and the run records give the final figure, which stays under 7 mm2.
+
+3.2 Pin edges
+-------------
+
+The ports are placed on the edges listed below. All signal pins lie on the
+outline.
+
+============================== ======================================== ==============
+Ports                          Edge                                     Layers
+============================== ======================================== ==============
+``smp_ch0_*``, ``smp_ch1_*``   notch west edge (x = 1,990, y 0 to 260)  Metal3, Metal5
+``smp_ch2_*``, ``smp_ch3_*``   notch north edge (y = 260), within x     Metal2, Metal4
+                               2,785 to 2,920 and 3,725 to 3,860
+clk_acq, rst_acq_n             notch north edge at the inner corner     Metal4
+``trig_*``                     north edge                               Metal2, Metal4
+``reg_*``, clk_reg, rst_reg_n  west edge                                Metal3, Metal5
+``scan_*``                     west edge                                Metal3, Metal5
+============================== ======================================== ==============
+
+The exact pin positions are those of the delivered GDS and netlist.
+
+3.3 Layers
+----------
+
+The use of each layer over the block is listed below.
+
+================= ======================================== ===========================
+Layer             Use in the block                         Chip
+================= ======================================== ===========================
+Metal1            cell rails, signals                      blocked
+Metal2 to Metal4  signals, SRAM pins, tile straps          blocked
+Metal5            signals, supply over the SRAMs and tiles blocked
+TopMetal1         vertical VDD and VSS stripes             connects to them from above
+TopMetal2         not used                                 free for the chip
+================= ======================================== ===========================
+
+The supply nets are VDD and VSS. The chip connects its grid to the block's
+TopMetal1 stripes with TopMetal2 and vias, and routes its signals over the
+block on TopMetal2 only.
+
+4 Clocks and resets
+===================
+
+The block needs the clocks and resets listed below.
+
+============ ================================================================
+Port         Requirement
+============ ================================================================
+clk_acq      150 MHz (6.666 ns), 50% duty cycle, jitter within the 0.2 ns
+             setup uncertainty of the constraints
+clk_reg      50 MHz (20 ns), asynchronous to clk_acq, 50% duty cycle
+both clocks  25 MHz in scan shift
+rst_acq_n    active low, asynchronous, any length that meets the flip-flops'
+             minimum reset pulse width, released at any time
+rst_reg_n    as rst_acq_n, independent of it
+============ ================================================================
+
+Each reset is released inside the block through a reset synchronizer in its
+own domain. The ``clk_acq`` domain starts counting at edge 0, the third rising
+edge of ``clk_acq`` at which ``rst_acq_n`` is high. Either reset may be applied
+alone, while the other domain keeps running, and the effects are those of the
+interface specification (section 7.4). In scan shift both resets must be held
+high, because the reset synchronizers pass them straight through while
+``scan_mode`` is 1.
+
+The port budgets below are counted from the mean clock arrival at the block's
+registers, which lies some nanoseconds after the clock port. The clock tree
+puts the tile port registers at most 5.1 ns after ``clk_acq``. The measured mean
+arrival of each clock is given in the run records, and the chip must clock the
+deserializer, the acquisition controller and the register host in step with
+it.
+
+5 Sample port
+=============
+
+The deserializer drives ``smp_chK_data`` and ``smp_chK_valid`` on ``clk_acq``.
+Its budget is below.
+
+=================================== =========== ====================================
+Item                                Value       Meaning
+=================================== =========== ====================================
+Maximum input delay                 2.7 ns      data and valid settled at the pins
+                                                2.7 ns after the mean arrival
+Minimum input delay                 0 ns        data held until the mean arrival
+Left inside the block               3.766 ns    pins to the input registers, with
+                                                0.2 ns of uncertainty
+=================================== =========== ====================================
+
+The block samples each channel at each edge and has no back pressure. A word
+sampled at edge n enters the tiles as cycle c = n + 7 + D_K, where D_K is the
+channel's applied deskew (0 to 127). Trigger timestamps are given in this
+cycle count. An event of channel K at timestamp (c, l, f) therefore lies
+16 (c - 7 - D_K) + l + f/32 sample periods after the first sample of the word
+taken at edge 0. A pattern event has one timestamp for all channels, taken
+after deskew.
+
+6 Trigger port
+==============
+
+The trigger outputs are driven from registers at the north edge. Their budget
+is below.
+
+=================================== =========== ====================================
+Item                                Value       Meaning
+=================================== =========== ====================================
+Maximum output delay                3.3 ns      set-up needed at the controller
+                                                before the next edge
+Minimum output delay                0 ns        hold needed at the controller
+Left inside the block               3.166 ns    register to pins
+=================================== =========== ====================================
+
+The trigger for an event of cycle c is driven from edge c + 19, which is 20
+registers after the word entered the tiles. For a word sampled at the port at
+edge n, it is driven from edge n + 26 + D_K. When ``trig_valid`` is 0, every
+other ``trig_`` output is 0.
+
+7 Register port
+===============
+
+7.1 Handshake
+-------------
+
+The host is synchronous to ``clk_reg``. It drives ``reg_addr``, ``reg_we`` and
+``reg_wdata`` and raises ``reg_req``, and keeps them stable until it sees
+``reg_ack``. It then lowers ``reg_req``, waits for ``reg_ack`` to fall, and may
+raise ``reg_req`` again from the cycle after. ``reg_rdata`` is valid while
+``reg_ack`` is 1. Both directions have 10 ns of the 20 ns period outside the
+block, counted from the mean arrival of ``clk_reg``.
+
+``ID`` and the log (0x1000 to 0x11FF) are served in ``clk_reg``. All other
+registers live in ``clk_acq``, and each edge of its handshake crosses the
+domains through a two-stage synchronizer, which takes two to three cycles of
+the receiving clock. While ``clk_acq`` is in reset, an access to one of those
+registers is held and acknowledged after the domain leaves reset.
+
+7.2 Configuring and applying
+----------------------------
+
+Settings are written to shadow registers and take effect together on a chosen
+cycle. The sequence is as follows.
+
+1. Write the shadow registers that change: the channel blocks at
+   0x0010 + 0x10 K, ``MODE``, ``PATTERN_TABLE``, ``PATTERN_MIN`` and
+   ``PATTERN_MAX``. They read back at once.
+2. Read ``TIMEBASE_LO`` (value t).
+3. Write ``CMD`` with bit 16 (``APPLY``) set and the target
+   T = (t + M) mod 65,536 in bits [15:0].
+4. Read ``STATUS`` until bit 1 (``pending``) is 0.
+
+The command takes effect on the first cycle whose low 16 bits equal T and that
+lies at least 32 cycles after the ``CMD`` write reaches ``clk_acq``. The
+interface specification asks for M of at least 64. Because the 32 cycles count
+from the write and not from the read, M must also cover the host's own time
+between steps 2 and 3, at 3 ``clk_acq`` cycles per ``clk_reg`` cycle. An M of
+1,024 (6.8 us) suits a software host. A target that is missed is not an error
+and waits for the next match, 65,536 cycles (437 us) later. If ``TIMEBASE_LO``
+has passed T by more than 64 cycles while ``pending`` is still 1, the host
+writes ``CMD`` again with a new target.
+
+Every ``APPLY`` restarts all four channels and drops measurements in progress,
+even when it changes nothing. Shadow writes made after the ``CMD`` write and
+before its cycle may or may not be included, so the shadows are written first.
+
+7.3 Arming and stopping
+-----------------------
+
+``ARM`` (bit 17) and ``STOP`` (bit 18) are written to ``CMD`` in the same way
+as ``APPLY``. ``APPLY`` and ``ARM`` can be set in one write, and then take
+effect on the same cycle. A ``CMD`` write replaces a command that is still
+pending. Two commands in a row must therefore share one write, or the second
+must wait for ``pending`` = 0. In single mode (``MODE.continuous`` = 0) the
+first trigger disarms the engine, and ``STATUS.armed`` falls. A new ``ARM`` is
+needed for the next trigger.
+
+An ``APPLY`` that raises a channel's deskew blanks that channel for up to 127
+cycles, during which its state is held from before the change and still enters
+the pattern. When the pattern is enabled, such an ``APPLY`` is written together
+with ``STOP``, and the engine is armed again with a target at least 128 cycles
+after it.
+
+7.4 Reading and clearing the log
+--------------------------------
+
+The log holds up to 256 records, from index 0 after reset or a clear. The
+sequence to read it is as follows.
+
+1. Read ``LOG_COUNT`` (value n). This also updates the register port's copy of
+   the count.
+2. For each i below n, read the low word at 0x1000 + 2i and the high word at
+   0x1001 + 2i.
+
+A read at or above the copy of the count returns 0. The fields of a record are
+listed below.
+
+========== ======= ================================
+Word       Bits    Field
+========== ======= ================================
+low        [31:0]  cycle [31:0]
+high       [15:0]  cycle [47:32]
+high       [19:16] lane
+high       [24:20] fraction, 1/32 sample
+high       [26:25] kind (0 runt, 1 width, 2 pattern)
+high       [28:27] channel (0 for a pattern)
+high       [29]    overrun
+high       [31:30] 0
+========== ======= ================================
+
+A write of any value to ``LOG_CLEAR`` empties the log as soon as it reaches
+``clk_acq``. It is not scheduled on a target cycle. Which triggers near the
+clear are kept is free, but the log always holds a contiguous run of the
+trigger sequence. ``STATUS.log_full`` shows that later triggers were not
+logged. The 48-bit cycle count is read as ``TIMEBASE_LO`` followed by
+``TIMEBASE_HI``, which holds the upper bits latched by that read.
+
+7.5 After a reset of one domain
+-------------------------------
+
+After a reset of ``clk_acq`` alone, all settings, the log and the pending
+command are gone, and the host starts again from section 7.2. After a reset of
+``clk_reg`` alone, the ``clk_acq`` domain has kept its settings, triggers and
+log. A write that was in progress took effect once or not at all, so the host
+reads the register back, or simply repeats the write, since shadow writes and
+``LOG_CLEAR`` can be repeated safely. A cut ``CMD`` write is written again with
+a new target, and replaces the first if that is still pending.
+
+8 Test
+======
+
+The block has full scan with four chains, entered and left on the west edge.
+Chains 0 and 1 pass through the four tiles, chain 2 holds the top's
+``clk_acq`` flip-flops and chain 3 its ``clk_reg`` flip-flops. ``scan_mode``
+opens the clock gates and bypasses the reset synchronizers, and ``scan_en``
+selects shift. Shift runs at 25 MHz on both clocks with both resets high.
+Because each chain belongs to one clock domain and the domains are
+asynchronous, capture pulses one clock at a time.
+
+The SRAMs are not on the chains, and their BIST ports are tied inactive, so
+the block provides no test of its memories.
+
+9 Power
+=======
+
+The static IR drop limit of the block is 3% per rail, divided as 1.5% in the
+tiles and 1.5% at the top, and counted from the block's TopMetal1 stripes. The
+drop in the chip's grid, from its supply to those stripes, is not part of the
+3% and is the chip's share, to be budgeted within the chip's total. The
+measured drops are in the run records.

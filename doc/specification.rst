@@ -1,0 +1,630 @@
+.. ===========================================================================
+.. specification.rst : block specification and physical plan
+.. ===========================================================================
+
+==================================
+Bronzewing-TRG block specification
+==================================
+
+1 Design
+========
+
+Bronzewing-TRG is the trigger engine of an oscilloscope acquisition ASIC in
+IHP SG13G2. It takes four channels of 16 signed 8-bit samples per cycle of a
+150 MHz clock (2.4 GS/s per channel), aligns the channels in SRAM delay lines,
+locates threshold crossings to 1/32 sample, qualifies runts, pulse widths and a
+four-channel pattern against programmable limits, and issues at most one
+timestamped trigger per cycle. Each trigger is also kept in a 256-record event
+log, which software reads over a 50 MHz register port.
+
+The design has two levels. The channel tile ``trg_tile`` is hardened once and
+placed four times (``u_tile0`` to ``u_tile3``). The top partition ``trg_top``
+holds the tiles, the four deskew feeders, the merge, the event log and the
+register block, about 118,000 cells and 18 SRAMs in all. Everything that can be
+seen at the ports of either level is defined in the interface specification,
+which this document does not repeat.
+
+The sizing parameter N is the number of crossings interpolated per threshold,
+per channel and per cycle. It is planned at 6, and any value from 3 to 8 is
+accepted. It is fixed after the first synthesis. At N = 3 the total cell count
+falls by about a third.
+
+2 Units
+=======
+
+The units below are written at full size from the first synthesis. The cell
+counts are estimates for N = 6. Measured counts are kept in the run records.
+
+=================== ===== ================================================= ===========
+Module              Level Function                                          Est. cells
+=================== ===== ================================================= ===========
+trg_tile_compare    tile  32 threshold compares, a and d operands,                1,500
+                          crossing flags, channel state
+trg_tile_select     tile  first N crossings per threshold, operand                4,000
+                          multiplexers
+trg_tile_interp     tile  2N restoring dividers in three stages                   3,500
+trg_tile_scatter    tile  fractions back to lanes, overrun fallback               2,000
+trg_tile_qualify    tile  runt and width scans, durations, limit compares         7,000
+trg_tile_bcast      tile  broadcast registers, command marks, shadow and          1,000
+                          applied tile settings
+trg_feeder (4)      top   deskew delay line on four single-port SRAMs,      1,700 each
+                          blanking
+trg_merge           top   per-lane ordering, pattern table, pattern              15,000
+                          duration, arm state, trigger select
+trg_log             top   256 records of 64 bits in two two-port SRAMs              800
+trg_regs            top   register port, handshake to clk_acq, register           3,000
+                          file, log count copy
+trg_control         top   timebase, command scheduler, broadcast source           1,200
+=================== ===== ================================================= ===========
+
+The tile's units come to about 19,000 cells. With about 3,000 scan flip-flops
+for its pipeline, settings and broadcast registers, the tile comes to the
+22,000 cells of the specification (Function). The top's units come to about
+26,800 cells against the 30,000 of the specification, and the difference is
+left for the sample input registers, clock buffers and hold repair.
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``trg_sram_sp64x64``, ``trg_sram_tp256x32``, ``trg_clock_gate``
+(sg13g2_slgcp_1), ``trg_sync`` (two-stage synchronizer) and
+``trg_reset_sync``.
+
+3 Function
+==========
+
+The function is defined bit for bit by the interface specification and its
+reference model. The table below gives the unit that implements each part and
+the section of the interface specification that defines it.
+
+=========================================== =================== ==========
+Function                                    Units               Section
+=========================================== =================== ==========
+Cycles, timestamps, intervals and validity  control, tile       4
+Crossings, fractions, first-N rule, overrun compare to scatter  5.1 to 5.3
+Restart and channel state S                 compare, bcast      5.4, 5.5
+Pulse widths, runts, qualified tile event   qualify             5.6 to 5.9
+Deskew and blanking                         feeder              6
+Register port, shadows and commands         regs, control       7
+Pattern, arm, stop and trigger selection    merge               8.1 to 8.4
+Event log                                   log, regs           8.5
+Sizing and latency                          all                 9
+=========================================== =================== ==========
+
+Samples flow without stalls. All stages advance on each cycle, and a cycle
+whose word is not valid is carried as an empty cycle.
+
+Settings are written to shadow registers and become applied values only on
+the cycle of an ``APPLY`` command. The applied values of a cycle travel through
+the pipeline with that cycle's samples. Both ends of an interval are then
+compared against the same threshold, and each stage works with the values of
+its cycle.
+
+Commands are scheduled by ``trg_control``. It holds one pending command with
+its 16-bit target, picks the first matching cycle at least 32 cycles after the
+``CMD`` write reaches ``clk_acq``, and issues the marks ahead of that cycle: to
+the feeders as early as their read path needs, and onto the broadcast so that
+tile 0 samples them three edges before the cycle. Each tile delays the marks by
+3 - hop edges, which brings all four tiles to the same cycle, and carries them
+north on ``xing_cmd``. The merge acts on the marks of tile 0 alone, which is why the
+bundle of a cycle without samples still carries ``xing_cycle`` and
+``xing_cmd``. The merge's copy of the configuration writes is delayed
+by as many edges as those marks take to reach it. The merge then applies the
+shadow values of the command's cycle, as the tiles and feeders do.
+
+Besides S after each interval, each tile sends S before interval 0
+(``xing_state_prev``). The merge forms the state vector at the start of a cycle
+from these, so it can tell a state loaded at a restart from a crossing in
+interval 0. Every ``APPLY`` restarts all four channels and drops the pattern
+measurement, whatever values it changes. An ``ARM`` is applied at the start of its cycle,
+before that cycle's events, so a trigger in the arm cycle disarms the engine in
+single mode. The armed state and the single-mode disarm form a one-cycle loop
+in the trigger select stage. The pattern-true start time is also carried from
+cycle to cycle, in the last-rise stage.
+
+4 Pipeline and latency
+======================
+
+The register count of each section is given in the interface specification
+(section 9). The table below gives the edge at which the last register of each
+section loads, for the word that enters a tile's input register at edge c.
+
+====================== ========= ===========
+Section                Registers Last edge
+====================== ========= ===========
+Tile input             2         c + 1
+Compare and select     2         c + 3
+Interpolate            3         c + 6
+Scatter and qualify    4         c + 10
+Tile output            1         c + 11
+Merge transport        2         c + 13
+Merge                  5         c + 18
+Output                 1         c + 19
+====================== ========= ===========
+
+The trigger for an event of cycle c is therefore on ``trig_`` from edge
+c + 19, which is 20 registers against the limit of 21, with one in hand. The
+feeder's fixed latency (L = 7) and the channel's deskew lie ahead of the tile
+and outside that count.
+
+The interpolate section sets the stage count. One step of the restoring
+division (a 9-bit compare and subtract with the remainder multiplexer) takes
+about 2.46 ns at the slow corner with OCV. Two steps take 4.9 ns of the
+6.666 ns period and leave about 1.7 ns for the register overhead, the 0.2 ns
+uncertainty and wiring. The five quotient bits therefore take three stages
+(2 + 2 + 1). The operands a and d are formed in the compare section, and the
+first divider stage starts from a register.
+
+5 Memories
+==========
+
+The memories are the PDK's SRAM macros. Their sizes, listed below, are taken
+from the macros' LEF and are larger than the area estimates in the
+specification (Function), which were 0.04 and 0.07 mm2.
+
+================================ ===== =============== ========= ==========================
+Macro                            Count Size (um)       Area mm2  Use and clocks
+================================ ===== =============== ========= ==========================
+RM_IHPSG13_1P_64x64_c2_bm_bist   16    784.48 x 64.36  0.0505    deskew, four per channel,
+                                                                 clk_acq
+RM_IHPSG13_2P_256x32_c2_bm_bist  2     702.83 x 136.97 0.0963    event log, port A writes
+                                                                 on clk_acq, port B reads
+                                                                 on clk_reg
+================================ ===== =============== ========= ==========================
+
+BIST inputs are tied inactive, the bit masks are all ones, and A_DLY and B_DLY
+are tied to 1.
+
+5.1 Feeder
+----------
+
+Each feeder holds 128 words of 128 bits, which is 16,384 bits, in four 64 x 64
+macros. It writes two words (256 bits) on even cycles and reads 256 bits on odd
+cycles, with A_REN low on write cycles. The macro's clock-to-output is 5.2 to
+5.5 ns at the slow corner, so read data is captured on the second edge after
+the read, by a register enabled only on that edge. This is a two-cycle
+multicycle path, and an RTL assertion checks that the capture register loads
+only on the second edge after a read.
+
+A 128-bit register holds the high half of a read one cycle longer, and the
+output multiplexer chooses by the parity of L + D. This serves both parities
+of deskew. With one input register the depth fits exactly, and L is odd
+(L = 7). The valid bits are delayed in a 128-entry register file beside the
+macros, since the sample word has no spare bit. A deskew change takes effect
+only through ``APPLY`` and blanks the valid bits as the interface specification
+(section 6) requires.
+
+5.2 Event log
+-------------
+
+Record i is written at address i of both macros (low word and high word) on
+port A, and read on port B. The macro has no handling of a read and a write to
+one address. The ``clk_reg`` side therefore reads only below its copy of the
+record count, which may lag the true count but never leads it, and returns 0
+without enabling port B above it. ``LOG_CLEAR`` is not scheduled on a target
+cycle. It empties the log as soon as the write reaches ``clk_acq``, and the log
+still holds a contiguous run of the trigger sequence.
+
+5.3 SRAM input hold
+-------------------
+
+The macros need a long input hold at the slow corner compared with the
+clock-to-output of the registers that drive them. The figures are below.
+
+======================================= ===============
+Item (slow corner)                      Value
+======================================= ===============
+A_DIN hold                              0.84 to 1.0 ns
+A_ADDR hold                             0.70 to 0.85 ns
+Driving register clock-to-output        0.27 to 0.39 ns
+======================================= ===============
+
+Repaired with delay cells, this would take about 2,200 cells in the feeder
+strips. Instead the macros' clock pins are tapped about 0.7 ns ahead of the
+registers that feed them. The hold still to be covered falls to about 0.3 ns,
+which the clock-to-output nearly meets, and the few paths left take a delay
+cell each. The read path gains the same 0.7 ns, while the write and address
+paths, which are short, give up 0.7 ns of setup. Both ports of the log macros
+are tapped in the same way.
+
+6 Clocks, resets and crossings
+==============================
+
+The two functional clocks are asynchronous to each other. They are listed
+below with their domains.
+
+======== ================== =================== ==========================================
+Clock    Function           Shift               Domain
+======== ================== =================== ==========================================
+clk_acq  150 MHz, 6.666 ns  25 MHz, 40 ns       tiles, feeders, merge, control, register
+                                                file, log write
+clk_reg  50 MHz, 20 ns      25 MHz, 40 ns       register port, ID, log read, count copy
+======== ================== =================== ==========================================
+
+Each reset port is active low. It is asserted asynchronously and released
+through a two-stage reset synchronizer in its own domain. The domain runs
+from the third rising edge at which the port is high. The tiles receive the
+top's synchronized ``clk_acq`` reset. While ``scan_mode`` is 1 the reset
+synchronizers pass their ports straight through, so a 0 shifted into its second
+stage cannot reset the domain.
+
+Each domain sees the other domain's reset through a reset synchronizer in its
+own clock followed by a two-stage synchronizer. It uses the result only as a
+synchronous clear of its side of the handshake, and starts no new transfer
+until that clear has taken effect. No flip-flop of the handshake is cleared
+asynchronously by the other domain's reset, because logic that is running may
+be sampling it at that moment.
+
+The crossings are listed below. No other signal passes between the domains.
+
+================================= ========== ==============================================
+Signal                            Direction  Method
+================================= ========== ==============================================
+request                           reg to acq two-stage synchronizer
+address, write flag, write data   reg to acq held without reset, copied in clk_acq where
+                                             the synchronized request rises
+acknowledge                       acq to reg two-stage synchronizer
+read data and record count        acq to reg held without reset, copied in clk_reg where
+                                             the synchronized acknowledge rises
+clk_acq reset                     acq to reg reset synchronizer and two-stage synchronizer,
+                                             synchronous clear of the clk_reg side and of
+                                             the count copy
+clk_reg reset                     reg to acq reset synchronizer and two-stage synchronizer,
+                                             synchronous clear of the clk_acq side
+log records                       acq to reg two-port macro, read only below the count copy
+================================= ========== ==============================================
+
+The register file lives in ``clk_acq`` and sends each write on the
+configuration bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``) to the broadcast
+and to the merge. ``ID`` and the log are served in ``clk_reg`` without a
+crossing. The count copy is loaded from every completed ``clk_acq`` access, set
+to 0 when a ``LOG_CLEAR`` write is issued, and held at 0 while ``clk_acq`` is in
+reset. What a reset of one domain alone does at the ports is defined in the
+interface specification (section 7.4).
+
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile's width is fixed at 920 um by the tile row (section 7.3). Its height
+follows from the cell area and the 68% utilization target. The plan sized it
+from the register count, as derived below.
+
+============================================== ==========================
+Item (estimate)                                Value
+============================================== ==========================
+Scan flip-flops, 3,000 x 63.5 um2              190,500 um2
+Other cells, 19,000 x 11 um2                   209,000 um2
+Cell area                                      399,500 um2
+Outline needed at 68%                          587,500 um2
+Outline, 920 x 640 um                          588,800 um2 (67.9%)
+============================================== ==========================
+
+The scan flip-flop is sg13g2_sdfrbpq_1. The 11 um2 per other cell is typical
+of placed SG13G2 datapath logic, and 3,000 flip-flops is the top of the 2,300
+to 3,000 expected. After the first synthesis the height was set from the
+synthesized area at 68%, to 127 rows of 3.78 um inside a core margin of 4.8 um
+by 3.78 um, which makes the tile 920 x 487.62 um. The figures behind it are in
+the run records.
+
+7.2 Top outline and utilization
+-------------------------------
+
+Utilization at the top counts the placed standard cells, the SRAMs and the
+tiles over the core area::
+
+    utilization = (A_cells + A_sram + A_tiles) / A_core
+
+The core is sized so that this comes to 62%, with a core margin of 5 um. The
+width is fixed by the tile row at 120 + 4 x 920 + 3 x 20 + 40 = 3,900 um. The
+height is the larger of what the utilization needs and the bands below with a
+north band of 200 um, rounded up to whole rows. The table gives the estimate
+for the plan's tile and for the 127-row tile. Both use the top's estimate of
+30,000 cells at about 14 um2 each.
+
+============================================== ============== ==============
+Item (estimate)                                Plan tile      127-row tile
+============================================== ============== ==============
+Tile                                           920 x 640 um   920 x 487.6 um
+Four tiles                                     2.355 mm2      1.794 mm2
+16 feeder macros                               0.808 mm2      0.808 mm2
+2 log macros                                   0.193 mm2      0.193 mm2
+Top cells, 30,000 x 14 um2                     0.420 mm2      0.420 mm2
+Sum                                            3.776 mm2      3.215 mm2
+Core needed at 62%                             6.09 mm2       5.19 mm2
+Outline height                                 1,720 um       1,474 um
+Outline area, less the 1,910 x 260 um notch    6.21 mm2       5.25 mm2
+============================================== ============== ==============
+
+The outline is an L, with the notch at the southeast corner for the
+deserializer, and stays under the 7 mm2 limit of the specification (Function).
+The floorplan script applies the same rule to the synthesized areas, and the
+run records give the outline that results. Coordinates below are in um from
+the southwest corner, with H_t for the tile height.
+
+7.3 Bands
+---------
+
+The bands follow the data flow from the notch to the north edge, as listed
+below.
+
+=============== ======================= ====================================================
+Band            Extent (um)             Content
+=============== ======================= ====================================================
+North           y 780 + H_t to the      merge transport registers above each tile, merge
+                north edge, 200 or more stages spread along the band, ``trig_`` registers at
+                                        the pins
+Tiles           y 780 to 780 + H_t      four tiles of width 920 um on a 940 um pitch from
+                                        x = 120, with 20 um channels
+Feeders         y 260 to 780            under each tile its feeder, four macros in two
+                                        facing pairs with a side channel on the east side
+Southwest leg   y 0 to 260, x < 1,990   register block, log macros, input registers of
+                                        channels 0 and 1
+West column     x 0 to 120              control and broadcast source at tile 0's west edge,
+                                        configuration and log buses to the north band
+=============== ======================= ====================================================
+
+Tile k lies from x = 120 + 940k to x = 1,040 + 940k. The three channels lie at
+x 1,040 to 1,060, 1,980 to 2,000 and 2,920 to 2,940, are closed to cells, and
+40 um are left east of tile 3. The four tile buses converge in the north band,
+away from the feeder macros, which block Metal1 to Metal4.
+
+7.4 Feeder band and SRAM placement
+----------------------------------
+
+Each feeder sits directly under its tile and is as wide. Its four macros take
+784.48 um from the tile's west edge, which leaves a side channel of 135.5 um on
+the east side for the vertical buses. At most about 300 wires run vertically
+there (the 128-bit halves between the two pairs and the 129-bit word to the
+tile), against about 520 tracks on Metal2 and Metal4. The macros' signal pins
+all lie on one long edge. Each pair therefore faces a logic strip, with the
+lower macro flipped (MX) and the upper one unflipped (R0). The stack from south
+to north is listed below. Macros keep a halo of 4 um on their pin edge and
+2 um elsewhere.
+
+==================== ===================== ===========================================
+Element              y (um)                Use
+==================== ===================== ===========================================
+Margin               260.00 to 268.00      above the notch and the leg
+Macro, MX            268.00 to 332.36      pair A, pins up
+Logic strip A        332.36 to 437.00      pair A registers, pairing of input words
+Macro, R0            437.00 to 501.36      pair A, pins down
+Gap                  501.36 to 516.36      backs of the pairs, closed to cells
+Macro, MX            516.36 to 580.72      pair B, pins up
+Logic strip B        580.72 to 685.36      pair B registers, hold register, output
+                                           multiplexer
+Macro, R0            685.36 to 749.72      pair B, pins down
+Clock and pin gap    749.72 to 780.00      H-tree branches, access to the tile's south
+                                           pins
+==================== ===================== ===========================================
+
+The two log macros lie along the south edge of the leg at x 130 to 832.83 and
+852.83 to 1,555.66, flipped (MX) so that their pins face a logic strip of
+about 115 um under feeders 0 and 1. The input registers of channels 0 and 1
+sit east of them, beside the notch pins. Those of channels 2 and 3 sit at the
+foot of their feeders' side channels, directly above their pins.
+
+7.5 Wiring across the tile row
+------------------------------
+
+The tile row is a wall for the top's wiring. Top nets cross it vertically only
+in the west column and the three channels, on Metal2 and Metal4 (about 40
+tracks per layer in each channel and 250 in the west column), and run over the
+tiles only east to west on Metal5 between the tile's straps. Only narrow
+traffic crosses it: the configuration bus, the log write record and the status
+bits, about 130 wires, mostly in the west column.
+
+7.6 Pin edges
+-------------
+
+The top's pins are placed on the edges listed below.
+
+============================== ===================================== ==============
+Ports                          Edge                                  Layers
+============================== ===================================== ==============
+``smp_ch0_*``, ``smp_ch1_*``   notch west edge (x = 1,990, y 0 to    Metal3, Metal5
+                               260)
+``smp_ch2_*``, ``smp_ch3_*``   notch north edge (y = 260), under the Metal2, Metal4
+                               side channels of feeders 2 and 3
+clk_acq, rst_acq_n             notch north edge beside the inner     Metal4
+                               corner (x = 1,990)
+``trig_*``                     north edge                            Metal2, Metal4
+``reg_*``, clk_reg, rst_reg_n  west edge                             Metal3, Metal5
+``scan_*``                     west edge                             Metal3, Metal5
+============================== ===================================== ==============
+
+The tile's pins follow the data flow, as listed below. The broadcast enters on
+the west edge and leaves on the east edge at identical offsets, so neighbouring
+tiles connect by straight wires across the 20 um channel.
+
+============================== ===================================== ==============
+Ports                          Edge                                  Layers
+============================== ===================================== ==============
+smp_data, smp_valid            south edge, over the feeder's side    Metal2, Metal4
+                               channel (x 790 to 915 in the tile)
+clk_acq, rst_acq_n             south edge, centre                    Metal2, Metal4
+scan_en, scan_mode             south edge, beside the clock          Metal2, Metal4
+``xing_*``, ``qual_*``         north edge                            Metal2, Metal4
+``bcast_in_*``, scan_in        west edge                             Metal3
+``bcast_out_*``, scan_out      east edge, same offsets as west       Metal3
+============================== ===================================== ==============
+
+8 Clock tree
+============
+
+8.1 Structure
+-------------
+
+``clk_acq`` enters at the inner corner of the notch and climbs the 20 um gap
+between feeders 1 and 2 to the gap under the tile row. There an H-tree branches
+at x = 1,050 and x = 2,930, next to the channels between tiles 0 and 1 and
+between tiles 2 and 3, and ends at the four tile clock pins at the centres of
+their south edges (x = 580, 1,520, 2,460 and 3,400). All four pins are thus
+at equal wire length from the root. Taps from the same gap feed the feeders,
+and taps up the west column and the channels feed the north band. ``clk_reg``
+enters on the west edge and feeds the register block and port B of the log.
+
+8.2 Skew and insertion budgets
+------------------------------
+
+The specification (Targets) allows 0.8 ns of skew across tile port registers,
+2.7 ns of insertion in the tile and 5.1 ns through the hierarchy. The skew is
+divided as below.
+
+============================== ================================================ ======
+Level                          Rule                                             Share
+============================== ================================================ ======
+Top, tile clock pins           within 0.2 ns of each other, at most 2.4 ns      0.2 ns
+                               from the root
+Tile, port registers           within 0.2 ns of the tile's port-register        0.4 ns
+                               mean, which is at most 2.5 ns from the pin
+Top, registers at tile ports   within 0.1 ns of the pin arrival plus the        0.2 ns
+                               tile's port-register mean
+Total                                                                           0.8 ns
+============================== ================================================ ======
+
+A tile register then lies at most 2.7 ns from its pin and 5.1 ns from the
+root, and two port registers in different tiles differ by at most 0.6 ns. The
+port-register mean is held to 2.5 ns, not 2.7 ns, so that its upper window
+stays inside the tile's insertion limit. The tile's skew limit of 0.6 ns
+applies to all its registers.
+
+8.3 Boundary budgets
+--------------------
+
+Paths between tiles, and between a tile and the top, are budgeted from the
+mean clock arrival at the registers. A path from one tile to the next must
+allow the window above and 5% OCV on the clock path that its two ends do not
+share, which is up to 5.1 ns on each side. The setup budget is below.
+
+============================================== =========
+Item                                           Budget
+============================================== =========
+Period                                         6.666 ns
+Setup uncertainty                              0.2 ns
+Late launch against the capture mean           0.4 ns
+OCV on the unshared clock path                 0.5 ns
+Wire across a 20 um channel                    0.1 ns
+Inside the launching tile                      2.666 ns
+Inside the capturing tile                      2.666 ns
+Spare                                          0.134 ns
+============================================== =========
+
+The tile's constraints therefore give all inputs and outputs a maximum
+delay of 3.8 ns. For hold, the launch can be 0.4 ns early and OCV adds 0.5 ns, so the
+west inputs (``bcast_in_``, ``scan_in``) get a minimum input delay of -0.9 ns.
+The south inputs come from top registers within 0.1 ns of the tile's mean and
+get -0.6 ns. Hold is repaired inside the tile, which leaves the short
+tile-to-tile wires free of delay cells. The top is timed with the tile's
+Liberty models, and flat timing of the boundary paths must agree with the
+models to within 100 ps.
+
+8.4 SRAM clock taps
+-------------------
+
+The clock pins of the feeder and log macros are driven from a branch about
+0.7 ns ahead of the leaves that reach the registers around them, as section 5.3
+explains. Hold into the macros is checked at the fast and slow corners after
+clock tree synthesis.
+
+9 Power grid
+============
+
+The supply nets are VDD and VSS. The macros' VDDARRAY! pin is joined to VDD.
+The grid layers of each level are listed below.
+
+====== ============================= ==================================================
+Level  Layer                         Use
+====== ============================= ==================================================
+Tile   Metal1 rails                  standard-cell rows
+Tile   Metal4 straps, vertical       join the rails to Metal5, 75.6 um pitch
+Tile   Metal5 straps, horizontal     supply pins of the tile, 75.6 um pitch
+Top    Metal1 rails                  standard-cell rows of the top
+Top    TopMetal1 stripes, vertical   main grid, joined straight to the rails, 75.6 um
+                                     pitch
+Top    Metal5 stripes, horizontal    over each macro only, across its Metal4 supply
+                                     pins, joined to TopMetal1
+Top    TopMetal1 to Metal5 vias      onto the tiles' Metal5 pins
+====== ============================= ==================================================
+
+Over the open core the top has no Metal5 stripes, because their via stacks
+down to the rails left no room. The tile's Metal5 straps leave most Metal5
+tracks free, and its LEF blocks Metal5 only at the straps. Top signals can
+therefore cross the tile east to west.
+TopMetal2 is left to the chip.
+
+The static IR drop limit of 3% per rail is divided between the levels, because
+their drops add. The tile may drop 1.5% from its Metal5 pins to any cell, and
+the top 1.5% from its TopMetal1 stripes to any top cell, macro pin or tile pin.
+
+10 Constraints and modes
+========================
+
+Constraints are written per level and per mode. The names used are the levels
+``trg_tile`` and ``trg_top``, the clocks ``clk_acq`` and ``clk_reg`` and the
+modes ``func`` and ``shift``. The clocks of each mode are below. Uncertainty is
+0.2 ns for setup and 0.05 ns for hold, and 5% OCV is applied at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
+
+====== ================================ =================================================
+Mode   Clocks                           Case settings
+====== ================================ =================================================
+func   clk_acq 6.666 ns, clk_reg 20 ns  scan_mode = 0, scan_en = 0
+shift  clk_acq 40 ns, clk_reg 40 ns     scan_mode = 1, scan_en = 1, rst_acq_n = 1,
+                                        rst_reg_n = 1
+====== ================================ =================================================
+
+The port budgets of the top in ``func`` mode are below. They are counted from
+the mean clock arrival at the registers.
+
+========== ======== ================== ================== ==========================
+Ports      Clock    Input delay        Output delay       Left inside
+========== ======== ================== ================== ==========================
+``smp_*``  clk_acq  0 to 2.7 ns                           3.766 ns to the register
+``trig_*`` clk_acq                     0 to 3.3 ns        3.166 ns from the register
+``reg_*``  clk_reg  0 to 10 ns         0 to 10 ns         9.8 ns each way
+========== ======== ================== ================== ==========================
+
+The tile's port budgets are those of section 8.3. The timing exceptions, each
+with its reason, are these:
+
+- The feeder's SRAM read data has a multicycle path of 2 for setup and 1 for
+  hold, from the macro clock to the capture register, because that register is
+  enabled only on the second edge after the read (section 5.1).
+- Paths between ``clk_acq`` and ``clk_reg`` are bounded by a maximum delay of
+  one ``clk_acq`` period (6.666 ns), counted without clock latency, and are not
+  cut. The held address, data and read data are stable for at least two edges
+  of the receiving clock before they are copied.
+- In ``func`` mode the reset ports reach only the clear pins of their reset
+  synchronizers, and that path is declared false, because the synchronizer
+  releases the domain in its clock. The synchronized resets are timed for
+  recovery and removal.
+
+11 Test
+=======
+
+Every flip-flop is a scan flip-flop, and each chain holds flip-flops of one
+clock domain only. The chains are stitched by location, with the scan ports
+declared in the RTL of both levels. The chains at the top are listed below.
+
+===== ======== ====================================================================
+Chain Clock    Content and route
+===== ======== ====================================================================
+0     clk_acq  half of each tile's flip-flops, scan_in west, through tiles 0 to 3,
+               back to the west edge
+1     clk_acq  the other half of each tile's flip-flops, same route
+2     clk_acq  the top's clk_acq flip-flops
+3     clk_reg  the top's clk_reg flip-flops
+===== ======== ====================================================================
+
+Each tile has two chains, entering on its west edge and leaving on its east
+edge. The clock gates are sg13g2_slgcp_1 with their test enable on
+``scan_mode``, so they stay open in both shift and capture. In scan mode the
+reset synchronizers pass their reset ports through, and the shift constraints
+hold both reset ports inactive. The SRAMs are not on the chains, and their BIST
+ports are tied inactive.
+
+The top-level testbench prints ``FIGURE channel_samples_per_cycle``,
+``FIGURE interpolated_per_threshold_cycle`` and
+``FIGURE trigger_latency_cycles`` from its sustained workload run
+(``test=workload``).
