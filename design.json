@@ -1,0 +1,79 @@
+{
+  "top": "trg_top",
+  "files": [
+    "rtl/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_acq",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_acq_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "trg_tb",
+    "files": [
+      "tb/trg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/trg_tb"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=overrun",
+      "+test=runt_width",
+      "+test=pattern",
+      "+test=gaps",
+      "+test=deskew",
+      "+test=config_flight",
+      "+test=log",
+      "+test=arm",
+      "+test=reset_acq",
+      "+test=reset_reg",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/trg_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "trg_tile"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/trg_top/config.tcl",
+    "sdc": [
+      "constraints/trg_top.func.sdc",
+      "constraints/trg_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trigger_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,50 @@
+# ============================================================================
+# trg_top.toml : sign-off configuration of the top partition
+# ============================================================================
+
+include  = "signoff/trg_top.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/trg_top/synth.v"
+def   = "build/trg_top/final.def"
+gds   = "build/trg_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trg_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened tile
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "trg_tile"
+lef  = "build/trg_tile/views/trg_tile.lef"
+gds  = "build/trg_tile/final.gds"
+lib  = { slow = "build/trg_tile/views/trg_tile_slow.lib", typical = "build/trg_tile/views/trg_tile_typ.lib", fast = "build/trg_tile/views/trg_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flops and stitched by location in the layout flow"

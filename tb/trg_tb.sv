@@ -1,0 +1,928 @@
+// ============================================================================
+// trg_tb.sv : self-checking testbench of trg_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module trg_tb;
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  localparam int MAX_SAMPLES  = 16384;
+  localparam int MAX_TRIGGERS = 8192;
+  localparam int MAX_OPS      = 4096;
+  localparam int MAX_PARAMS   = 64;
+  localparam int MAX_WINDOW   = 2048;
+
+  // parameter words
+  localparam int P_SEGMENTS     = 0;
+  localparam int P_OPS          = 1;
+  localparam int P_WATCHDOG     = 2;
+  localparam int P_WINDOW_FIRST = 3;
+  localparam int P_WINDOW_LAST  = 4;
+  localparam int P_FIGURES      = 5;
+  localparam int P_SEGMENT      = 8;
+
+  // script operations
+  localparam int OP_END       = 0;
+  localparam int OP_WRITE     = 1;
+  localparam int OP_READ      = 2;
+  localparam int OP_TIMEBASE  = 3;
+  localparam int OP_LOG_DUMP  = 4;
+  localparam int OP_LOG_RUN   = 5;
+  localparam int OP_WAIT      = 6;
+  localparam int OP_REG_RESET = 7;
+  localparam int OP_ACQ_RESET = 8;
+  localparam int OP_LOG_LIVE  = 9;
+
+  // flags of OP_ACQ_RESET
+  localparam int ACQ_RESET_WAITING = 1;
+  localparam int ACQ_RESET_DURING  = 2;
+  localparam int ACQ_RESET_AFTER   = 4;
+
+  // registers
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS      = 16'h0001;
+  localparam logic [15:0] ADDR_CMD         = 16'h0002;
+  localparam logic [15:0] ADDR_TIMEBASE_LO = 16'h0003;
+  localparam logic [15:0] ADDR_TIMEBASE_HI = 16'h0004;
+  localparam logic [15:0] ADDR_LOG_COUNT   = 16'h0009;
+  localparam logic [15:0] ADDR_LOG_CLEAR   = 16'h000A;
+  localparam logic [15:0] ADDR_LOG         = 16'h1000;
+  localparam logic [15:0] ADDR_UNUSED      = 16'h7FFF;
+  localparam logic [31:0] ID_VALUE         = 32'h42575447;
+
+  localparam int ACK_LIMIT = 64;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         clk_acq;
+  logic         rst_acq_n;
+  logic         clk_reg;
+  logic         rst_reg_n;
+  logic [127:0] smp_ch0_data;
+  logic [127:0] smp_ch1_data;
+  logic [127:0] smp_ch2_data;
+  logic [127:0] smp_ch3_data;
+  logic         smp_ch0_valid;
+  logic         smp_ch1_valid;
+  logic         smp_ch2_valid;
+  logic         smp_ch3_valid;
+  logic         trig_valid;
+  logic [47:0]  trig_cycle;
+  logic [3:0]   trig_lane;
+  logic [4:0]   trig_frac;
+  logic [1:0]   trig_kind;
+  logic [1:0]   trig_channel;
+  logic         trig_overrun;
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [3:0]   scan_in;
+  logic [3:0]   scan_out;
+
+  trg_top dut (
+    .clk_acq       (clk_acq),
+    .rst_acq_n     (rst_acq_n),
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    .smp_ch0_data  (smp_ch0_data),
+    .smp_ch1_data  (smp_ch1_data),
+    .smp_ch2_data  (smp_ch2_data),
+    .smp_ch3_data  (smp_ch3_data),
+    .smp_ch0_valid (smp_ch0_valid),
+    .smp_ch1_valid (smp_ch1_valid),
+    .smp_ch2_valid (smp_ch2_valid),
+    .smp_ch3_valid (smp_ch3_valid),
+    .trig_valid    (trig_valid),
+    .trig_cycle    (trig_cycle),
+    .trig_lane     (trig_lane),
+    .trig_frac     (trig_frac),
+    .trig_kind     (trig_kind),
+    .trig_channel  (trig_channel),
+    .trig_overrun  (trig_overrun),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string        test;
+  string        folder;
+  real          acq_period;
+  real          reg_period;
+
+  logic [31:0]  params   [0:MAX_PARAMS-1];
+  logic [527:0] samples  [0:MAX_SAMPLES-1];
+  logic [127:0] expected [0:MAX_TRIGGERS-1];
+  logic [191:0] script   [0:MAX_OPS-1];
+
+  bit           seen_ok  [0:MAX_TRIGGERS-1];
+  bit           logged   [0:MAX_TRIGGERS-1];
+  logic [63:0]  seen_record [0:MAX_TRIGGERS-1];
+  int           seen_edge   [0:MAX_TRIGGERS-1];
+  bit           covered  [0:3][0:MAX_WINDOW-1];
+
+  // acquisition side
+  int  acq_high;
+  int  acq_cycle;
+  int  acq_edges;
+  int  acq_reset_edges;
+  bit  acq_check_on;
+
+  // current segment
+  int  segment;
+  bit  segment_active;
+  int  sample_offset;
+  int  sample_count;
+  int  trigger_offset;
+  int  trigger_count;
+  int  trigger_index;
+  int  latency;
+
+  // register side
+  bit  reg_check_on;
+  int  reg_reset_edges;
+  bit  req_at_edge;
+  logic [15:0] addr_at_edge;
+  bit  rst_reg_at_edge;
+  bit  ack_before;
+  int  reg_accesses;
+
+  // log clear times, in acquisition cycles
+  int  clear_req_cycle;
+  int  clear_ack_cycle;
+
+  int  errors;
+  bit  finishing;
+  bit  trace;
+
+  // ==========================================================================
+  // Failure report
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    if (errors == 0) begin
+      $display("[%0t] %0s: %0s", $time, test, message);
+      $display("BENCH FAIL");
+    end
+    errors++;
+    $finish;
+  endtask
+
+  function automatic string record_text(input logic [63:0] record);
+    return $sformatf("cycle %0d lane %0d frac %0d kind %0d channel %0d overrun %0d",
+                     record[47:0], record[51:48], record[56:52], record[58:57], record[60:59], record[61]);
+  endfunction
+
+  // ==========================================================================
+  // Loading
+  // ==========================================================================
+
+  initial begin
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    acq_period = 6.666;
+    void'($value$plusargs("period_ns=%f", acq_period));
+    reg_period = 20.0;
+    trace = $test$plusargs("trace");
+    folder = {"tests/cases/trg_tb/", test};
+
+    for (int i = 0; i < MAX_PARAMS; i++)
+      params[i] = 32'd0;
+    $readmemh({folder, "/params.mem"}, params);
+    $readmemh({folder, "/samples.mem"}, samples);
+    $readmemh({folder, "/triggers.mem"}, expected);
+    $readmemh({folder, "/script.mem"}, script);
+
+    if (params[P_SEGMENTS] == 32'd0) begin
+      $display("no case files under %0s", folder);
+      fail("case files missing");
+    end
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk_acq = 1'b0;
+    #0.5;
+    forever #(acq_period / 2.0) clk_acq = ~clk_acq;
+  end
+
+  // clk_reg starts out of phase with clk_acq, asynchronous from then on
+  initial begin
+    clk_reg = 1'b0;
+    #1.9;
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+  end
+
+  // ==========================================================================
+  // Acquisition edges
+  // ==========================================================================
+
+  // Inputs change and outputs are checked on falling edges, so that no
+  // value the design samples changes at its active edge.
+
+  always @(posedge clk_acq) begin
+    acq_edges++;
+    if (rst_acq_n !== 1'b1) begin
+      acq_high = 0;
+      acq_reset_edges++;
+      if (acq_reset_edges >= 2)
+        acq_check_on = 1'b1;
+    end else begin
+      acq_high++;
+    end
+    acq_cycle = acq_high - 3;
+    if (acq_edges > params[P_WATCHDOG] && params[P_WATCHDOG] != 0 && !finishing)
+      fail($sformatf("watchdog: %0d clk_acq cycles without an end of run", acq_edges));
+  end
+
+  // ==========================================================================
+  // Sample driver
+  // ==========================================================================
+
+  // Before edge 0 the pins carry valid noise, which the feeders must not take.
+  always @(negedge clk_acq) begin
+    int           next_edge;
+    logic [527:0] word;
+
+    next_edge = acq_high - 2;
+    word = '0;
+    if (segment_active && next_edge >= 0 && next_edge < sample_count) begin
+      word = samples[sample_offset + next_edge];
+    end else if (next_edge < 0) begin
+      for (int k = 0; k < 4; k++)
+        word[132 * k +: 129] = {1'b1, $urandom, $urandom, $urandom, $urandom};
+    end
+    smp_ch0_data  = word[127:0];
+    smp_ch0_valid = word[128];
+    smp_ch1_data  = word[259:132];
+    smp_ch1_valid = word[260];
+    smp_ch2_data  = word[391:264];
+    smp_ch2_valid = word[392];
+    smp_ch3_data  = word[523:396];
+    smp_ch3_valid = word[524];
+  end
+
+  // ==========================================================================
+  // Trigger monitor
+  // ==========================================================================
+
+  always @(negedge clk_acq) begin
+    logic [63:0]  record;
+    logic [127:0] entry;
+    int           measured;
+
+    if (acq_check_on && !finishing) begin
+      record = {2'b00, trig_overrun, trig_channel, trig_kind, trig_frac, trig_lane, trig_cycle};
+      if (trig_valid === 1'b0) begin
+        if (record !== 64'd0)
+          fail($sformatf("trig_ fields not 0 while trig_valid is 0: %0s", record_text(record)));
+      end else if (trig_valid !== 1'b1) begin
+        fail("trig_valid is unknown");
+      end else if (!segment_active || acq_high == 0) begin
+        fail($sformatf("trigger while clk_acq is in reset: %0s", record_text(record)));
+      end else if (trigger_index >= trigger_count) begin
+        fail($sformatf("unexpected trigger %0d at edge %0d: %0s", trigger_index, acq_cycle, record_text(record)));
+      end else begin
+        entry = expected[trigger_offset + trigger_index];
+        if (record !== entry[63:0])
+          fail($sformatf("trigger %0d at edge %0d: expected %0s, got %0s", trigger_index, acq_cycle,
+                         record_text(entry[63:0]), record_text(record)));
+        measured = acq_cycle - int'(trig_cycle) + 1;
+        if (latency == 0) begin
+          latency = measured;
+          if (latency < 1 || latency > 21)
+            fail($sformatf("trigger latency %0d registers, limit 21", latency));
+        end else if (measured != latency) begin
+          fail($sformatf("trigger %0d (%0s) came after %0d registers, earlier ones after %0d",
+                         trigger_index, record_text(record), measured, latency));
+        end
+        seen_ok[trigger_offset + trigger_index] = 1'b1;
+        seen_record[trigger_index] = record;
+        seen_edge[trigger_index] = acq_cycle;
+        trigger_index++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register port monitor
+  // ==========================================================================
+
+  always @(posedge clk_reg) begin
+    req_at_edge = reg_req;
+    addr_at_edge = reg_addr;
+    rst_reg_at_edge = rst_reg_n;
+    if (rst_reg_n !== 1'b1) begin
+      reg_reset_edges++;
+      if (reg_reset_edges >= 2)
+        reg_check_on = 1'b1;
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (reg_check_on && !finishing) begin
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+        fail("reg_ack is unknown");
+      if (reg_ack === 1'b0 && reg_rdata !== 32'd0)
+        fail($sformatf("reg_rdata is %h while reg_ack is 0", reg_rdata));
+      if (!rst_reg_at_edge && reg_ack !== 1'b0)
+        fail("reg_ack high during the clk_reg reset");
+      if (reg_ack === 1'b1 && !ack_before && !req_at_edge)
+        fail("reg_ack rose without a request");
+      if (!rst_acq_n && reg_ack === 1'b1 && !ack_before && addr_at_edge < ADDR_LOG && addr_at_edge != ADDR_ID)
+        fail($sformatf("access to %h acknowledged while clk_acq is in reset", addr_at_edge));
+      ack_before = (reg_ack === 1'b1);
+    end
+  end
+
+  // ==========================================================================
+  // Segments
+  // ==========================================================================
+
+  task automatic segment_open();
+    int base;
+
+    base = P_SEGMENT + 4 * segment;
+    sample_offset  = int'(params[base]);
+    sample_count   = int'(params[base + 1]);
+    trigger_offset = int'(params[base + 2]);
+    trigger_count  = int'(params[base + 3]);
+    trigger_index  = 0;
+    segment_active = 1'b1;
+  endtask
+
+  // A reset of clk_acq cuts a segment short. The triggers seen must be
+  // exactly the model's that were due by the last edge before the reset.
+  task automatic segment_close();
+    int cut;
+    int due;
+    int used;
+    logic [127:0] entry;
+
+    segment_active = 1'b0;
+    cut = acq_cycle;
+    used = (latency == 0) ? 20 : latency;
+    due = 0;
+    for (int i = 0; i < trigger_count; i++) begin
+      entry = expected[trigger_offset + i];
+      if (int'(entry[47:0]) + used - 1 <= cut)
+        due++;
+    end
+    if (trigger_index != due)
+      fail($sformatf("segment %0d cut at edge %0d: %0d triggers seen, %0d due", segment, cut, trigger_index, due));
+    segment++;
+  endtask
+
+  // ==========================================================================
+  // Register accesses
+  // ==========================================================================
+
+  task automatic wait_ack(input logic level, input int limit, input string what);
+    int count;
+
+    count = 0;
+    while (reg_ack !== level) begin
+      @(negedge clk_reg);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%0s: reg_ack did not go to %0d within %0d clk_reg cycles", what, level, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic request(input logic write, input logic [15:0] addr, input logic [31:0] data);
+    reg_addr  = addr;
+    reg_we    = write;
+    reg_wdata = write ? data : 32'd0;
+    reg_req   = 1'b1;
+  endtask
+
+  // Completes an access whose request is already raised. The host changes
+  // its outputs once it has seen the acknowledge, which the protocol allows.
+  task automatic complete(input int limit, output logic [31:0] data);
+    string what;
+
+    what = $sformatf("%0s of %h", reg_we ? "write" : "read", reg_addr);
+    @(negedge clk_reg);
+    wait_ack(1'b1, limit, what);
+    data = reg_rdata;
+    if (reg_we && data !== 32'd0)
+      fail($sformatf("%0s returned reg_rdata %h", what, data));
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = ADDR_UNUSED;
+    reg_wdata = 32'd0;
+    @(negedge clk_reg);
+    wait_ack(1'b0, limit, what);
+    @(negedge clk_reg);
+    reg_accesses++;
+  endtask
+
+  task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output int req_cycle, output int ack_cycle);
+    request(write, addr, wdata);
+    req_cycle = acq_cycle;
+    complete(ACK_LIMIT, rdata);
+    ack_cycle = acq_cycle;
+  endtask
+
+  task automatic read_check(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    int          req_cycle;
+    int          ack_cycle;
+
+    access(1'b0, addr, 32'd0, data, req_cycle, ack_cycle);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%0s: read of %h gave %h, expected %h (mask %h)", what, addr, data, value, mask));
+  endtask
+
+  // ==========================================================================
+  // Log checks
+  // ==========================================================================
+
+  // Odd records are read high word first, which the port must allow.
+  task automatic read_record(input int index, output logic [63:0] record);
+    logic [31:0] low;
+    logic [31:0] high;
+    int          req_cycle;
+    int          ack_cycle;
+
+    if (index % 2 == 1)
+      access(1'b0, ADDR_LOG + 16'(2 * index + 1), 32'd0, high, req_cycle, ack_cycle);
+    access(1'b0, ADDR_LOG + 16'(2 * index), 32'd0, low, req_cycle, ack_cycle);
+    if (index % 2 == 0)
+      access(1'b0, ADDR_LOG + 16'(2 * index + 1), 32'd0, high, req_cycle, ack_cycle);
+    record = {high, low};
+  endtask
+
+  task automatic check_above_count(input int count);
+    logic [63:0] record;
+
+    if (count < 256) begin
+      read_record(count, record);
+      if (record !== 64'd0)
+        fail($sformatf("log record %0d at the count reads %h, expected 0", count, record));
+      read_record(255, record);
+      if (record !== 64'd0)
+        fail($sformatf("log record 255 above the count %0d reads %h, expected 0", count, record));
+    end
+  endtask
+
+  task automatic log_dump(input int count, input int first, input int stride);
+    logic [63:0]  record;
+    logic [127:0] entry;
+    int           index;
+
+    // LOG_COUNT last, since every clk_acq access reloads the count copy
+    read_check(ADDR_STATUS, (count == 256) ? 32'd4 : 32'd0, 32'd4, "STATUS.log_full");
+    read_check(ADDR_LOG_COUNT, 32'(count), 32'hFFFFFFFF, "LOG_COUNT");
+    index = 0;
+    while (index < count) begin
+      read_record(index, record);
+      entry = expected[trigger_offset + first + index];
+      if (record !== entry[63:0])
+        fail($sformatf("log record %0d: expected %0s, got %h", index, record_text(entry[63:0]), record));
+      logged[trigger_offset + first + index] = 1'b1;
+      if (index == count - 1)
+        index = count;
+      else if (index + stride >= count)
+        index = count - 1;
+      else
+        index += stride;
+    end
+    check_above_count(count);
+  endtask
+
+  // The log after a clear among triggers must hold a contiguous run of the
+  // trigger sequence that starts near the clear.
+  task automatic log_run();
+    logic [31:0] data;
+    logic [63:0] record;
+    int          count;
+    int          first;
+    int          lowest;
+    int          highest;
+    int          req_cycle;
+    int          ack_cycle;
+
+    access(1'b0, ADDR_LOG_COUNT, 32'd0, data, req_cycle, ack_cycle);
+    count = int'(data[8:0]);
+    if (data[31:9] !== 23'd0 || count > 256)
+      fail($sformatf("LOG_COUNT reads %h", data));
+
+    lowest = trigger_index;
+    highest = trigger_index;
+    for (int i = trigger_index - 1; i >= 0; i--)
+      if (seen_edge[i] >= clear_req_cycle - 4)
+        lowest = i;
+    for (int i = trigger_index - 1; i >= 0; i--)
+      if (seen_edge[i] > clear_ack_cycle + 4)
+        highest = i;
+    if (count == 0) begin
+      if (highest != trigger_index)
+        fail($sformatf("log empty after the clear, but trigger %0d came %0d cycles after it",
+                       highest, seen_edge[highest] - clear_ack_cycle));
+      return;
+    end
+
+    read_record(0, record);
+    first = -1;
+    for (int i = lowest; i <= highest && i < trigger_index; i++)
+      if (first < 0 && seen_record[i] === record)
+        first = i;
+    if (first < 0) begin
+      fail($sformatf("log record 0 after the clear (%0s) is none of triggers %0d to %0d",
+                     record_text(record), lowest, highest));
+      return;
+    end
+    if (count != ((trigger_index - first > 256) ? 256 : trigger_index - first))
+      fail($sformatf("log holds %0d records from trigger %0d of %0d", count, first, trigger_index));
+    for (int i = 1; i < count; i++) begin
+      read_record(i, record);
+      if (record !== seen_record[first + i])
+        fail($sformatf("log record %0d after the clear: expected %0s, got %h", i,
+                       record_text(seen_record[first + i]), record));
+    end
+    check_above_count(count);
+    $display("log after the clear holds triggers %0d to %0d", first, first + count - 1);
+  endtask
+
+  // A read of the log while triggers arrive. The count must lie between the
+  // triggers seen before the request and those seen by the acknowledge, and
+  // records at and above it read 0 although they are being written.
+  task automatic log_live(input int first, input int stride);
+    logic [31:0]  data;
+    logic [63:0]  record;
+    logic [127:0] entry;
+    int           count;
+    int           least;
+    int           most;
+    int           index;
+    int           req_cycle;
+    int           ack_cycle;
+
+    access(1'b0, ADDR_LOG_COUNT, 32'd0, data, req_cycle, ack_cycle);
+    count = int'(data[8:0]);
+    least = 0;
+    most = 0;
+    for (int i = first; i < trigger_index; i++) begin
+      if (seen_edge[i] <= req_cycle - 2)
+        least++;
+      if (seen_edge[i] <= ack_cycle + 2)
+        most++;
+    end
+    if (least > 256)
+      least = 256;
+    if (most > 256)
+      most = 256;
+    if (data[31:9] !== 23'd0 || count < least || count > most)
+      fail($sformatf("LOG_COUNT reads %0d while triggers arrive, expected %0d to %0d", data, least, most));
+
+    index = 0;
+    while (index < count) begin
+      read_record(index, record);
+      entry = expected[trigger_offset + first + index];
+      if (record !== entry[63:0])
+        fail($sformatf("log record %0d: expected %0s, got %h", index, record_text(entry[63:0]), record));
+      index += stride;
+    end
+    for (int i = count; i < count + 2 && i < 256; i++) begin
+      read_record(i, record);
+      if (record !== 64'd0)
+        fail($sformatf("log record %0d at or above the count %0d reads %h, expected 0", i, count, record));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets of one domain
+  // ==========================================================================
+
+  // An access with rst_reg_n asserted in the given phase of its handshake:
+  // 1 and 2 cycles after the request, 3 with the acknowledge seen and the
+  // request still high, 4 after the request fell, 5 after the acknowledge fell.
+  // After a read, another register may be read back, with data its value.
+  task automatic reg_reset_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                                  input logic [31:0] old, input int phase, input int length,
+                                  input logic [15:0] other);
+    logic [31:0] value;
+
+    request(write, addr, data);
+    case (phase)
+      1: @(posedge clk_reg);
+      2: repeat (2) @(posedge clk_reg);
+      default: begin
+        @(negedge clk_reg);
+        wait_ack(1'b1, ACK_LIMIT, "access before a clk_reg reset");
+        if (phase >= 4) begin
+          reg_req = 1'b0;
+          if (phase == 5) begin
+            @(negedge clk_reg);
+            wait_ack(1'b0, ACK_LIMIT, "access before a clk_reg reset");
+          end
+        end
+        @(posedge clk_reg);
+      end
+    endcase
+    #1;
+    rst_reg_n = 1'b0;
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = ADDR_UNUSED;
+    reg_wdata = 32'd0;
+    repeat (length) @(negedge clk_reg);
+
+    // the read-back is requested in the first clk_reg cycle after the reset
+    rst_reg_n = 1'b1;
+    request(1'b0, (!write && other != 16'd0) ? other : addr, 32'd0);
+    complete(ACK_LIMIT, value);
+    if (!write && other != 16'd0 && value !== data)
+      fail($sformatf("clk_reg reset in phase %0d of a read of %h: %h then reads %h, expected %h",
+                     phase, addr, other, value, data));
+    else if (!write && other == 16'd0 && value !== old)
+      fail($sformatf("clk_reg reset in phase %0d of a read of %h: read again gives %h, expected %h",
+                     phase, addr, value, old));
+    else if (value !== old && value !== data)
+      fail($sformatf("clk_reg reset in phase %0d of a write of %h to %h: reads %h, expected %h or %h",
+                     phase, data, addr, value, old, data));
+    else if (write)
+      $display("clk_reg reset in phase %0d: write to %h %0s", phase, addr, (value === data) ? "done" : "dropped");
+  endtask
+
+  task automatic acq_reset(input int flags, input logic [15:0] addr, input logic [31:0] data,
+                           input logic [31:0] value, input int length);
+    logic [31:0] result;
+
+    // Assert just after a falling edge, when the monitor has taken every
+    // trigger registered so far, so that the cut is exact.
+    if (flags & ACQ_RESET_WAITING)
+      request(1'b1, addr, data);
+    @(negedge clk_acq);
+    #1;
+    rst_acq_n = 1'b0;
+    segment_close();
+    $display("clk_acq reset at edge %0d of segment %0d", acq_cycle, segment - 1);
+
+    @(negedge clk_reg);
+    if (flags & ACQ_RESET_DURING) begin
+      read_check(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID during the clk_acq reset");
+      read_check(ADDR_LOG, 32'd0, 32'hFFFFFFFF, "log during the clk_acq reset");
+      read_check(ADDR_LOG + 16'd1, 32'd0, 32'hFFFFFFFF, "log during the clk_acq reset");
+    end
+    repeat (length) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0)
+        fail("access acknowledged while clk_acq is in reset");
+    end
+
+    @(negedge clk_acq);
+    rst_acq_n = 1'b1;
+    segment_open();
+
+    if (flags & ACQ_RESET_WAITING)
+      complete(ACK_LIMIT, result);
+    if (!(flags & (ACQ_RESET_WAITING | ACQ_RESET_AFTER)))
+      @(negedge clk_reg);
+    if (flags & ACQ_RESET_AFTER) begin
+      @(negedge clk_reg);
+      request(1'b0, addr, 32'd0);
+      complete(ACK_LIMIT, result);
+      if (result !== value)
+        fail($sformatf("read of %h in the first clk_reg cycle after the clk_acq reset gave %h, expected %h",
+                       addr, result, value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Script
+  // ==========================================================================
+
+  task automatic wait_cycle(input int cycle);
+    while (acq_cycle < cycle || !segment_active || acq_high < 3)
+      @(negedge clk_reg);
+  endtask
+
+  task automatic run_op(input logic [191:0] op);
+    int          code;
+    int          flags;
+    int          latest;
+    int          start;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] aux;
+    logic [31:0] result;
+    int          req_cycle;
+    int          ack_cycle;
+
+    code   = int'(op[7:0]);
+    flags  = int'(op[15:8]);
+    latest = int'(op[31:16]);
+    start  = int'(op[63:32]);
+    addr  = op[79:64];
+    data  = op[127:96];
+    value = op[159:128];
+    aux   = op[191:160];
+    if (code != OP_ACQ_RESET)
+      wait_cycle(start);
+    if (trace)
+      $display("[%0t] cycle %0d: operation %0d at %h", $time, acq_cycle, code, addr);
+    if (latest != 0 && acq_cycle > latest)
+      fail($sformatf("script late: operation %0d started at cycle %0d, latest %0d", code, acq_cycle, latest));
+
+    case (code)
+      OP_WRITE: begin
+        if (addr == ADDR_CMD && aux != 0 && acq_cycle > int'(aux))
+          fail($sformatf("script late: CMD %h requested at cycle %0d, latest %0d", data, acq_cycle, aux));
+        access(1'b1, addr, data, result, req_cycle, ack_cycle);
+        if (addr == ADDR_LOG_CLEAR) begin
+          clear_req_cycle = req_cycle;
+          clear_ack_cycle = ack_cycle;
+        end
+      end
+      OP_READ:
+        read_check(addr, value, aux, "read");
+      OP_TIMEBASE: begin
+        access(1'b0, ADDR_TIMEBASE_LO, 32'd0, result, req_cycle, ack_cycle);
+        if (int'(result) < req_cycle - 4 || int'(result) > ack_cycle + 4)
+          fail($sformatf("TIMEBASE_LO reads %0d, requested at cycle %0d and acknowledged at %0d",
+                         result, req_cycle, ack_cycle));
+        read_check(ADDR_TIMEBASE_HI, 32'd0, 32'hFFFFFFFF, "TIMEBASE_HI");
+      end
+      OP_LOG_DUMP:
+        log_dump(int'(data), int'(value), (aux == 0) ? 1 : int'(aux));
+      OP_LOG_RUN:
+        log_run();
+      OP_LOG_LIVE:
+        log_live(int'(data), (aux == 0) ? 1 : int'(aux));
+      OP_WAIT, OP_END: ;
+      OP_REG_RESET:
+        reg_reset_access(flags[0] == 0, addr, data, value, int'(aux[15:0]), (flags[7:1] == 0) ? 4 : int'(flags[7:1]),
+                         aux[31:16]);
+      OP_ACQ_RESET: begin
+        wait_cycle(start);
+        acq_reset(flags, addr, data, value, int'(aux));
+      end
+      default:
+        fail($sformatf("unknown script operation %0d", code));
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  task automatic report_figures();
+    logic [127:0] entry;
+    int           first;
+    int           last;
+    int           span;
+    int           fewest;
+    int           count;
+    int           deepest;
+
+    first = int'(params[P_WINDOW_FIRST]);
+    last  = int'(params[P_WINDOW_LAST]);
+    span  = last - first + 1;
+    for (int i = 0; i < int'(params[P_SEGMENT + 3]); i++) begin
+      entry = expected[i];
+      if (entry[74] && seen_ok[i] && logged[i])
+        for (int c = int'(entry[95:80]); c <= int'(entry[111:96]); c++)
+          if (c >= first && c <= last)
+            covered[entry[73:72]][c - first] = 1'b1;
+    end
+    fewest = span;
+    for (int k = 0; k < 4; k++) begin
+      count = 0;
+      for (int c = 0; c < span; c++)
+        count += covered[k][c];
+      if (count < fewest)
+        fewest = count;
+    end
+    if (fewest == span)
+      $display("FIGURE channel_samples_per_cycle 16");
+    else
+      $display("FIGURE channel_samples_per_cycle %0.3f", 16.0 * fewest / span);
+
+    deepest = 0;
+    for (int i = 0; i < int'(params[P_SEGMENT + 3]); i++) begin
+      entry = expected[i];
+      if (seen_ok[i] && entry[71:64] != 0 && entry[56:52] != 0 && int'(entry[71:64]) > deepest)
+        deepest = int'(entry[71:64]);
+    end
+    $display("FIGURE interpolated_per_threshold_cycle %0d", deepest);
+    $display("FIGURE trigger_latency_cycles %0d", latency);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    int ops;
+
+    rst_acq_n = 1'b0;
+    rst_reg_n = 1'b0;
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = 16'd0;
+    reg_wdata = 32'd0;
+    scan_en   = 1'b0;
+    scan_mode = 1'b0;
+    scan_in   = 4'd0;
+    smp_ch0_data = '0;
+    smp_ch1_data = '0;
+    smp_ch2_data = '0;
+    smp_ch3_data = '0;
+    smp_ch0_valid = 1'b0;
+    smp_ch1_valid = 1'b0;
+    smp_ch2_valid = 1'b0;
+    smp_ch3_valid = 1'b0;
+    acq_high = 0;
+    acq_cycle = -3;
+    acq_edges = 0;
+    acq_reset_edges = 0;
+    acq_check_on = 1'b0;
+    reg_check_on = 1'b0;
+    reg_reset_edges = 0;
+    req_at_edge = 1'b0;
+    addr_at_edge = 16'd0;
+    rst_reg_at_edge = 1'b0;
+    ack_before = 1'b0;
+    reg_accesses = 0;
+    segment = 0;
+    segment_active = 1'b0;
+    sample_offset = 0;
+    sample_count = 0;
+    trigger_offset = 0;
+    trigger_count = 0;
+    trigger_index = 0;
+    latency = 0;
+    clear_req_cycle = 0;
+    clear_ack_cycle = 0;
+    errors = 0;
+    finishing = 1'b0;
+    for (int i = 0; i < MAX_TRIGGERS; i++) begin
+      seen_ok[i] = 1'b0;
+      logged[i] = 1'b0;
+      seen_record[i] = 64'd0;
+      seen_edge[i] = 0;
+    end
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < MAX_WINDOW; c++)
+        covered[k][c] = 1'b0;
+
+    // both resets, released on falling edges
+    repeat (6) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    @(negedge clk_acq);
+    rst_acq_n = 1'b1;
+    segment_open();
+
+    ops = int'(params[P_OPS]);
+    for (int i = 0; i < ops && errors == 0; i++)
+      run_op(script[i]);
+
+    // drain the last segment
+    while (acq_cycle < sample_count)
+      @(negedge clk_acq);
+    repeat (4) @(negedge clk_acq);
+    if (trigger_index != trigger_count)
+      fail($sformatf("%0d triggers seen, %0d expected", trigger_index, trigger_count));
+
+    finishing = 1'b1;
+    if (params[P_FIGURES] != 0)
+      report_figures();
+    $display("%0s: %0d segments, %0d triggers in the last, %0d register accesses, latency %0d",
+             test, segment + 1, trigger_count, reg_accesses, latency);
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
