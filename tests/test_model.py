@@ -27,7 +27,11 @@ def flat(value):
     return (1, [value] * 16)
 
 
-def tile(words, config, marks=None, n=N_DEFAULT):
+# The hand-worked cases count crossings against N = 6.
+N_WORKED = 6
+
+
+def tile(words, config, marks=None, n=N_WORKED):
     return simulate_tile(words, marks or {}, {0: config}, n=n)
 
 
@@ -36,7 +40,7 @@ def block(channels, commands, cycles=None):
     length = max(len(words) for words in channels)
     samples = [list(words) + [flat(0)] * (length - len(words)) for words in channels]
     samples += [[flat(0)] * length for _ in range(4 - len(samples))]
-    return simulate(samples, commands, cycles=cycles)
+    return simulate(samples, commands, n=N_WORKED, cycles=cycles)
 
 
 def config(channels, **merge):
@@ -647,5 +651,5 @@ def test_block_and_tile_agree():
     result = block([random_words(generator, 100)], commands)
     marks = {0: CMD_APPLY, 30: CMD_ARM, 60: CMD_APPLY, 61: 4}
     configs = {0: first.channels[0], 60: second.channels[0]}
-    bundles = simulate_tile(result.words[0], marks, configs, flush=True)
+    bundles = simulate_tile(result.words[0], marks, configs, n=N_WORKED, flush=True)
     assert bundles == result.bundles[0]
