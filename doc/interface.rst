@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and behaviour at the boundary
 .. ===========================================================================
 
-=====================================
+======================================
 Bronzewing-TRG interface specification
-=====================================
+======================================
 
 1 Overview
 ==========
@@ -329,12 +329,18 @@ reaches ``clk_acq``, in every tile, the feeders and the merge at once:
 - ``ARM``: the engine is armed at the start of cycle c (section 8.3).
 - ``STOP``: the engine is disarmed at the start of cycle c.
 
-A write to ``CMD`` replaces a command that has not taken effect yet. The host
-chooses T at least 64 cycles after the value read from ``TIMEBASE_LO``, or the
-command waits for the next time the low 16 bits match. A shadow write made
-after a ``CMD`` write and before its cycle may or may not be included, so the
-host writes the shadows first. ``STATUS.pending`` is 1 from the ``CMD`` write
-until the command takes effect.
+A command is committed 32 cycles before the cycle it acts on, and from then on
+it takes effect whatever is written later. A write to ``CMD`` replaces a
+command that has not been committed, and a write with none of bits 16 to 18
+set cancels it. The host chooses T at least 256 cycles after the value read
+from ``TIMEBASE_LO``, which covers the register handshake in both directions
+and the commit lead, or the command waits for the next time the low 16 bits
+match (65,536 cycles later). A shadow write taken in ``clk_acq`` after a ``CMD``
+write and before its cycle may or may not be included, so the host writes the
+shadows first. A shadow write taken at a ``clk_acq`` edge after the command's
+cycle c (edge c is the edge at which the word of cycle c enters the tiles) is
+never included, in the tiles, the feeders or the merge. ``STATUS.pending`` is 1 from a ``CMD`` write with a command bit until
+the command takes effect, and 0 after a cancel.
 
 7.3 Register map
 ----------------
