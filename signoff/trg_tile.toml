@@ -31,3 +31,46 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flops and stitched by location in the layout flow"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile
+# ----------------------------------------------------------------------------
+
+# Derived in constraints/trg_tile.func.sdc from the clock plan: the launching
+# and capturing registers of a boundary path lie within 0.4 ns of each
+# other's mean, with 5% OCV on the unshared clock and the channel wire.
+
+[[timing.port]]
+name     = "*"
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name     = "smp_*"
+modes    = ["func"]
+input_ns = [-0.6, 3.8]
+
+[[timing.port]]
+name     = "rst_acq_n"
+modes    = ["func"]
+input_ns = [-0.6, 3.0]
+
+[[timing.port]]
+name     = "bcast_in_*"
+modes    = ["func"]
+input_ns = [-0.9, 3.2]
+
+[[timing.port]]
+name      = "bcast_out_*"
+modes     = ["func"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name      = "xing_*"
+modes     = ["func"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name      = "qual_*"
+modes     = ["func"]
+output_ns = [0.0, 3.8]

@@ -1,0 +1,104 @@
+# ============================================================================
+# setup.tcl : libraries, modes, corners, parasitics and tracks
+# ============================================================================
+
+set level    $::env(LEVEL)
+set build    $::env(BUILD)
+set ihp      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set tech_lef  $ihp/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef  $ihp/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set srams     {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+# The tile holds no SRAM.
+if {$level eq "trg_tile"} {
+    set srams {}
+}
+set tile_views build/trg_tile/views
+
+# Liberty names of each corner
+set cell_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
+set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
+
+# A view session times one corner in functional mode only.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners [list $::env(VIEW_CORNER)]
+    set modes   {func}
+} else {
+    set corners {slow fast}
+    set modes   {func shift}
+}
+
+# The hardened tile is a block of every other level, once its views exist.
+proc uses_tile_views {} {
+    expr {$::level ne "trg_tile" && [file exists $::tile_views/trg_tile.lef]}
+}
+
+proc read_lefs {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach sram $::srams {
+        read_lef $::ihp/sg13g2_sram/lef/$sram.lef
+    }
+    if {[uses_tile_views]} {
+        read_lef $::tile_views/trg_tile.lef
+    }
+}
+
+# Liberty files of one corner, standard cells first
+proc corner_libraries {corner} {
+    set files [list $::ihp/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $::cell_corner $corner].lib]
+    foreach sram $::srams {
+        lappend files $::ihp/sg13g2_sram/lib/${sram}_[dict get $::sram_corner $corner].lib
+    }
+    if {[uses_tile_views]} {
+        lappend files $::tile_views/trg_tile_$corner.lib
+    }
+    return $files
+}
+
+proc read_libraries {} {
+    foreach corner $::corners {
+        foreach file [corner_libraries $corner] {
+            read_liberty $file
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------------
+
+# Each mode reads its own committed constraints, and each mode and corner is
+# a scene, so that repair sees functional and shift paths at both corners.
+proc read_constraints {} {
+    foreach mode $::modes {
+        read_sdc -mode $mode constraints/$::level.$mode.sdc
+        foreach corner $::corners {
+            if {"${mode}_$corner" ni $::scenes} {
+                define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+                lappend ::scenes ${mode}_$corner
+            }
+        }
+    }
+    source $::platform/setRC.tcl
+}
+set scenes {}
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+
+# The platform's tracks miss the cell grid. These follow the sites (0.48 um)
+# and rows (3.78 um = 9 x 0.42 um).
+proc make_level_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}

@@ -1,0 +1,91 @@
+# ============================================================================
+# place.tcl : placement, scan chains and repair of the tile
+# ============================================================================
+
+source flow/common/setup.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/trg_tile/config.tcl
+
+open_stage floorplan
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.72
+global_placement -timing_driven -virtual_cts -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Two chains, each from its west pin to its east pin through one half of
+# the tile, stitched in the order of the flops' places, in columns 40 um
+# wide. Synchronizer first stages (stage1) never end a chain.
+set scan_column       40.0
+set scan_first_stages {*stage1*}
+
+set core [[ord::get_db_block] getCoreArea]
+set half [expr {([$core yMin] + [$core yMax]) / 2}]
+set south {}
+set north {}
+foreach flop [scan_flops] {
+    if {[lindex [inst_centre $flop] 1] < $half} {
+        lappend south $flop
+    } else {
+        lappend north $flop
+    }
+}
+scan_stitch {scan_in[0]} {scan_out[0]} [scan_safe_end [scan_order $south $scan_column] $scan_first_stages]
+scan_stitch {scan_in[1]} {scan_out[1]} [scan_safe_end [scan_order $north $scan_column] $scan_first_stages]
+
+# ----------------------------------------------------------------------------
+# Ports and electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+
+# Ports under case analysis get no buffer from buffer_ports, so scan_en and
+# scan_mode get theirs here, and repair builds the scan enable tree behind it.
+foreach port {scan_en scan_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+}
+
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_design -case_ports
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The input ports' hold padding is known before the tree, so it goes in
+# first, while the placer can still make room beside the input registers.
+# Hold repair after setup repair gives up rather than move cells on the
+# paths that setup repair has just closed.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -hold_beyond 0.0
+global_placement -incremental -density $place_density
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+save_stage place
+estimate_parasitics -placement
+report_stage place
+
+# Congestion estimate from a trial global route of a copy
+set routable [check_routability -allow_congestion -report_file $build/reports/place_congestion.rpt]
+add_to_summary place "routable" [expr {$routable ? "yes" : "no"}]
+add_to_summary place "congested gcells" [congested_places $build/reports/place_congestion.rpt]

@@ -1,0 +1,80 @@
+# ============================================================================
+# route.tcl : global and detailed routing of the tile
+# ============================================================================
+
+source flow/common/setup.tcl
+source flow/common/stage.tcl
+source flow/trg_tile/config.tcl
+
+set ::clock_tree_built 1
+open_stage cts
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Input diodes
+# ----------------------------------------------------------------------------
+
+# The top's wires end on the tile's input pins, where the tile's own antenna
+# check cannot see them, so each input gets a diode beside its pin. The
+# diode's name carries no brackets: with them, the power analysis failed to
+# find it in the extracted parasitics.
+set antenna_cell sg13g2_antennanp
+set diode [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set pin [lindex [$port getBPins] 0]
+    set box [$pin getBBox]
+    set name diode_[string map {[ _ ] {}} [$port getName]]
+    set cell [odb::dbInst_create [ord::get_db_block] $diode $name]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr diodes
+}
+puts "route: $diodes input diodes"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Metal2 runs over the cells' Metal1 pins and is kept the lightest.
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/route_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -hold_beyond 0.0
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+repair_antennas $antenna_cell -ratio_margin 10
+
+# ----------------------------------------------------------------------------
+# Fillers and detailed routing
+# ----------------------------------------------------------------------------
+
+# Fillers go in first: placed before detailed routing they come out clean.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/route_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+save_stage route
+extract_parasitics -for_timing
+report_stage route
+add_to_summary route "congested gcells" [congested_places $build/reports/route_congestion.rpt]
+report_clock_tree route
