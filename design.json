@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/trg_top/config.tcl",
     "sdc": [
-      "constraints/trg_top.func.sdc",
-      "constraints/trg_top.shift.sdc"
+      "constraints/trg_top.func.sdc"
     ]
   },
   "goal": {

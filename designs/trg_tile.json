@@ -49,8 +49,7 @@
   "flow": {
     "config": "flow/trg_tile/config.tcl",
     "sdc": [
-      "constraints/trg_tile.func.sdc",
-      "constraints/trg_tile.shift.sdc"
+      "constraints/trg_tile.func.sdc"
     ]
   },
   "goal": {

@@ -47,30 +47,32 @@ load_ff  = 10
 
 [[timing.port]]
 name     = "smp_*"
-modes    = ["func"]
 input_ns = [-0.6, 3.8]
 
 [[timing.port]]
 name     = "rst_acq_n"
-modes    = ["func"]
 input_ns = [-0.6, 3.0]
 
 [[timing.port]]
 name     = "bcast_in_*"
-modes    = ["func"]
 input_ns = [-0.9, 3.2]
 
 [[timing.port]]
+name     = "scan_in*"
+input_ns = [-0.9, 3.2]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
 name      = "bcast_out_*"
-modes     = ["func"]
 output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name      = "xing_*"
-modes     = ["func"]
 output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name      = "qual_*"
-modes     = ["func"]
 output_ns = [0.0, 3.8]
