@@ -1,0 +1,170 @@
+# =============================================================================
+# config.tcl : trg_top layout settings by stage
+# =============================================================================
+
+# A stand-in abstract of the tile may be named until the tile is hardened.
+if {[info exists ::env(TILE_VIEWS)]} {
+    set tile_views $::env(TILE_VIEWS)
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set min_clock_layer   Metal2
+
+# -----------------------------------------------------------------------------
+# Floorplan: outline
+# -----------------------------------------------------------------------------
+
+# The deserializer sits in the notch at the southeast corner.
+set notch_width       1910.0
+set notch_height       260.0
+
+# Die margins around the core, and the bands from south to north
+set core_margin          5.0
+set west_column        120.0
+set east_margin         40.0
+set tile_channel        20.0
+set feeder_band        520.0
+set north_band_least   200.0
+
+# Utilization counts placed cells, SRAMs and tiles over the core. The
+# synthesized cell area grows by the scan flops, the clock tree and repair.
+# The L outline must stay under the partition's area limit (mm2).
+set target_utilization   0.62
+set cell_growth          1.30
+set outline_limit        7.0
+
+# -----------------------------------------------------------------------------
+# Floorplan: macros
+# -----------------------------------------------------------------------------
+
+set tile_master      trg_tile
+set feeder_master    RM_IHPSG13_1P_64x64_c2_bm_bist
+set log_master       RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Feeder SRAMs stand in two facing pairs under their tile, west aligned, with
+# the side channel for the vertical buses to their east. Offsets of the four
+# slots from the bottom of the feeder band, with the orientation that turns
+# each SRAM's pin edge to its pair's logic strip: strips of 100 um, the pairs
+# back to back, and 52 um left under the tiles for the wires that run along
+# the tile row.
+set feeder_slots {
+    {  4.00 MX }
+    {168.36 R0 }
+    {238.72 MX }
+    {403.08 R0 }
+}
+
+# Event-log SRAMs along the bottom of the southwest leg, pins up
+set log_start_x        130.0
+set log_gap             20.0
+set log_orient          MX
+
+# Keep-outs around the macros, wider on the SRAMs' pin edges, and the space
+# between macros and the rows that remain
+set sram_halo_pins       4.0
+set sram_halo_other      2.0
+set tile_halo            2.0
+set row_cut_halo         1.0
+
+# The routing blockage over the notch stands back from its inner edges, so
+# that pins on those edges touch no obstruction.
+set notch_setback        1.0
+
+# -----------------------------------------------------------------------------
+# Floorplan: pins
+# -----------------------------------------------------------------------------
+
+# Horizontal and vertical pin layers, used in turn along each row of pins
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical   {Metal2 Metal4}
+set pin_pitch            0.96
+set pin_corner_clearance 6.0
+
+# Centre of the trigger outputs along the north edge, as a share of the width
+set trigger_pins_at      0.50
+
+# -----------------------------------------------------------------------------
+# Floorplan: power grid
+# -----------------------------------------------------------------------------
+
+set rail_width           0.44
+set core_strap_pitch    75.60
+set top_strap_width      4.00
+set top_strap_offset    18.90
+set sram_strap_width     2.00
+set sram_strap_pitch    16.00
+set sram_strap_offset    6.00
+
+# -----------------------------------------------------------------------------
+# Floorplan: scan
+# -----------------------------------------------------------------------------
+
+# Chains of the top by clock; chains 0 and 1 run through the tiles. No chain
+# may end on the first stage of a synchronizer.
+set scan_enable        scan_en
+set scan_chains        {2 clk_acq 3 clk_reg}
+set tile_chains        {0 1}
+set scan_column        60.0
+set scan_row           40.0
+set scan_first_stages  {*stage1*}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density        0.70
+set setup_margin         0.00
+set hold_margin          0.05
+set trial_route_fanout   1000
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Metal2 is crowded by the cells' pins, so global routing leaves it most room.
+set routing_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_root_cell      sg13g2_buf_16
+set clock_trunk_cell     sg13g2_buf_8
+set clock_tap_cell       sg13g2_buf_8
+set clock_gate_cell      sg13g2_slgcp_1
+set clock_tree_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size   8
+set clock_max_skew       0.25
+set trunk_below_tiles   12.0
+
+# The tile's mean clock latency from its pin to its registers at the slow
+# corner, as the tile's own clock tree report gives it (0.87 to 1.00 ns).
+set tile_internal_latency 0.93
+
+# The SRAMs take their clock this far ahead of their feeder's registers, to
+# meet the macro's input hold without delay cells. Advances of 0.7 and 1.2 ns
+# still missed hold on A_DIN by up to 0.46 and 0.31 ns at the fast corner
+# once derates and uncertainty were counted.
+set sram_advance         1.40
+
+# Branch delays are made of buffers, which follow the tree from corner to
+# corner where delay cells do not. A buffer adds 0.09 to 0.15 ns at the slow
+# corner, so counts are taken at the upper end and rounded down. Taps may not
+# raise a clock net over the fanout limit, and they weigh distance against
+# arrival.
+set clock_delay_cell     sg13g2_buf_2
+set clock_delay_step     0.12
+set clock_delay_rounds   6
+set clock_fanout_limit   8
+set tap_distance_cost    0.05
+set tap_candidates       6
