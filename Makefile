@@ -30,8 +30,9 @@ PDK_IHP         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB        = $(PDK_IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS       = $(PDK_IHP)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
                   $(PDK_IHP)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-TECH_LEF        = $(PDK_IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF        = $(PDK_IHP)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+PLATFORM_LEF    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF        = $(PLATFORM_LEF)/sg13g2_tech.lef
+CELL_LEF        = $(PLATFORM_LEF)/sg13g2_stdcell.lef
 SIGNOFF_SDC_DIR = /opt/signoff
 
 FUNC_SDC        = constraints/$(LEVEL).func.sdc
@@ -98,6 +99,8 @@ BEFORE_finish    = route
 PICTURE_STAGES   = place route finish
 
 FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
+# The top's stages also follow the tile's views.
+VIEWS_trg_top = $(sort $(wildcard build/trg_tile/views/*))
 # Settings and procedures of the level, without its stage scripts
 FLOW_LEVEL  = $(filter-out $(foreach stage,$(STAGES) abstract,flow/$(LEVEL)/$(stage).tcl), \
                            $(sort $(wildcard flow/$(LEVEL)/*.tcl)))
@@ -108,6 +111,7 @@ $(1): $(BEFORE_$(1))
 	@$(STAMP) $(BUILD)/stamps/$(1).stamp \
 	    --inputs $(FLOW_COMMON) $(FLOW_LEVEL) flow/$(LEVEL)/$(1).tcl \
 	             $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk $(INPUT_$(1)) \
+	             $(wildcard flow/$(LEVEL)/config.mk) $(VIEWS_$(LEVEL)) \
 	    --outputs $(BUILD)/$(1).odb $(BUILD)/$(1).def \
 	    -- env LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) \
 	       sh -c '$(PNR) $(PNR_LOG) $(BUILD)/logs/$(1).log flow/$(LEVEL)/$(1).tcl > /dev/null \

@@ -2,12 +2,13 @@
 # picture.tcl : layout picture of a stage from its DEF
 # ============================================================================
 
-set ihp   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set ihp      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(BUILD)
 set stage $::env(STAGE)
 
-read_lef $ihp/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $ihp/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_lef $ihp/sg13g2_sram/lef/$sram.lef
 }

@@ -48,3 +48,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flops and stitched by location in the layout flow"
+
+# ----------------------------------------------------------------------------
+# Port budgets beside the locked ones
+# ----------------------------------------------------------------------------
+
+# The locked budgets name the functional mode. Shift mode keeps the same
+# budgets on the functional ports, and the scan ports follow the clock of
+# their chain (chain 3 is on clk_reg).
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name     = "smp_*"
+modes    = ["shift"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name      = "trig_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]

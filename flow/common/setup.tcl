@@ -11,8 +11,10 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # Libraries
 # ----------------------------------------------------------------------------
 
-set tech_lef  $ihp/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef  $ihp/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's LEFs, which sign-off reads too: the kit's own technology LEF
+# names the TopVia1 rule differently, so a grid built from it can't be read.
+set tech_lef  $platform/lef/sg13g2_tech.lef
+set cell_lef  $platform/lef/sg13g2_stdcell.lef
 set srams     {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 # The tile holds no SRAM.
 if {$level eq "trg_tile"} {
