@@ -22,6 +22,75 @@ help:
 # Tests, models and sign-off
 # ============================================================================
 
+# The sign-off command judges; each run gets its own out folder, since a
+# run empties its folder first.
+SIGNOFF     = signoff run
+SIGNOFF_OUT = build/signoff
+SIGNOFF_J  ?= 4
+LEVELS      = trg_tile trg_top
+
+.PHONY: test ci model_test cases cases_check xcheck function flow_all \
+        early layout_checks signoff
+
+# Model unit tests, the committed cases, the four-state reset check
+test: model_test cases_check xcheck
+
+model_test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py > /dev/null
+
+# The committed cases must be exactly what the generator writes.
+cases_check: cases
+	git diff --exit-code --stat -- tests/cases
+
+xcheck:
+	$(SIM) -f tests/xcheck/files.f --top trg_xcheck_tb
+
+# Benches, coverage and mutants at both levels
+function:
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	        --out $(SIGNOFF_OUT)/$$level.function -j $(SIGNOFF_J) || exit 1; \
+	done
+
+# Both levels at full size through detailed routing, the tile first
+flow_all:
+	$(MAKE) synth floorplan place cts route finish abstract LEVEL=trg_tile
+	$(MAKE) synth floorplan place cts route finish LEVEL=trg_top
+
+# Constraints and taps on each placed layout
+early:
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) signoff/$$level.toml --early build/$$level/place.def \
+	        --out $(SIGNOFF_OUT)/$$level.early -j $(SIGNOFF_J) || exit 1; \
+	done
+
+# Unconstrained endpoints, unmatched constraints, illegal macros, unconnected
+# supplies, unrouted nets, router violations and negative slack, on the
+# routed layouts; misses listed in signoff/pending leave the run open.
+layout_checks:
+	@for level in $(LEVELS); do \
+	    $(SIGNOFF) signoff/$$level.toml \
+	        --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
+	        --out $(SIGNOFF_OUT)/$$level.layout -j $(SIGNOFF_J) || exit 1; \
+	done
+
+# The landing check, as .ci/run calls it
+ci: test function flow_all early layout_checks
+	@for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory check_floorplan LEVEL=$$level || exit 1; \
+	    $(MAKE) --no-print-directory equiv LEVEL=$$level || exit 1; \
+	    $(MAKE) --no-print-directory scan_sim LEVEL=$$level || exit 1; \
+	done
+
+# Every level from a clean build to GDS, the whole sign-off run of each,
+# one at a time, then the project's own checks
+signoff: flow_all
+	$(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J)
+	$(SIGNOFF) signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J)
+
 # ============================================================================
 # Flow
 # ============================================================================
@@ -170,3 +239,86 @@ check_floorplan:
 
 clean_level:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Equivalence and scan shift checks
+# ============================================================================
+
+include tools/checks.mk
+
+.PHONY: equiv scan_sim
+
+# The netlist checked is NETLIST, or that of STAGE when it is given, or else
+# the latest that the flow has written. STAGE has a default for pictures, so
+# only a STAGE from the command line or the environment counts here.
+given_stage    = $(if $(filter command line environment override,$(origin STAGE)),$(STAGE))
+latest_netlist = $(firstword $(foreach stage,$(1),$(wildcard $(BUILD)/$(stage).v)))
+check_netlist  = $(or $(NETLIST),$(if $(given_stage),$(BUILD)/$(given_stage).v),$(call latest_netlist,$(1)))
+
+EQUIV_NETLIST = $(call check_netlist,final route cts place floorplan synth)
+SCAN_NETLIST  = $(call check_netlist,final route cts place)
+
+EQUIV_CLOCKS_trg_tile = clk_acq
+EQUIV_CLOCKS_trg_top  = clk_acq clk_reg
+
+SCAN_RESETS_trg_tile  = rst_acq_n
+SCAN_RESETS_trg_top   = rst_acq_n rst_reg_n
+SCAN_DEFINES_trg_top  = SCAN_TOP
+SCAN_BLOCKS_trg_top   = trg_tile=build/trg_tile/final.v
+SCAN_LEFS_trg_tile    = $(CELL_LEF)
+SCAN_LEFS_trg_top     = $(CELL_LEF) $(PDK_IHP)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+                        $(PDK_IHP)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                        build/trg_tile/views/trg_tile.lef
+
+# ----------------------------------------------------------------------------
+# Equivalence of a stage netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The scan outputs are 0 in the RTL, so they are taken off both designs, and
+# scan_en is held at 0. The hints are the stages of the level's synthesis.
+EQUIV_DIR = $(BUILD)/equiv
+
+equiv:
+	@test -f "$(EQUIV_NETLIST)" || { echo "equiv: no netlist of $(LEVEL)"; exit 1; }
+	@test -f $(BUILD)/stages/hints.lec || { echo "equiv: no stages in $(BUILD)/stages, run make synth"; exit 1; }
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
+	@echo "equiv: $(LEVEL) RTL against $(EQUIV_NETLIST)"
+	@$(call equiv_reference,$(LEVEL),$(EQUIV_DIR)/reference.v,$(CELL_LIB) $(SRAM_LIBS),$(SYNTH_BLACKBOXES),scan_out,$(SYNTH_PARAMS),$(RTL)) \
+	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@$(PYTHON) scripts/remove_ports.py --top $(LEVEL) --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist.v
+	@$(call equiv_job,$(LEVEL),equiv/reference.v,equiv/netlist.v,$(realpath $(SYNTH_LIBS)),$(EQUIV_CLOCKS_$(LEVEL)),stages,equiv) \
+	    > $(EQUIV_DIR)/job.yaml
+	@start=$$(date +%s); \
+	 ( $(call equiv_run,$(realpath $(BUILD)),equiv/job.yaml) ) > $(EQUIV_DIR)/run.log 2>&1; status=$$?; \
+	 { echo "netlist  $(EQUIV_NETLIST)"; echo "exit     $$status"; \
+	   echo "seconds  $$(( $$(date +%s) - start ))"; \
+	   grep -h "$(EQUIV_VERDICT)" $(EQUIV_DIR)/run.log | sed 's/.*$(EQUIV_VERDICT) *//'; } > $(EQUIV_DIR)/equiv.rpt; \
+	 cat $(EQUIV_DIR)/equiv.rpt; \
+	 if [ $$status -ne 0 ]; then echo "equiv: FAIL"; exit 1; fi; echo "equiv: PASS"
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation of a stitched netlist
+# ----------------------------------------------------------------------------
+
+# The chains are traced in the netlist (and the tile's, for the top), and the
+# testbench shifts through all of them at once on the gate netlist.
+SCAN_DIR = $(BUILD)/scan_sim
+SCAN_SOURCES = $(SCAN_DIR)/cells.v $(SCAN_DIR)/srams.v tb/models/sg13g2_slgcp_1.v \
+               $(foreach block,$(SCAN_BLOCKS_$(LEVEL)),$(lastword $(subst =, ,$(block)))) \
+               $(SCAN_NETLIST) tb/trg_scan_tb.sv
+
+scan_sim:
+	@test -f "$(SCAN_NETLIST)" || { echo "scan_sim: no stitched netlist of $(LEVEL)"; exit 1; }
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@echo "scan_sim: $(SCAN_NETLIST)"
+	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --top $(LEVEL) \
+	    --lef $(SCAN_LEFS_$(LEVEL)) $(addprefix --block ,$(SCAN_BLOCKS_$(LEVEL))) \
+	    --reset-ports $(SCAN_RESETS_$(LEVEL)) --out $(SCAN_DIR)
+	@$(call cell_models,$(SCAN_DIR)/cells.v,$(SCAN_DIR)/srams.v,$(CELL_LIB),$(SRAM_LIBS)) \
+	    > $(SCAN_DIR)/models.log 2>&1 || { tail -20 $(SCAN_DIR)/models.log; exit 1; }
+	@start=$$(date +%s); \
+	 $(call scan_simulate,$(SCAN_DEFINES_$(LEVEL)),$(SCAN_DIR)/chains.f +expect=$(SCAN_DIR) $(SCAN_ARGS),$(SCAN_SOURCES)) \
+	    > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	 grep -h "^scan:\|^ *[0-9]\|^chain\|ERROR" $(SCAN_DIR)/sim.log; \
+	 echo "scan_sim: $$(( $$(date +%s) - start )) s"; \
+	 if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" $(SCAN_DIR)/sim.log; then echo "scan_sim: FAIL"; exit 1; fi

@@ -152,24 +152,24 @@ each is marked planned.
 |     | pattern-true interval ended or began it      |      | samples, and the APPLY drops the     |                                  |
 |     | under a table that its start never saw.      |      | pattern measurement.                 |                                  |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------+
-| 19  | The host rule of 64 cycles counts from the   | M    | None in the block. The integration   | planned: test=config_flight (a   |
-|     | ``TIMEBASE_LO`` read, but the 32-cycle rule  |      | notes give the host a margin that    | target under 32 cycles ahead and |
-|     | counts from the CMD write. The handshake     |      | covers its own time (1,024 cycles    | one already passed)              |
-|     | alone takes 20 to 30 cycles between the two. |      | recommended) and a check for a       |                                  |
-|     | A host that reads 1,000, spends three more   |      | missed target. The interface         |                                  |
-|     | ``clk_reg`` cycles and writes T = 1,064      |      | specification's wording should count |                                  |
-|     | lands the write near 1,039, under 32 cycles  |      | the host's time too.                 |                                  |
+| 19  | The host rule of 64 cycles counts from the   | M    | The interface specification now asks | not covered by a test: the bench |
+|     | ``TIMEBASE_LO`` read, but the 32-cycle rule  |      | for 256 cycles from the TIMEBASE_LO  | always keeps the margin          |
+|     | counts from the CMD write. The handshake     |      | read, which covers both handshake    |                                  |
+|     | alone takes 20 to 30 cycles between the two. |      | directions and the 32-cycle commit   |                                  |
+|     | A host that reads 1,000, spends three more   |      | lead, and states the 65,536-cycle    |                                  |
+|     | ``clk_reg`` cycles and writes T = 1,064      |      | wait for a missed target.            |                                  |
+|     | lands the write near 1,039, under 32 cycles  |      |                                      |                                  |
 |     | ahead, so the command waits 65,536 cycles    |      |                                      |                                  |
 |     | (437 us) with pending at 1. A target already |      |                                      |                                  |
 |     | passed waits the same way.                   |      |                                      |                                  |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------+
-| 20  | A CMD write cannot replace a command whose   | H    | Open, needs a change to the          | planned: test=config_flight      |
-|     | marks are already out. With an APPLY pending |      | interface specification (section     |                                  |
-|     | for cycle c, a STOP write that reaches       |      | 7.2). Proposed: a pending command is |                                  |
-|     | ``clk_acq`` at edge c-2 replaces it as the   |      | fixed once its cycle lies less than  |                                  |
-|     | interface specification words it, but tile 0 |      | 32 cycles ahead, and a later CMD     |                                  |
-|     | sampled the APPLY mark at edge c-3, so the   |      | write becomes the next pending       |                                  |
-|     | APPLY can only take effect in full or in     |      | command.                             |                                  |
+| 20  | A CMD write cannot replace a command whose   | H    | Fixed in the interface specification | not covered by a test yet        |
+|     | marks are already out. With an APPLY pending |      | (section 7.2): a command is          |                                  |
+|     | for cycle c, a STOP write that reaches       |      | committed 32 cycles before its cycle |                                  |
+|     | ``clk_acq`` at edge c-2 replaces it as the   |      | and then takes effect whatever is    |                                  |
+|     | interface specification words it, but tile 0 |      | written later; only an uncommitted   |                                  |
+|     | sampled the APPLY mark at edge c-3, so the   |      | command is replaced.                 |                                  |
+|     | APPLY can only take effect in full or in     |      |                                      |                                  |
 |     | part.                                        |      |                                      |                                  |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------+
 | 21  | Two CMD writes in a row drop the first. A    | M    | None in the block, since the         | planned: test=arm                |
@@ -203,10 +203,10 @@ each is marked planned.
 |     | pulse at c + 10 triggers on an S2 about 100  |      | channel has restarted is open.       |                                  |
 |     | cycles away from channel 0.                  |      |                                      |                                  |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------+
-| 25  | A CMD write with none of APPLY, ARM and STOP | M    | Open. Proposed: such a write cancels | planned: test=config_flight      |
-|     | is undefined. A host that writes             |      | the pending command and clears       |                                  |
-|     | ``0x0000_1234`` to cancel a pending ARM      |      | pending at once.                     |                                  |
-|     | cannot tell whether the ARM is cancelled or  |      |                                      |                                  |
+| 25  | A CMD write with none of APPLY, ARM and STOP | M    | Fixed in the interface specification | not covered by a test yet        |
+|     | is undefined. A host that writes             |      | (section 7.2): a CMD write with no   |                                  |
+|     | ``0x0000_1234`` to cancel a pending ARM      |      | command bit cancels an uncommitted   |                                  |
+|     | cannot tell whether the ARM is cancelled or  |      | command and clears pending.          |                                  |
 |     | whether pending stays 1 until cycle 0x1234,  |      |                                      |                                  |
 |     | and the RTL and the model can differ.        |      |                                      |                                  |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------+
