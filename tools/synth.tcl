@@ -59,7 +59,9 @@ if {[llength $gates]} {
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages are kept beside the netlist to guide the equivalence
+# check. Writing them leaves the netlist unchanged.
+synthesize -stages [file join [file dirname $::env(SYNTH_NETLIST)] stages]
 
 report_results > $reports/synth_results.rpt
 report_cell_usage > $reports/synth_cells.rpt
