@@ -301,7 +301,8 @@ equiv:
 # ----------------------------------------------------------------------------
 
 # The chains are traced in the netlist (and the tile's, for the top), and the
-# testbench shifts through all of them at once on the gate netlist.
+# testbench shifts through all of them at once on the gate netlist. SCAN_ARGS
+# adds plusargs (+scan_mode=0 runs the test with the test mode off).
 SCAN_DIR = $(BUILD)/scan_sim
 SCAN_SOURCES = $(SCAN_DIR)/cells.v $(SCAN_DIR)/srams.v tb/models/sg13g2_slgcp_1.v \
                $(foreach block,$(SCAN_BLOCKS_$(LEVEL)),$(lastword $(subst =, ,$(block)))) \
@@ -319,6 +320,6 @@ scan_sim:
 	@start=$$(date +%s); \
 	 $(call scan_simulate,$(SCAN_DEFINES_$(LEVEL)),$(SCAN_DIR)/chains.f +expect=$(SCAN_DIR) $(SCAN_ARGS),$(SCAN_SOURCES)) \
 	    > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
-	 grep -h "^scan:\|^ *[0-9]\|^chain\|ERROR" $(SCAN_DIR)/sim.log; \
+	 grep -h "^scan:\|^ *[0-9]\|^chain" $(SCAN_DIR)/sim.log; \
 	 echo "scan_sim: $$(( $$(date +%s) - start )) s"; \
 	 if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" $(SCAN_DIR)/sim.log; then echo "scan_sim: FAIL"; exit 1; fi
