@@ -124,8 +124,8 @@ set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_reg]
 
 # The deskew SRAMs give read data 5.2 to 5.5 ns after A_CLK at the slow corner.
 # trg_feeder reads on odd cycles and captures A_DOUT on the second edge after
-# the read, into a register enabled only on that edge; the RTL assertion on
-# that capture enable in trg_feeder holds the two-cycle path.
+# the read, into a register enabled only on that edge; the RTL assertion
+# capture_after_read in trg_feeder holds the two-cycle path in every bench run.
 set feeder_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist"]
 set feeder_clock [get_pins -of_objects $feeder_srams -filter "lib_pin_name == A_CLK"]
 set feeder_data  [get_pins -of_objects $feeder_srams -filter "direction == output"]

@@ -222,7 +222,7 @@ module trg_feeder (
   // multicycle check: a capture follows a read by two edges, none between
   always_ff @(posedge clk_acq) begin
     if (rst_acq_n && read_two_before) begin
-      assert (!read_one_before && odd_edge);
+      capture_after_read: assert (!read_one_before && odd_edge);
     end
   end
 
