@@ -90,6 +90,7 @@ ci: test function flow_all early layout_checks
 signoff: flow_all
 	$(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J)
 	$(SIGNOFF) signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J)
+	$(MAKE) --no-print-directory own_checks
 
 # ============================================================================
 # Flow
@@ -323,3 +324,82 @@ scan_sim:
 	 grep -h "^scan:\|^ *[0-9]\|^chain" $(SCAN_DIR)/sim.log; \
 	 echo "scan_sim: $$(( $$(date +%s) - start )) s"; \
 	 if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" $(SCAN_DIR)/sim.log; then echo "scan_sim: FAIL"; exit 1; fi
+
+# ============================================================================
+# Own checks across the hierarchy
+# ============================================================================
+
+# Targets that the sign-off command does not measure across the levels. Each
+# check reads the top at STAGE when it is given, else at its latest stage,
+# and fails when it misses or cannot run.
+OWN_CHECKS     = check_timing_flat check_clock_latency check_ir_split check_outline check_latency
+OWN_TOP        = build/trg_top
+OWN_OUT        = $(OWN_TOP)/checks
+OWN_CORNERS    = slow typ fast
+OWN_TIMER      = env LEVEL=trg_top BUILD=$(OWN_TOP) STAGE=$(given_stage) $(PNR) $(PNR_LOG)
+OWN_DEF_STAGE  = $(or $(given_stage),$(firstword $(foreach stage,final finish route cts place floorplan, \
+                      $(if $(wildcard $(OWN_TOP)/$(stage).def),$(stage)))))
+TILE_REPORT   ?= $(SIGNOFF_OUT)/trg_tile/report.json
+TOP_REPORT    ?= $(SIGNOFF_OUT)/trg_top/report.json
+
+.PHONY: own_checks own_parasitics $(OWN_CHECKS)
+
+own_checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "own_checks: FAIL"; exit 1; fi; echo "own_checks: PASS"
+
+# Parasitics of a top stage that the finish stage has not extracted
+own_parasitics:
+	@mkdir -p $(OWN_OUT)
+	@$(OWN_TIMER) $(OWN_OUT)/parasitics.log scripts/hierarchy_parasitics.tcl > /dev/null \
+	    || { tail -20 $(OWN_OUT)/parasitics.log; exit 1; }
+
+# Flat timing of the top with its four tiles, then the top on the tile's
+# timing views against it, one corner a session
+check_timing_flat: own_parasitics
+	@rm -f $(OWN_OUT)/boundary_*.txt $(OWN_OUT)/hierarchy_timing_*.rpt
+	@start=$$(date +%s); status=0; \
+	 for corner in $(OWN_CORNERS); do for view in flat model; do \
+	    report=$(OWN_OUT)/hierarchy_timing_$${view}_$$corner.rpt; \
+	    log=$(OWN_OUT)/timing_$${view}_$$corner.log; \
+	    env TIMING_VIEW=$$view TIMING_CORNER=$$corner $(OWN_TIMER) $$log \
+	        scripts/check_hierarchy_timing.tcl > /dev/null || status=1; \
+	    echo "---- $$view, $$corner corner"; \
+	    if [ -f $$report ]; then cat $$report; else tail -20 $$log; fi; \
+	 done; done; \
+	 echo "check_timing_flat: $$(( $$(date +%s) - start )) s"; \
+	 if [ $$status -ne 0 ]; then echo "check_timing_flat: FAIL"; exit 1; fi; echo "check_timing_flat: PASS"
+
+check_clock_latency: own_parasitics
+	@rm -f $(OWN_OUT)/clock_latency_*.rpt
+	@start=$$(date +%s); status=0; \
+	 for corner in $(OWN_CORNERS); do \
+	    report=$(OWN_OUT)/clock_latency_$$corner.rpt; \
+	    log=$(OWN_OUT)/clock_latency_$$corner.log; \
+	    env TIMING_CORNER=$$corner $(OWN_TIMER) $$log scripts/check_clock_latency.tcl > /dev/null || status=1; \
+	    echo "---- $$corner corner"; \
+	    if [ -f $$report ]; then cat $$report; else tail -20 $$log; fi; \
+	 done; \
+	 echo "check_clock_latency: $$(( $$(date +%s) - start )) s"; \
+	 if [ $$status -ne 0 ]; then echo "check_clock_latency: FAIL"; exit 1; fi; echo "check_clock_latency: PASS"
+
+check_ir_split:
+	@mkdir -p $(OWN_OUT)
+	@$(PYTHON) scripts/check_ir_split.py --report trg_tile=$(TILE_REPORT) --report trg_top=$(TOP_REPORT) \
+	    --out $(OWN_OUT)/ir_split.rpt || { echo "check_ir_split: FAIL"; exit 1; }
+	@echo "check_ir_split: PASS"
+
+check_outline:
+	@mkdir -p $(OWN_OUT)
+	@$(PYTHON) scripts/check_outline.py --def $(OWN_TOP)/$(OWN_DEF_STAGE).def \
+	    --lef build/trg_tile/views/trg_tile.lef --out $(OWN_OUT)/outline.rpt \
+	    || { echo "check_outline: FAIL"; exit 1; }
+	@echo "check_outline: PASS"
+
+check_latency:
+	@mkdir -p $(OWN_OUT)
+	@$(PYTHON) scripts/check_latency.py --report $(TOP_REPORT) --out $(OWN_OUT)/latency.rpt \
+	    || { echo "check_latency: FAIL"; exit 1; }
+	@echo "check_latency: PASS"

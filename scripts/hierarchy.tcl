@@ -1,0 +1,117 @@
+# =============================================================================
+# hierarchy.tcl : flat and tile-model timing sessions of the top
+# =============================================================================
+
+# The top is the level of the session (BUILD). TILE_BUILD may name another
+# hardened tile than the flow's.
+set top_build  $build
+set tile_build build/trg_tile
+if {[info exists ::env(TILE_BUILD)] && $::env(TILE_BUILD) ne ""} {
+    set tile_build $::env(TILE_BUILD)
+}
+set checks     $top_build/checks
+set tiles      {u_tile0 u_tile1 u_tile2 u_tile3}
+
+# Stages of the top that have a clock tree, latest first
+set top_stages {final finish route cts}
+
+proc need_file {path} {
+    if {![file exists $path]} {
+        error "missing $path"
+    }
+    return $path
+}
+
+# The stage named by STAGE, or else the latest one with a netlist
+proc top_stage {} {
+    if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+        set stage $::env(STAGE)
+        if {$stage ni $::top_stages} {
+            error "stage $stage of the top has no clock tree, so it cannot be timed (stages: $::top_stages)"
+        }
+        need_file $::top_build/$stage.v
+        return $stage
+    }
+    foreach stage $::top_stages {
+        if {[file exists $::top_build/$stage.v]} {
+            return $stage
+        }
+    }
+    error "the top has no netlist of the stages $::top_stages"
+}
+
+# The finish stage writes the routed top's parasitics. Any other stage gets
+# them from scripts/hierarchy_parasitics.tcl, next to the checks.
+proc top_parasitics {stage} {
+    if {$stage in {final finish} && [file exists $::top_build/final.spef]} {
+        return $::top_build/final.spef
+    }
+    return $::checks/$stage.spef
+}
+
+# Libraries of one corner: cells and SRAMs, and the tile's timing view when
+# the tile is a model
+proc hierarchy_libraries {corner view} {
+    set files [lsearch -all -inline -not [corner_libraries $corner] */trg_tile_*]
+    if {$view eq "model"} {
+        lappend files $::tile_build/views/trg_tile_$corner.lib
+    }
+    foreach file $files {
+        need_file $file
+    }
+    return $files
+}
+
+# -----------------------------------------------------------------------------
+# Session
+# -----------------------------------------------------------------------------
+
+# Links the top in one of two views and times it in functional mode at one
+# corner. In the flat view every tile is its routed netlist with its own
+# parasitics below its instance, and in the model view it is the Liberty
+# view. No LEF is read, so the design is linked for timing alone.
+#
+# The router's timer, linking a netlist with the libraries of several
+# corners, times only the corner read first correctly: in a slow-then-fast
+# session the clock reached a tile register at 0.27 ns at the fast corner,
+# against 0.38 ns in a fast session alone. Every corner therefore gets a
+# session of its own.
+proc open_hierarchy {view corner} {
+    set stage [top_stage]
+    set top_spef [need_file [top_parasitics $stage]]
+
+    set libraries [hierarchy_libraries $corner $view]
+    foreach file $libraries {
+        read_liberty $file
+    }
+
+    if {$view eq "flat"} {
+        read_verilog [need_file $::tile_build/final.v]
+    }
+    read_verilog $::top_build/$stage.v
+    if {$view eq "flat"} {
+        link_design -hier trg_top
+    } else {
+        link_design trg_top
+    }
+
+    read_spef $top_spef
+    if {$view eq "flat"} {
+        need_file $::tile_build/final.spef
+        foreach tile $::tiles {
+            read_spef -path $tile $::tile_build/final.spef
+        }
+    }
+
+    # The mode first, then its scene, as the flow sets them up
+    set ::clock_tree_built 1
+    read_sdc -mode func constraints/trg_top.func.sdc
+    define_scene func_$corner -mode func -liberty $libraries
+
+    puts "timing the top at stage $stage, $view, $corner corner, parasitics $top_spef"
+    return $stage
+}
+
+proc elapsed {start} {
+    format "%.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]
+}
