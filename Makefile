@@ -88,9 +88,11 @@ ci: test function flow_all early layout_checks
 # Every level from a clean build to GDS, the whole sign-off run of each,
 # one at a time, then the project's own checks
 signoff: flow_all
-	$(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J)
-	$(SIGNOFF) signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J)
-	$(MAKE) --no-print-directory own_checks
+	@status=0; \
+	 $(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J) || status=1; \
+	 $(SIGNOFF) signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J) || status=1; \
+	 $(MAKE) --no-print-directory own_checks || status=1; \
+	 exit $$status
 
 # ============================================================================
 # Flow
@@ -169,8 +171,10 @@ BEFORE_finish    = route
 PICTURE_STAGES   = place route finish
 
 FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
-# The top's stages also follow the tile's views.
-VIEWS_trg_top = $(sort $(wildcard build/trg_tile/views/*))
+# The top's stages also follow the tile's views, and its final layout the
+# tile's GDS and the script that streams it.
+VIEWS_trg_top  = $(sort $(wildcard build/trg_tile/views/*))
+LAYOUT_trg_top = $(wildcard build/trg_tile/final.gds) scripts/stream_gds.py
 # Settings and procedures of the level, without its stage scripts
 FLOW_LEVEL  = $(filter-out $(foreach stage,$(STAGES) abstract,flow/$(LEVEL)/$(stage).tcl), \
                            $(sort $(wildcard flow/$(LEVEL)/*.tcl)))
@@ -182,6 +186,7 @@ $(1): $(BEFORE_$(1))
 	    --inputs $(FLOW_COMMON) $(FLOW_LEVEL) flow/$(LEVEL)/$(1).tcl \
 	             $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk $(INPUT_$(1)) \
 	             $(wildcard flow/$(LEVEL)/config.mk) $(VIEWS_$(LEVEL)) \
+	             $(if $(filter finish,$(1)),$(LAYOUT_$(LEVEL))) \
 	    --outputs $(BUILD)/$(1).odb $(BUILD)/$(1).def \
 	    -- env LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) \
 	       sh -c '$(PNR) $(PNR_LOG) $(BUILD)/logs/$(1).log flow/$(LEVEL)/$(1).tcl > /dev/null \
