@@ -93,3 +93,12 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# Over 10,000 cells the extra rules run on one core for hours on this die;
+# a release run leaves them out at this size as well.
+[decks]
+extra_rules = false

@@ -24,7 +24,17 @@ set unit  [$tech getDbUnitsPerMicron]
 set tile_cell   [[ord::get_db] findMaster $tile_master]
 set tile_width  [expr {double([$tile_cell getWidth]) / $unit}]
 set tile_height [expr {double([$tile_cell getHeight]) / $unit}]
-set tile_pitch  [expr {$tile_width + $tile_channel}]
+
+# Tiles stand on the 0.48 um site grid, and 920 um is no whole number of
+# sites, so the pitch is rounded down to whole sites: every channel is then
+# 19.84 um, where a 940 um pitch left one of them 20.32 um wide.
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} {
+        set site_width [expr {double([$site getWidth]) / $unit}]
+    }
+}
+set tile_pitch  [expr {floor(($tile_width + $tile_channel) / $site_width) * $site_width}]
 
 set macro_area 0.0
 set cell_area  0.0
@@ -103,9 +113,8 @@ foreach tile $tiles {
 }
 
 # plain channels between the tiles
-for {set index 1} {$index < 4} {incr index} {
-    set x [expr {$west_column + $index * $tile_pitch - $tile_channel}]
-    hard_blockage $x $tile_y [expr {$x + $tile_channel}] [expr {$tile_y + $tile_height}]
+foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+    hard_blockage [bbox_um $left xMax] $tile_y [bbox_um $right xMin] [expr {$tile_y + $tile_height}]
 }
 
 # -----------------------------------------------------------------------------
