@@ -510,14 +510,31 @@ Inside the capturing tile                      2.666 ns
 Spare                                          0.134 ns
 ============================================== =========
 
-The tile's constraints therefore give all inputs and outputs a maximum
-delay of 3.8 ns. For hold, the launch can be 0.4 ns early and OCV adds 0.5 ns, so the
-west inputs (``bcast_in_``, ``scan_in``) get a minimum input delay of -0.9 ns.
-The south inputs come from top registers within 0.1 ns of the tile's mean and
-get -0.6 ns. Hold is repaired inside the tile, which leaves the short
-tile-to-tile wires free of delay cells. The top is timed with the tile's
-Liberty models, and flat timing of the boundary paths must agree with the
-models to within 100 ps.
+The south and north ports (samples in, crossings out) split the two inner
+shares evenly and get a maximum delay of 3.8 ns. The west inputs need 0.9 ns
+of hold padding at the fast corner (the launch can be 0.4 ns early and OCV
+adds 0.5 ns), which costs about 2.2 ns at the slow corner, so the capturing
+tile gets the larger share of the broadcast and scan paths: 2.166 ns for the
+launching tile and 3.266 ns for the capturing one. The budgets in the tile's
+constraints are listed below.
+
+======================================= ============== ==============
+Ports                                   Minimum (ns)   Maximum (ns)
+======================================= ============== ==============
+``smp_data``, ``smp_valid`` (in)        -0.6           3.8
+``rst_acq_n`` (in, recovery, removal)   -0.6           3.0
+``bcast_in_``, ``scan_in`` (in)         -0.9           3.2
+``bcast_out_``, ``scan_out`` (out)      0.0            4.3
+``xing_``, ``qual_`` (out)              0.0            3.8
+======================================= ============== ==============
+
+The south inputs come from top registers within 0.1 ns of the tile's mean
+and need -0.6 ns for hold. The reset leaves one synchronizer in the top for
+all four tiles and gets 3.0 ns, which leaves the tile 3.466 ns for its reset
+tree and removal padding; 3.8 ns had missed recovery by 0.30 ns. Hold is
+repaired inside the tile, which leaves the short tile-to-tile wires free of
+delay cells. The top is timed with the tile's Liberty models, and flat
+timing of the boundary paths must agree with the models to within 100 ps.
 
 8.4 SRAM clock taps
 -------------------
