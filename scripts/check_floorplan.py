@@ -267,6 +267,20 @@ def placed_box(component, lef, units):
     return (x, y, x + round(width * units), y + round(height * units))
 
 
+def outline(design, values):
+    """The die polygon. The top's DEF gives the bounding box and closes the
+    notch with blockages, so the L is cut from the box by the notch size of
+    the flow settings, at the southeast corner."""
+    if len(design.die) != 4 or "notch_width" not in values:
+        return design.die
+    xs = [p[0] for p in design.die]
+    ys = [p[1] for p in design.die]
+    x0, y0, x1, y1 = min(xs), min(ys), max(xs), max(ys)
+    notch_x = x1 - round(float(values["notch_width"]) * design.units)
+    notch_y = y0 + round(float(values["notch_height"]) * design.units)
+    return [(x0, y0), (notch_x, y0), (notch_x, notch_y), (x1, notch_y), (x1, y1), (x0, y1)]
+
+
 def pin_edge(point, die):
     """The edge of the die polygon that a pin lies on: north, south, west,
     east for the outer bounding box, notch for any inner edge."""
@@ -659,6 +673,7 @@ def main():
         lef.read(path)
     design = Def(options.def_file)
     values = read_settings(options.settings)
+    design.die = outline(design, values)
     print(f"{options.level}: {options.def_file}")
 
     report = Report()

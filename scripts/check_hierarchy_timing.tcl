@@ -27,9 +27,11 @@ lappend lines [format "%-24s %s" "view" "$view, $corner corner"]
 # Whole chip
 # -----------------------------------------------------------------------------
 
-# Paths that start or end at a top port are also shown apart, since their
-# budgets count from the mean clock arrival, which the flat view takes over
-# the tiles' registers too.
+# Paths that start or end at a top port are shown apart and not judged here:
+# their budgets count from the mean clock arrival, which the flat view takes
+# over the tiles' registers too, about 0.3 ns earlier than the top's own run,
+# which judges them. The verdict is on register and SRAM paths, which cross
+# the tile boundaries.
 proc worst_of {delay args} {
     set ends [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
@@ -39,16 +41,19 @@ proc worst_of {delay args} {
 }
 
 if {$view eq "flat"} {
+    set srams  [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set starts [concat [all_registers -clock_pins] [get_pins -of_objects $srams -filter "lib_pin_name =~ *_CLK"]]
+    set ends   [concat [all_registers -data_pins] [get_pins -of_objects $srams -filter "direction == input"]]
     lappend lines ""
-    lappend lines [format "%-6s %10s %12s %12s %12s  %s" check "worst" "TNS" "from ports" "to ports" result]
+    lappend lines [format "%-6s %12s %10s %12s %12s  %s" check "registers" "all" "from ports" "to ports" result]
     foreach {check delay} $path_checks {
-        set worst [sta::worst_slack -$delay]
-        set total [sta::total_negative_slack -$delay]
-        set verdict [expr {$worst >= 0.0 ? "met" : "MISSED"}]
-        if {$worst < 0.0} {
+        set internal [worst_of $delay -from $starts -to $ends]
+        set verdict [expr {[string trim $internal] eq "-" || $internal >= 0.0 ? "met" : "MISSED"}]
+        if {$verdict eq "MISSED"} {
             incr misses
         }
-        lappend lines [format "%-6s %7.3f ns %9.3f ns %9s ns %9s ns  %s" $check $worst $total \
+        lappend lines [format "%-6s %9s ns %7.3f ns %9s ns %9s ns  %s" $check $internal \
+            [sta::worst_slack -$delay] \
             [worst_of $delay -from [all_inputs]] [worst_of $delay -to [all_outputs]] $verdict]
     }
     set paths $checks/flat_paths_$corner.rpt
