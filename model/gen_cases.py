@@ -316,7 +316,19 @@ def find_shared(start, start_frac, end, end_frac):
     return None
 
 
-def paint_pulse(painter, kind, lower, upper, cycle, lane, duration, start_frac=None):
+def paint_pulse(painter, kind, lower, upper, cycle, lane, duration, start_frac=None, rng=None, end_frac=None):
+    """Paints a pulse, with the start fraction drawn from rng or set by the
+    end fraction when given."""
+    if end_frac is not None:
+        start_frac = (end_frac - duration) % 32
+    if rng is not None and start_frac is None:
+        for frac in rng.sample(range(32), 32):
+            try:
+                design_pulse(kind, lower, upper, cycle, lane, duration, frac)
+            except ValueError:
+                continue
+            start_frac = frac
+            break
     samples, end = design_pulse(kind, lower, upper, cycle, lane, duration, start_frac)
     base = painter.index(cycle)
     for offset, value in samples.items():
@@ -325,6 +337,10 @@ def paint_pulse(painter, kind, lower, upper, cycle, lane, duration, start_frac=N
 
 
 LONG_RUNT = (-20, -5, 10, -10, -25)
+
+# End fractions of pulses at their limits, each bit set in one and clear in
+# the other
+END_FRACS = (21, 10)
 
 
 def long_runt_duration(lower=-40):
@@ -436,6 +452,16 @@ class Script:
             wait = max(wait, self.quiet_after)
             self.shadow[addr] = data
         return self._op(OP_WRITE, wait, addr, data, cost=cost)
+
+    def late_write(self, addr, data, cycle):
+        """A shadow write requested once edge cycle - 1 has passed, so that
+        clk_acq takes it after the command of that cycle. Two synchronizer
+        stages lie between the request and the earliest edge that can take
+        it, and the bench fails the write if it starts after cycle + 2."""
+        if cycle != self.last_command:
+            raise ValueError("a late write follows the last command")
+        self.shadow[addr] = data
+        return self._op(OP_WRITE, cycle - 1, addr, data, latest=cycle + 2)
 
     def read(self, addr, expect, mask=0xFFFFFFFF, wait=0):
         cost = REG_ACCESS if addr >= 0x1000 or addr == ID else ACQ_ACCESS
@@ -890,6 +916,28 @@ def build_overrun(n):
 # -----------------------------------------------------------------------------
 
 
+def blocked_runts(rng, lower=-30, upper=30):
+    """Cycles in which a runt starts after the candidate of the cycle before
+    was blocked, for every end lane. Each figure is the lanes of the cycle
+    before and of the runt's cycle, the rest level after, and the end lane
+    and fraction. A positive figure rises from LOW above upper before the
+    cycle, falls below lower at lane a0, and makes a runt from a to the end
+    lane. A negative one is its mirror."""
+    figures = []
+    for positive in (True, False):
+        rest, other = (LOW, HIGH) if positive else (HIGH, LOW)
+        threshold = lower if positive else upper
+        for end_lane in range(2, 16):
+            for start in sorted({end_lane - 1, rng.randint(1, end_lane - 1)}):
+                cross = rng.randint(0, start - 1)
+                before = [rest] * 8 + [other] * 8
+                lanes = [other] * (cross + 1) + [rest] * (start - cross) + [MIDDLE] * (end_lane - start)
+                lanes += [rest] * (16 - len(lanes))
+                frac = crossing_frac(threshold, MIDDLE, rest)
+                figures.append((before, lanes, rest, end_lane, frac))
+    return figures
+
+
 def build_runt_width(n):
     rng = random.Random(303)
     case = TopCase("runt_width", n)
@@ -923,10 +971,11 @@ def build_runt_width(n):
     for kind, channel, (low_limit, high_limit) in checks:
         for duration, qualifies in ((low_limit - 1, False), (low_limit, True), (high_limit, True),
                                     (high_limit + 1, False), ((low_limit + high_limit) // 2, True)):
-            lane = rng.randint(1, 9)
-            end = paint_pulse(painters[channel], kind, lower, upper, cycle, lane, duration)
-            plans.append((end, channel, qualifies, kind))
-            cycle = end[0] + 6
+            for end_frac in END_FRACS:
+                lane = rng.randint(1, 9)
+                end = paint_pulse(painters[channel], kind, lower, upper, cycle, lane, duration, end_frac=end_frac)
+                plans.append((end, channel, qualifies, kind))
+                cycle = end[0] + 6
 
     # Runts cancelled by one sample past the other threshold, which would
     # qualify without it, then a candidate from the next starting crossing
@@ -998,6 +1047,72 @@ def build_runt_width(n):
             started.add(channel)
     cycle += 4 * len(steps) + 8
 
+    # Every kind on every channel in turn, with windows that only pulses
+    # across a cycle boundary reach. The rest level changes on the apply,
+    # whose restart reports no edge.
+    order = ("pw", "nw", "pr", "nr")
+    rests = {"pw": LOW, "nw": HIGH, "pr": LOW, "nr": HIGH}
+    windows = {"pw": (1100, 1500), "nw": (800, 1200), "pr": (600, 900), "nr": (700, 1000)}
+    for turn in range(1, 4):
+        kinds = [order[(channel + turn) % 4] for channel in range(4)]
+        settings = []
+        for kind in kinds:
+            low_limit, high_limit = windows[kind]
+            if kind in ("pw", "nw"):
+                settings.append(ChannelConfig(lower=lower, upper=upper, width_min=low_limit, width_max=high_limit,
+                                              qualify=POSITIVE_WIDTH if kind == "pw" else NEGATIVE_WIDTH))
+            else:
+                settings.append(ChannelConfig(lower=lower, upper=upper, runt_min=low_limit, runt_max=high_limit,
+                                              qualify=POSITIVE_RUNT if kind == "pr" else NEGATIVE_RUNT))
+        rotation = make_config(settings, continuous=True)
+        apply_cycle = max(cycle + 10, script.earliest(rotation))
+        script.command(apply_cycle, apply=True, config=rotation)
+        last = apply_cycle + 4 * 4 * 2 * 8 + 20
+        for channel in range(4):
+            level = levels[channel]
+            painters[channel].hold(cycle, apply_cycle - 1, lambda c, l, level=level: noisy(rng, level, 10))
+            level = levels[channel] = rests[kinds[channel]]
+            painters[channel].hold(apply_cycle, last, lambda c, l, level=level: noisy(rng, level, 10))
+        cycle = apply_cycle + 4
+        for channel, kind in enumerate(kinds):
+            low_limit, high_limit = windows[kind]
+            for duration, qualifies in ((low_limit - 1, False), (low_limit, True), (high_limit, True),
+                                        (high_limit + 1, False)):
+                for end_frac in END_FRACS:
+                    end = paint_pulse(painters[channel], kind, lower, upper, cycle, rng.randint(1, 13), duration,
+                                      end_frac=end_frac)
+                    if end[0] == cycle:
+                        raise ValueError(f"runt_width: {kind} pulse of {duration} on channel {channel} ends at {end}")
+                    plans.append((end, channel, qualifies, kind))
+                    cycle = end[0] + 3
+        if cycle > last - 4:
+            raise ValueError("runt_width: rotation runs past its rest levels")
+        cycle = last
+
+    # On every channel, runts that start after a candidate of the cycle
+    # before was blocked, and end in every lane
+    blocked = make_config([ChannelConfig(lower=lower, upper=upper, qualify=POSITIVE_RUNT | NEGATIVE_RUNT,
+                                         runt_min=1, runt_max=511) for _ in range(4)], continuous=True)
+    apply_cycle = max(cycle + 10, script.earliest(blocked))
+    script.command(apply_cycle, apply=True, config=blocked)
+    figures = blocked_runts(rng)
+    last = apply_cycle + 4 + 4 * 3 * len(figures) + 8
+    for channel in range(4):
+        level = levels[channel]
+        painters[channel].hold(cycle, apply_cycle - 1, lambda c, l, level=level: noisy(rng, level, 10))
+        painters[channel].hold(apply_cycle, last, lambda c, l: noisy(rng, LOW, 10))
+        levels[channel] = LOW
+    cycle = apply_cycle + 4
+    for channel in range(4):
+        for before, lanes, after, end_lane, end_frac in figures:
+            painters[channel].put(cycle - 1, 0, before)
+            painters[channel].put(cycle, 0, lanes)
+            painters[channel].hold(cycle + 1, cycle + 1, lambda c, l, after=after: noisy(rng, after, 10))
+            painters[channel].put(cycle + 1, 0, [after])
+            plans.append(((cycle, end_lane, end_frac), channel, True, "blocked"))
+            cycle += 3
+    cycle = last
+
     script.wait(cycle + 40)
     script.read(STATUS, 0b001, 0b011)
     case.finish()
@@ -1008,7 +1123,7 @@ def build_runt_width(n):
             expect_none(case, event_cycle)
         elif kind == "kind":
             expect_trigger(case, event_cycle, channel=channel, kind=qualifies, lane=lane)
-        elif kind in ("tie", "sweep"):
+        elif kind in ("tie", "sweep", "blocked"):
             expect_trigger(case, event_cycle, channel=channel, lane=lane, frac=frac)
         elif qualifies:
             expect_trigger(case, event_cycle, channel=channel, lane=lane, frac=frac)
@@ -1155,13 +1270,91 @@ def build_pattern(n):
         plans.append((what, end_point[0]))
     cycle = apply_cycle + 12
 
+    # Pattern sweep: on every channel a pattern true for exactly the window,
+    # rising at every lane with each fraction bit set and clear
+    sweep = copy.deepcopy(config4)
+    for settings in sweep.channels:
+        settings.qualify = 0
+    sweep.merge.continuous = True
+    sweep.merge.pattern_enable = True
+    sweep.merge.table = (1 << 0b0001) | (1 << 0b0010) | (1 << 0b0100) | (1 << 0b1000)
+    for duration in (100, 110):
+        sweep = copy.deepcopy(sweep)
+        sweep.merge.pattern_min = sweep.merge.pattern_max = duration
+        apply_cycle = max(cycle + 10, script.earliest(sweep))
+        last = apply_cycle + 4 + 2 * 4 * 16 * 2 + 8
+        for channel in range(4):
+            painters[channel].hold(cycle, last, lambda c, l: rng.randint(-120, -60))
+        script.command(apply_cycle, apply=True, arm=True, config=sweep)
+        cycle = apply_cycle + 4
+        for lane in range(16):
+            for frac in (21, 10):
+                for channel in range(4):
+                    end_point = paint_pulse(painters[channel], "pw", lower, upper, cycle, lane, duration, frac)
+                    plans.append(("sweep", end_point))
+                    cycle += 2
+        cycle = last
+
+    # Shadow writes taken after an apply's cycle wait for the next apply.
+    # Channel 0 alone is the pattern, true for 25 or 45 units. The limits
+    # written late would admit 45 or refuse 25, the late MODE would end
+    # continuous mode and the late threshold would hide channel 0's pulses.
+    config5 = copy.deepcopy(config4)
+    config5.merge.continuous = True
+    config5.merge.pattern_enable = True
+    config5.merge.table = 1 << 0b0001
+    config5.merge.pattern_min = 20
+    config5.merge.pattern_max = 30
+    config6 = copy.deepcopy(config5)
+    config6.merge.pattern_max = 50
+    config7 = copy.deepcopy(config6)
+    config7.merge.pattern_min = 40
+    config8 = copy.deepcopy(config7)
+    config8.merge.continuous = False
+    config8.channels[0].lower = 100
+    config8.channels[0].upper = 110
+    steps = ((config5, PATTERN_MAX, config6.merge.pattern_max, 45, "none", 25, "event"),
+             (config6, PATTERN_MIN, config7.merge.pattern_min, 45, "event", 25, "event"),
+             (config7, MODE, 0b10, 45, "event", 44, "event"),
+             (config8, channel_base(0) + THRESHOLD, config_registers(config5)[channel_base(0) + THRESHOLD],
+              45, "none", 45, "none"))
+    quiet_end = cycle + 1000
+    for channel in range(4):
+        painters[channel].hold(cycle, quiet_end, lambda c, l: rng.randint(-120, -60))
+    for settings, addr, value, first, first_what, second, second_what in steps:
+        apply_cycle = max(cycle + 10, script.earliest(settings))
+        script.command(apply_cycle, apply=True, arm=True, config=settings)
+        script.late_write(addr, value, apply_cycle)
+        for offset, duration, what in ((20, first, first_what), (40, second, second_what)):
+            end_point = short_pulse(painters[0], apply_cycle + offset, 3, duration)
+            plans.append((what, end_point[0]))
+        cycle = apply_cycle + 48
+
+    # the late values are taken by the next apply
+    config9 = copy.deepcopy(config8)
+    config9.merge.continuous = False
+    config9.merge.pattern_enable = True
+    config9.channels[0] = copy.deepcopy(config5.channels[0])
+    apply_cycle = max(cycle + 10, script.earliest(config9))
+    script.command(apply_cycle, apply=True, arm=True, config=config9)
+    for offset, duration, what in ((20, 45, "event"), (30, 45, "none")):
+        end_point = short_pulse(painters[0], apply_cycle + offset, 3, duration)
+        plans.append((what, end_point[0]))
+    cycle = apply_cycle + 40
+    if cycle + 40 > quiet_end:
+        raise ValueError("pattern: late writes run past the quiet samples")
+
     script.wait(cycle + 40)
-    script.read(PATTERN_TABLE, config4.merge.table)
-    script.read(MODE, 0)
+    script.read(PATTERN_TABLE, config9.merge.table)
+    script.read(MODE, 0b10)
+    script.read(PATTERN_MIN, 40)
+    script.read(PATTERN_MAX, 50)
     case.finish()
 
     for what, event_cycle in plans:
-        if what == "none":
+        if what == "sweep":
+            expect_trigger(case, event_cycle[0], kind=model.KIND_PATTERN, lane=event_cycle[1], frac=event_cycle[2])
+        elif what == "none":
             expect_none(case, event_cycle)
         elif what == "event":
             expect_trigger(case, event_cycle, kind=model.KIND_PATTERN)
@@ -1230,11 +1423,50 @@ def build_gaps(n):
     for offset in range(200, 240, 2):
         painters[1].gap(cycle + offset, 1)
 
-    script.wait(end + 40)
+    # On every channel, runts and then pulses from every lane to every later
+    # one, in the first valid word after a gap. The channels take turns, one
+    # cycle apart.
+    plans = []
+    cycle = end + 1
+    for kind in ("runt", "width"):
+        bits = POSITIVE_RUNT | NEGATIVE_RUNT if kind == "runt" else POSITIVE_WIDTH | NEGATIVE_WIDTH
+        settings = [ChannelConfig(lower=lower, upper=upper, qualify=bits, runt_min=1, runt_max=511, width_min=1,
+                                  width_max=511) for _ in range(4)]
+        pairs = make_config(settings, continuous=True)
+        apply_cycle = max(cycle + 10, script.earliest(pairs))
+        for channel in range(4):
+            painters[channel].hold(cycle, apply_cycle + 4, lambda c, l: noisy(rng, LOW, 10))
+        script.command(apply_cycle, apply=True, config=pairs)
+        cycle = apply_cycle + 8
+        for positive in (True, False):
+            rest, other = (LOW, HIGH) if positive else (HIGH, LOW)
+            body = MIDDLE if kind == "runt" else other
+            if kind == "runt":
+                end_frac = crossing_frac(lower if positive else upper, MIDDLE, rest)
+            else:
+                end_frac = crossing_frac(lower, HIGH, LOW) if positive else crossing_frac(upper, LOW, HIGH)
+            figures = [(start, stop) for start in range(15) for stop in range(start + 1, 16)]
+            last = cycle + 4 * len(figures) + 4
+            for channel in range(4):
+                painters[channel].hold(cycle - 4, last, lambda c, l, rest=rest: noisy(rng, rest, 10))
+            for start, stop in figures:
+                for channel in range(4):
+                    event_cycle = cycle + channel
+                    painters[channel].gap(event_cycle - 1, 1)
+                    painters[channel].put(event_cycle, 0, [rest] * (start + 1) + [body] * (stop - start)
+                                          + [rest] * (15 - stop))
+                    painters[channel].put(event_cycle + 1, 0, [rest])
+                    plans.append((event_cycle, channel, stop, end_frac))
+                cycle += 4
+            cycle = last + 4
+
+    script.wait(cycle + 40)
     script.read(STATUS, 0b001, 0b011)
     case.finish()
     if len(case.triggers_of()) < 50:
         raise ValueError("gaps: too few triggers")
+    for event_cycle, channel, lane, frac in plans:
+        expect_trigger(case, event_cycle, channel=channel, lane=lane, frac=frac)
     return case
 
 
@@ -1620,6 +1852,8 @@ def build_reset_acq(n):
     for addr, value in ((LOG_COUNT, 0), (MODE, 0), (channel_base(1) + WIDTH_MIN, 0), (ID, ID_VALUE),
                         (0x1000, 0), (0x1001, 0)):
         script.read(addr, value)
+    for addr in sorted(SHADOWS):
+        script.read(addr, 0)
     script.timebase()
     config = busy_config()
     config.channels[1].width_min = 0
@@ -1671,6 +1905,8 @@ def build_reset_reg(n):
     config2.channels[3].width_min = 150
     script.command(apply=True, config=config2)
     script.timebase()
+    for addr in sorted(SHADOWS):
+        script.read(addr, script.shadow.get(addr, 0))
     end = script.time + 200
     busy_traffic(rng, case.segment, L + 8, end)
     # the log is full by the time it is read, so its count no longer moves
@@ -1812,6 +2048,7 @@ class TileCase:
         self.tags = {}
         self.bundles = None
         self.skipped = set()
+        self.held = None
 
     def index(self, cycle):
         return cycle - self.first
@@ -2018,10 +2255,10 @@ def build_tile_runts(n):
         cycle += 2
         for duration, qualifies in ((runt[0] - 1, False), (runt[0], True), (runt[1], True),
                                     (runt[1] + 1, False), (300, True), (250, True)):
-            lane = rng.randint(1, 9)
-            end = paint_pulse(painter, kind, lower, upper, cycle, lane, duration)
-            plans.append((end, qualifies))
-            cycle = end[0] + 5
+            for end_frac in END_FRACS:
+                end = paint_pulse(painter, kind, lower, upper, cycle, rng.randint(1, 9), duration, end_frac=end_frac)
+                plans.append((end, qualifies))
+                cycle = end[0] + 5
         # cancelled, then a fresh start
         if kind == "pr":
             case.put(cycle, 1, [LOW, 0, 10, 50, 5, LOW, 0, 5, 0, 5, 0, 5, 0, LOW])
@@ -2045,9 +2282,30 @@ def build_tile_runts(n):
         case.hold(cycle, cycle + 40, lambda c, l, level=level: noisy(rng, level, 10))
         cycle += 2
         for duration, qualifies in ((runt[0] - 1, False), (runt[0], True), (runt[1], True), (runt[1] + 1, False)):
-            end = paint_pulse(painter, kind, lower, upper, cycle, rng.randint(1, 12), duration)
-            plans.append((end, qualifies))
-            cycle = end[0] + 4
+            for end_frac in END_FRACS:
+                end = paint_pulse(painter, kind, lower, upper, cycle, rng.randint(1, 12), duration, end_frac=end_frac)
+                plans.append((end, qualifies))
+                cycle = end[0] + 4
+
+    # runts from every lane to every later one, where nothing carries over
+    settings = copy.deepcopy(settings)
+    settings.runt_min, settings.runt_max = 1, 511
+    case.hold(cycle, cycle + 3, lambda c, l: noisy(rng, HIGH, 10))
+    cycle += 4
+    case.apply(cycle, settings)
+    cycle, found = restart_pulses(case, rng, cycle + 4, cycle, settings, "runt", lower, upper)
+    plans += found
+
+    # runts that start after a candidate of the cycle before was blocked
+    for before, lanes, after, end_lane, end_frac in blocked_runts(rng, lower, upper):
+        case.put(cycle - 1, 0, before)
+        case.put(cycle, 0, lanes)
+        case.hold(cycle + 1, cycle + 1, lambda c, l, after=after: noisy(rng, after, 10))
+        case.put(cycle + 1, 0, [after])
+        plans.append(((cycle, end_lane, end_frac), True))
+        cycle += 3
+    case.hold(cycle - 1, cycle - 1, lambda c, l: noisy(rng, HIGH, 10))
+
     case.hold(cycle, cycle + 10, lambda c, l: noisy(rng, HIGH, 10))
     case.finish()
     for (event_cycle, lane, frac), qualifies in plans:
@@ -2056,6 +2314,38 @@ def build_tile_runts(n):
         if hit != qualifies:
             raise ValueError(f"tile_runts: cycle {event_cycle} gave {bundle}")
     return case
+
+
+def restart_pulses(case, rng, cycle, last_apply, settings, kind, lower, upper):
+    """Runts or pulses from every lane to every later one, each in a cycle
+    that an apply, an arm mark or a gap before it opens, so that no start
+    carries over from the cycle before. Returns the next free cycle and the
+    planned events."""
+    plans = []
+    ways = ("arm", "gap", "apply")
+    for positive in (True, False):
+        rest, other = (LOW, HIGH) if positive else (HIGH, LOW)
+        body = MIDDLE if kind == "runt" else other
+        if kind == "runt":
+            end_frac = crossing_frac(lower if positive else upper, MIDDLE, rest)
+        else:
+            end_frac = crossing_frac(lower, HIGH, LOW) if positive else crossing_frac(upper, LOW, HIGH)
+        pairs = [(start, end) for start in range(15) for end in range(start + 1, 16)]
+        case.hold(cycle - 2, cycle + 3 * len(pairs) + 2, lambda c, l, rest=rest: noisy(rng, rest, 10))
+        for index, (start, end) in enumerate(pairs):
+            way = ways[index % 3]
+            if way == "apply" and case.index(cycle) - 20 >= case.settled:
+                case.apply(cycle, settings)
+            elif way == "gap" or way == "apply":
+                case.gap(cycle - 1, 1)
+            else:
+                case.mark(cycle, model.CMD_ARM)
+            case.put(cycle, 0, [rest] * (start + 1) + [body] * (end - start) + [rest] * (15 - end))
+            case.put(cycle + 1, 0, [rest])
+            plans.append(((cycle, end, end_frac), True))
+            cycle += 3
+        cycle += 3
+    return cycle, plans
 
 
 def build_tile_widths(n):
@@ -2076,10 +2366,19 @@ def build_tile_widths(n):
         cycle += 6
         for duration, qualifies in ((width[0] - 1, False), (width[0], True), (width[1], True),
                                     (width[1] + 1, False), (1000, True), (1500, True)):
-            lane = rng.randint(1, 9)
-            end = paint_pulse(painter, kind, lower, upper, cycle, lane, duration)
-            plans.append((end, qualifies))
-            cycle = end[0] + 6 + (duration // 512)
+            for end_frac in END_FRACS:
+                end = paint_pulse(painter, kind, lower, upper, cycle, rng.randint(1, 9), duration, end_frac=end_frac)
+                plans.append((end, qualifies))
+                cycle = end[0] + 6 + (duration // 512)
+
+    # pulses from every lane to every later one, where nothing carries over
+    settings = copy.deepcopy(settings)
+    settings.width_min, settings.width_max = 1, 511
+    case.hold(cycle, cycle + 3, lambda c, l: noisy(rng, LOW, 10))
+    case.apply(cycle + 2, settings)
+    cycle, found = restart_pulses(case, rng, cycle + 6, cycle + 2, settings, "width", lower, upper)
+    plans += found
+    case.hold(cycle - 1, cycle + 8, lambda c, l: noisy(rng, LOW, 10))
     case.finish()
     for (event_cycle, lane, frac), qualifies in plans:
         bundle = tile_bundle(case, event_cycle)
@@ -2287,7 +2586,7 @@ def build_tile_reset(n):
     # writes only the registers that differ from 0.
     cut = first + 300
     case.write(case.index(cut), channel_base(0) + WIDTH_MIN, 0x1234)
-    case.reset_after(cut, 5)
+    case.reset_after(cut, 2)
 
     # limits first, with QUALIFY still at its reset value, then QUALIFY
     after = ChannelConfig(lower=-20, upper=20, runt_max=2000, width_max=4000)
@@ -2322,9 +2621,22 @@ def build_tile_long(n):
     for kind, level, duration in (("pw", LOW, width), ("pr", LOW, runt), ("nw", HIGH, width), ("nr", HIGH, runt)):
         for extra in (0, 1):
             case.hold(cycle, cycle + duration // 512 + 8, lambda c, l, level=level: noisy(rng, level, 10))
-            end = paint_pulse(painter, kind, lower, upper, cycle + 2, rng.randint(1, 12), duration + extra)
+            end = paint_pulse(painter, kind, lower, upper, cycle + 2, rng.randint(1, 12), duration + extra, rng=rng)
             plans.append((end, extra == 0))
             cycle = end[0] + 4
+
+    # A positive runt of just over 2^24 units, whose middle is held in one
+    # line of the case files
+    runt = (1 << 24) + 777
+    settings = copy.deepcopy(settings)
+    settings.runt_min = settings.runt_max = runt
+    case.hold(cycle, cycle + 12, lambda c, l: noisy(rng, LOW, 10))
+    case.apply(cycle + 4, settings)
+    start = cycle + 6
+    end = paint_pulse(painter, "pr", lower, upper, start, rng.randint(1, 12), runt)
+    plans.append((end, True))
+    case.held = (case.index(start + 2), end[0] - start - 5)
+    cycle = end[0] + 4
     case.hold(cycle, cycle + 8, lambda c, l: noisy(rng, HIGH, 10))
     case.finish()
     for (event_cycle, lane, frac), qualifies in plans:
@@ -2407,6 +2719,8 @@ def write_top(case, folder):
 #                 cfg valid, address and data from 132
 #   expected.mem  per cycle the north bundle, as TileCase.expected_lines packs
 #                 it, with bit 167 set where a reset leaves it undefined
+#   The line of edge P9 in both files also stands for the P10 edges after
+#   it, which carry the same word and bundle but for the cycle.
 def write_tile(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
     params = [0] * 16
@@ -2418,10 +2732,23 @@ def write_tile(case, folder):
     params[6] = int(case.figures)
     if case.reset is not None:
         params[7], params[8] = case.reset
+    inputs = case.input_lines()
+    expected = case.expected_lines()
+    if case.held is not None:
+        first, length = case.held
+        params[9], params[10] = case.held
+        for index in range(first + 1, first + length + 1):
+            bundle = copy.copy(case.bundles[index])
+            bundle.cycle = case.bundles[first].cycle
+            if inputs[index] != inputs[first] or index in case.skipped or case.tags.get(case.bundles[index].cycle) \
+                    or bundle != case.bundles[first]:
+                raise ValueError(f"{case.name}: edge {index} differs from the held edge {first}")
+        inputs = inputs[:first + 1] + inputs[first + length + 1:]
+        expected = expected[:first + 1] + expected[first + length + 1:]
     write_lines(folder / "params.mem", [f"{value:08x}" for value in params])
-    write_lines(folder / "inputs.mem", case.input_lines())
-    write_lines(folder / "expected.mem", case.expected_lines())
-    if len(case.bundles) > 16384:
+    write_lines(folder / "inputs.mem", inputs)
+    write_lines(folder / "expected.mem", expected)
+    if len(inputs) > 16384:
         raise ValueError(f"{case.name}: case exceeds the bench's memories")
     events = sum(bundle.qual_valid for bundle in case.bundles)
     return f"{len(case.bundles)} cycles, {events} qualified events, hop {case.hop}"

@@ -494,27 +494,49 @@ module trg_tb;
     end
   endtask
 
+  // Records are dumped in groups of up to four, low words in order and then
+  // high words in reverse, so that reads of one half of different records
+  // follow each other.
   task automatic log_dump(input int count, input int first, input int stride);
+    logic [31:0]  low  [0:3];
+    logic [31:0]  high [0:3];
     logic [63:0]  record;
     logic [127:0] entry;
+    int           group [0:3];
+    int           size;
     int           index;
+    int           req_cycle;
+    int           ack_cycle;
 
     // LOG_COUNT last, since every clk_acq access reloads the count copy
     read_check(ADDR_STATUS, (count == 256) ? 32'd4 : 32'd0, 32'd4, "STATUS.log_full");
     read_check(ADDR_LOG_COUNT, 32'(count), 32'hFFFFFFFF, "LOG_COUNT");
     index = 0;
     while (index < count) begin
-      read_record(index, record);
-      entry = expected[trigger_offset + first + index];
-      if (record !== entry[63:0])
-        fail($sformatf("log record %0d: expected %0s, got %h", index, record_text(entry[63:0]), record));
-      logged[trigger_offset + first + index] = 1'b1;
-      if (index == count - 1)
-        index = count;
-      else if (index + stride >= count)
-        index = count - 1;
-      else
-        index += stride;
+      size = 0;
+      while (size < 4 && index < count) begin
+        group[size] = index;
+        size++;
+        if (index == count - 1)
+          index = count;
+        else if (index + stride >= count)
+          index = count - 1;
+        else
+          index += stride;
+      end
+
+      for (int i = 0; i < size; i++)
+        access(1'b0, ADDR_LOG + 16'(2 * group[i]), 32'd0, low[i], req_cycle, ack_cycle);
+      for (int i = size - 1; i >= 0; i--)
+        access(1'b0, ADDR_LOG + 16'(2 * group[i] + 1), 32'd0, high[i], req_cycle, ack_cycle);
+
+      for (int i = 0; i < size; i++) begin
+        record = {high[i], low[i]};
+        entry = expected[trigger_offset + first + group[i]];
+        if (record !== entry[63:0])
+          fail($sformatf("log record %0d: expected %0s, got %h", group[i], record_text(entry[63:0]), record));
+        logged[trigger_offset + first + group[i]] = 1'b1;
+      end
     end
     check_above_count(count);
   endtask
@@ -655,6 +677,12 @@ module trg_tb;
     reg_we    = 1'b0;
     reg_addr  = ADDR_UNUSED;
     reg_wdata = 32'd0;
+
+    // the reset is asynchronous, so the port clears before the next edge
+    #1;
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'd0)
+      fail($sformatf("reg_ack %b and reg_rdata %h 1 ns after rst_reg_n fell in phase %0d", reg_ack, reg_rdata,
+                     phase));
     repeat (length) @(negedge clk_reg);
 
     // the read-back is requested in the first clk_reg cycle after the reset
@@ -687,6 +715,9 @@ module trg_tb;
     rst_acq_n = 1'b0;
     segment_close();
     $display("clk_acq reset at edge %0d of segment %0d", acq_cycle, segment - 1);
+    #1;
+    if (trig_valid !== 1'b0)
+      fail("trig_valid 1 ns after rst_acq_n fell");
 
     @(negedge clk_reg);
     if (flags & ACQ_RESET_DURING) begin

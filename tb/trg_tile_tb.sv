@@ -24,6 +24,8 @@ module trg_tile_tb;
   localparam int P_FIGURES      = 6;
   localparam int P_RESET_EDGE   = 7;
   localparam int P_RESET_LENGTH = 8;
+  localparam int P_HOLD_FIRST   = 9;
+  localparam int P_HOLD_LENGTH  = 10;
 
   // ==========================================================================
   // Design
@@ -130,6 +132,21 @@ module trg_tile_tb;
   logic         sent_cfg_valid;
   logic [7:0]   sent_cfg_addr;
   logic [31:0]  sent_cfg_data;
+
+  // Line P_HOLD_FIRST of both files stands for P_HOLD_LENGTH more edges,
+  // whose bundles differ from it only in the cycle.
+  function automatic int line(input int index);
+    int first;
+    int length;
+
+    first = int'(params[P_HOLD_FIRST]);
+    length = int'(params[P_HOLD_LENGTH]);
+    if (length == 0 || index <= first)
+      return index;
+    if (index <= first + length)
+      return first;
+    return index - length;
+  endfunction
 
   task automatic fail(input string message);
     if (errors == 0) begin
@@ -257,7 +274,7 @@ module trg_tile_tb;
     next_edge = released ? edge_count : -1;
     word = '0;
     if (next_edge >= 0 && next_edge < cycles)
-      word = inputs[next_edge];
+      word = inputs[line(next_edge)];
     smp_data           = word[127:0];
     smp_valid          = word[128];
     bcast_in_cmd       = word[131:129];
@@ -284,7 +301,7 @@ module trg_tile_tb;
     int index;
 
     index = edge_count - LATENCY;
-    if (check_on && !done && (in_reset || index < 0 || (index < cycles && expected[index][167])))
+    if (check_on && !done && (in_reset || index < 0 || (index < cycles && expected[line(index)][167])))
       if (xing_valid !== 1'b0 || qual_valid !== 1'b0)
         fail($sformatf("edge %0d: xing_valid %b and qual_valid %b with no word taken since the reset",
                        edge_count - 1, xing_valid, qual_valid));
@@ -313,7 +330,7 @@ module trg_tile_tb;
 
       // north registers hold the bundle of the cycle that entered LATENCY - 1 edges ago
       index = edge_index - (LATENCY - 1);
-      if (index >= 0 && index < cycles && !expected[index][167]) begin
+      if (index >= 0 && index < cycles && !expected[line(index)][167]) begin
         got = '0;
         got[0]       = xing_valid;
         got[48:1]    = xing_cycle;
@@ -327,7 +344,8 @@ module trg_tile_tb;
         got[155:152] = qual_lane;
         got[160:156] = qual_frac;
         got[162:161] = qual_kind;
-        want = expected[index];
+        want = expected[line(index)];
+        want[48:1] = first_cycle + 48'(index);
         want[175:163] = '0;
         if (got !== want)
           fail($sformatf("cycle %0d at edge %0d:\n  expected %0s\n  got      %0s",
@@ -335,8 +353,9 @@ module trg_tile_tb;
         compared++;
         if (index >= int'(params[P_WINDOW_FIRST]) && index <= int'(params[P_WINDOW_LAST]) && want[0] && want[151])
           window_events++;
-        if (expected[index][166:163] != 0 && want[160:156] != 0 && int'(expected[index][166:163]) > deepest)
-          deepest = int'(expected[index][166:163]);
+        if (expected[line(index)][166:163] != 0 && want[160:156] != 0 &&
+            int'(expected[line(index)][166:163]) > deepest)
+          deepest = int'(expected[line(index)][166:163]);
       end
 
       if (index >= cycles)
