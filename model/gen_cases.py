@@ -336,6 +336,45 @@ def paint_pulse(painter, kind, lower, upper, cycle, lane, duration, start_frac=N
     return end
 
 
+def paint_ending(painter, kind, lower, upper, end_cycle, end_lane, end_frac, duration):
+    """Paints a pulse that ends at the given timestamp."""
+    start_cycle, rest = divmod(512 * end_cycle + 32 * end_lane + end_frac - duration, 512)
+    start_lane, start_frac = divmod(rest, 32)
+    end = paint_pulse(painter, kind, lower, upper, start_cycle, start_lane, duration, start_frac)
+    if end != (end_cycle, end_lane, end_frac):
+        raise ValueError(f"{kind} pulse of {duration} ends at {end}")
+    return end
+
+
+# Windows of the end lane sweeps, which only pulses over a cycle boundary reach
+SWEEP_WIDTH = (700, 1000)
+SWEEP_RUNT = (600, 900)
+
+
+def sweep_figures(kinds):
+    """Pulses of the given kinds ending in every lane with each end fraction,
+    one unit inside and outside each limit, as (kind, lane, frac, duration,
+    qualifies)."""
+    figures = []
+    for kind in kinds:
+        low_limit, high_limit = SWEEP_WIDTH if kind in ("pw", "nw") else SWEEP_RUNT
+        for lane in range(16):
+            for frac in END_FRACS:
+                for duration, qualifies in ((low_limit - 1, False), (low_limit, True), (high_limit, True),
+                                            (high_limit + 1, False)):
+                    figures.append((kind, lane, frac, duration, qualifies))
+    return figures
+
+
+def sweep_settings(lower, upper, kinds):
+    """Settings for the kinds of one sweep phase. The spaces between its
+    pulses are pulses of the other sign, which must not qualify."""
+    bits = {"pw": POSITIVE_WIDTH, "nw": NEGATIVE_WIDTH, "pr": POSITIVE_RUNT, "nr": NEGATIVE_RUNT}
+    return ChannelConfig(lower=lower, upper=upper, qualify=sum(bits[kind] for kind in kinds),
+                         width_min=SWEEP_WIDTH[0], width_max=SWEEP_WIDTH[1],
+                         runt_min=SWEEP_RUNT[0], runt_max=SWEEP_RUNT[1])
+
+
 LONG_RUNT = (-20, -5, 10, -10, -25)
 
 # End fractions of pulses at their limits, each bit set in one and clear in
@@ -1047,46 +1086,29 @@ def build_runt_width(n):
             started.add(channel)
     cycle += 4 * len(steps) + 8
 
-    # Every kind on every channel in turn, with windows that only pulses
-    # across a cycle boundary reach. The rest level changes on the apply,
-    # whose restart reports no edge.
-    order = ("pw", "nw", "pr", "nr")
-    rests = {"pw": LOW, "nw": HIGH, "pr": LOW, "nr": HIGH}
-    windows = {"pw": (1100, 1500), "nw": (800, 1200), "pr": (600, 900), "nr": (700, 1000)}
-    for turn in range(1, 4):
-        kinds = [order[(channel + turn) % 4] for channel in range(4)]
-        settings = []
-        for kind in kinds:
-            low_limit, high_limit = windows[kind]
-            if kind in ("pw", "nw"):
-                settings.append(ChannelConfig(lower=lower, upper=upper, width_min=low_limit, width_max=high_limit,
-                                              qualify=POSITIVE_WIDTH if kind == "pw" else NEGATIVE_WIDTH))
-            else:
-                settings.append(ChannelConfig(lower=lower, upper=upper, runt_min=low_limit, runt_max=high_limit,
-                                              qualify=POSITIVE_RUNT if kind == "pr" else NEGATIVE_RUNT))
-        rotation = make_config(settings, continuous=True)
-        apply_cycle = max(cycle + 10, script.earliest(rotation))
-        script.command(apply_cycle, apply=True, config=rotation)
-        last = apply_cycle + 4 * 4 * 2 * 8 + 20
+    # End lane sweep on every channel: widths and runts over a cycle boundary
+    # that end in every lane, with each fraction bit set and clear, on both
+    # sides of both limits. The channels take turns, one cycle apart, and the
+    # rest level changes on an apply, whose restart reports no edge.
+    for rest, kinds in ((LOW, ("pw", "pr")), (HIGH, ("nw", "nr"))):
+        sweep = make_config([sweep_settings(lower, upper, kinds) for _ in range(4)], continuous=True)
+        apply_cycle = max(cycle + 10, script.earliest(sweep))
+        script.command(apply_cycle, apply=True, config=sweep)
+        figures = sweep_figures(kinds)
+        first = apply_cycle + 4
+        last = first + 4 * len(figures) + 4
         for channel in range(4):
             level = levels[channel]
             painters[channel].hold(cycle, apply_cycle - 1, lambda c, l, level=level: noisy(rng, level, 10))
-            level = levels[channel] = rests[kinds[channel]]
-            painters[channel].hold(apply_cycle, last, lambda c, l, level=level: noisy(rng, level, 10))
-        cycle = apply_cycle + 4
-        for channel, kind in enumerate(kinds):
-            low_limit, high_limit = windows[kind]
-            for duration, qualifies in ((low_limit - 1, False), (low_limit, True), (high_limit, True),
-                                        (high_limit + 1, False)):
-                for end_frac in END_FRACS:
-                    end = paint_pulse(painters[channel], kind, lower, upper, cycle, rng.randint(1, 13), duration,
-                                      end_frac=end_frac)
-                    if end[0] == cycle:
-                        raise ValueError(f"runt_width: {kind} pulse of {duration} on channel {channel} ends at {end}")
-                    plans.append((end, channel, qualifies, kind))
-                    cycle = end[0] + 3
-        if cycle > last - 4:
-            raise ValueError("runt_width: rotation runs past its rest levels")
+            levels[channel] = rest
+            painters[channel].hold(apply_cycle, last, lambda c, l, rest=rest: noisy(rng, rest, 10))
+        for channel in range(4):
+            order = list(figures)
+            rng.shuffle(order)
+            for index, (kind, lane, frac, duration, qualifies) in enumerate(order):
+                end = paint_ending(painters[channel], kind, lower, upper, first + 4 * index + channel, lane, frac,
+                                   duration)
+                plans.append((end, channel, qualifies, kind))
         cycle = last
 
     # On every channel, runts that start after a candidate of the cycle
@@ -2296,7 +2318,37 @@ def build_tile_runts(n):
     cycle, found = restart_pulses(case, rng, cycle + 4, cycle, settings, "runt", lower, upper)
     plans += found
 
+    # Runts and pulses inside one cycle between every pair of lanes, against
+    # a window of one exact duration for each lane distance, with each start
+    # fraction bit set and clear
+    for distance in range(1, 16):
+        for positive in (True, False):
+            rest, other = (LOW, HIGH) if positive else (HIGH, LOW)
+            duration = 32 * distance + 3
+            exact = ChannelConfig(lower=lower, upper=upper, qualify=0b0101 if positive else 0b1010,
+                                  runt_min=duration, runt_max=duration, width_min=duration, width_max=duration)
+            figures = [(start, frac, kind, extra) for start in range(16 - distance) for frac in END_FRACS
+                       for kind in ("runt", "width") for extra in (0, 1)]
+            apply_cycle = max(cycle + 2, case.first + case.settled + 34)
+            case.hold(cycle, apply_cycle + 2 * len(figures) + 4, lambda c, l, rest=rest: noisy(rng, rest, 10))
+            cycle = apply_cycle
+            case.apply(cycle, exact)
+            cycle += 2
+            for start, frac, kind, extra in figures:
+                pulse = ("p" if positive else "n") + ("r" if kind == "runt" else "w")
+                end = paint_pulse(painter, pulse, lower, upper, cycle, start, duration + extra, frac)
+                if end[0] != cycle:
+                    raise ValueError(f"tile_runts: {pulse} of {duration + extra} leaves its cycle")
+                plans.append((end, extra == 0))
+                cycle += 2
+            case.hold(cycle, cycle, lambda c, l, rest=rest: noisy(rng, rest, 10))
+            cycle += 1
+
     # runts that start after a candidate of the cycle before was blocked
+    apply_cycle = case.first + case.settled + 34
+    case.hold(cycle, apply_cycle + 2, lambda c, l: noisy(rng, HIGH, 10))
+    case.apply(apply_cycle, settings)
+    cycle = apply_cycle + 3
     for before, lanes, after, end_lane, end_frac in blocked_runts(rng, lower, upper):
         case.put(cycle - 1, 0, before)
         case.put(cycle, 0, lanes)
@@ -2370,6 +2422,20 @@ def build_tile_widths(n):
                 end = paint_pulse(painter, kind, lower, upper, cycle, rng.randint(1, 9), duration, end_frac=end_frac)
                 plans.append((end, qualifies))
                 cycle = end[0] + 6 + (duration // 512)
+
+    # end lane sweep: widths and runts over a cycle boundary that end in
+    # every lane, with each fraction bit set and clear, on both sides of both
+    # limits
+    for rest, kinds in ((LOW, ("pw", "pr")), (HIGH, ("nw", "nr"))):
+        figures = sweep_figures(kinds)
+        rng.shuffle(figures)
+        case.hold(cycle, cycle + 4 * len(figures) + 12, lambda c, l, rest=rest: noisy(rng, rest, 10))
+        case.apply(cycle + 2, sweep_settings(lower, upper, kinds))
+        cycle += 6
+        for kind, lane, frac, duration, qualifies in figures:
+            plans.append((paint_ending(painter, kind, lower, upper, cycle, lane, frac, duration), qualifies))
+            cycle += 4
+        cycle += 4
 
     # pulses from every lane to every later one, where nothing carries over
     settings = copy.deepcopy(settings)
@@ -2606,20 +2672,20 @@ def build_tile_long(n):
     rng = random.Random(3204)
     case = TileCase("tile_long", n)
     lower, upper = -30, 30
-    width = (1 << 20) + 12345
-    runt = (1 << 19) + 777
+    width = (1 << 20) - 1
+    runt = (1 << 19) - 1
     settings = ChannelConfig(lower=lower, upper=upper, qualify=0xF, runt_min=runt, runt_max=runt,
                              width_min=width, width_max=width)
     painter = TilePainter(case)
     case.hold(0, 40, lambda c, l: noisy(rng, LOW, 10))
     case.apply(36, settings)
 
-    # pulses and runts of about a thousand and two thousand cycles, at the
-    # limit and one unit over
+    # pulses and runts of about two thousand and a thousand cycles, at the
+    # limits, whose low bits are all set, and one unit either side
     cycle = 40
     plans = []
     for kind, level, duration in (("pw", LOW, width), ("pr", LOW, runt), ("nw", HIGH, width), ("nr", HIGH, runt)):
-        for extra in (0, 1):
+        for extra in (-1, 0, 1):
             case.hold(cycle, cycle + duration // 512 + 8, lambda c, l, level=level: noisy(rng, level, 10))
             end = paint_pulse(painter, kind, lower, upper, cycle + 2, rng.randint(1, 12), duration + extra, rng=rng)
             plans.append((end, extra == 0))
@@ -2748,7 +2814,7 @@ def write_tile(case, folder):
     write_lines(folder / "params.mem", [f"{value:08x}" for value in params])
     write_lines(folder / "inputs.mem", inputs)
     write_lines(folder / "expected.mem", expected)
-    if len(inputs) > 16384:
+    if len(inputs) > 32768:
         raise ValueError(f"{case.name}: case exceeds the bench's memories")
     events = sum(bundle.qual_valid for bundle in case.bundles)
     return f"{len(case.bundles)} cycles, {events} qualified events, hop {case.hop}"

@@ -102,3 +102,29 @@ output_ns = [0.0, 10.0]
 # a release run leaves them out at this size as well.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_acq_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, released through a reset synchronizer in each clock that sees them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs*access_request", "u_regs*access_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_host.host_addr", "u_regs.u_host.host_we", "u_regs.u_host.host_wdata", "u_regs*access_rdata*", "u_regs*access_count*"]
+reason = "held from before the request or acknowledge rises until it falls, and copied on the synchronized edge"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan data, which only scan flops read and only while scan_en is 1 in the shift mode"

@@ -10,7 +10,7 @@ module trg_tile_tb;
   // Case files
   // ==========================================================================
 
-  localparam int MAX_CYCLES = 16384;
+  localparam int MAX_CYCLES = 32768;
   localparam int MAX_PARAMS = 16;
   localparam int LATENCY    = 12;
 
