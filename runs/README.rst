@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. README.rst : table of the runs that decided something
+.. ===========================================================================
+
+============
+Run records
+============
+
+Each run that decided something has a short record beside this table. The
+table gives the stage reached and the main figures, setup slack at the slow
+corner and hold slack at the fast corner in the functional mode, from the
+flow's stage summaries unless the record says otherwise. Overflow is global
+routing's count of gcell edges over capacity before detailed routing.
+
+====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
+Run    Level    N     Stage        WNS ns  TNS    Hold ns    Overflow      DRC   Cell area um2  Outcome
+====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
+r01    both     3..8  synthesis    n/a     n/a    n/a        n/a           n/a   see record     N = 8 (111,362 cells in all)
+r02    trg_tile 6     route        +0.027  0      +0.059     0             0     409,300        routed, chosen N not yet set
+r02    trg_tile 8     route        +0.025  0      +0.057     1 gcell       0     452,945        27 sign-off checks pass, sdc fixed
+r03    trg_top  8     cts          +0.446  0      +0.044     2,691 edges   n/a   789,921        placed and clocked, channels 20.32
+r04    trg_top  8     RTL          n/a     n/a    n/a        n/a           n/a   n/a            four-state check passes, bad input fails
+r05    trg_top  8     route        +0.504  0      +0.043     8 edges       0     819,276        routed, GDS merged, channels 19.84
+====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
+
+Sign-off figures that the record check holds are in ``signoff.csv``, which
+the sign-off command writes with ``--record``.
