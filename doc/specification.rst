@@ -645,3 +645,23 @@ The top-level testbench prints ``FIGURE channel_samples_per_cycle``,
 ``FIGURE interpolated_per_threshold_cycle`` and
 ``FIGURE trigger_latency_cycles`` from its sustained workload run
 (``test=workload``).
+
+12 RTL freeze
+=============
+
+The RTL is frozen from commit ``b9812e2``: the files under ``rtl/`` stay as
+they are there, and a later functional change is made as an ECO, with a
+patch in ``eco/`` that the flow applies to a copy and a sign-off
+configuration of its own. At the freeze the top's outline was measured on
+the routed layout (run r05 and its sign-off run):
+
+==================================== ============================
+Figure                               Value
+==================================== ============================
+Die bounding box                     3,900.00 x 1,916.46 um
+Die area (``die_area_um2``)          7,474,194 um2
+Notch at the southeast corner        1,910.00 x 260.00 um
+L-shaped outline                     6.978 mm2
+Tile die                             920.00 x 703.08 um
+Tile die area (``die_area_um2``)     646,834 um2
+==================================== ============================
