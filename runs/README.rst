@@ -21,7 +21,10 @@ r02    trg_tile 8     route        +0.025  0      +0.057     1 gcell       0    
 r03    trg_top  8     cts          +0.446  0      +0.044     2,691 edges   n/a   789,921        placed and clocked, channels 20.32
 r04    trg_top  8     RTL          n/a     n/a    n/a        n/a           n/a   n/a            four-state check passes, bad input fails
 r05    trg_top  8     route        +0.504  0      +0.043     8 edges       0     819,276        routed, GDS merged, channels 19.84
+r06    trg_tile 8     sign-off     +0.048  0      +0.070     1 gcell       0     452,945        SIGNOFF PASS, 28 checks
+r06    trg_top  8     sign-off     +0.370  0      +0.044     8 edges       0     819,280        SIGNOFF PASS, 30 checks
 ====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
 
+The r06 rows give the sign-off command's own slack after its extraction.
 Sign-off figures that the record check holds are in ``signoff.csv``, which
 the sign-off command writes with ``--record``.
