@@ -23,6 +23,7 @@ r04    trg_top  8     RTL          n/a     n/a    n/a        n/a           n/a  
 r05    trg_top  8     route        +0.504  0      +0.043     8 edges       0     819,276        routed, GDS merged, channels 19.84
 r06    trg_tile 8     sign-off     +0.048  0      +0.070     1 gcell       0     452,945        SIGNOFF PASS, 28 checks
 r06    trg_top  8     sign-off     +0.370  0      +0.044     8 edges       0     819,280        SIGNOFF PASS, 30 checks
+r07    both     8     RTL          n/a     n/a    n/a        n/a           n/a   n/a            coverage and mutants at the bars
 ====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
 
 The r06 rows give the sign-off command's own slack after its extraction.
