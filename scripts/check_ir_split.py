@@ -8,15 +8,13 @@ import json
 import re
 import sys
 
+from own_check import CannotRun, finish
+
 LEVEL_LIMIT_PCT = 1.5
 TOTAL_LIMIT_PCT = 3.0
 LEVELS = ("trg_tile", "trg_top")
 
 DROP_TEXT = re.compile(r"^\s*([-+0-9.eE]+)\s*%")
-
-
-class CannotRun(Exception):
-    pass
 
 
 # ----------------------------------------------------------------------------
@@ -110,18 +108,7 @@ def main():
         lines.append(f"cannot run: {error}")
         misses = None
 
-    if misses is None:
-        lines.append("result   FAIL (check could not run)")
-    else:
-        lines.append(f"result   {'FAIL (%d misses)' % misses if misses else 'PASS'}")
-    text = "\n".join(lines)
-    print(text)
-    if args.out:
-        with open(args.out, "w") as handle:
-            handle.write(text + "\n")
-    if misses is None:
-        return 2
-    return 1 if misses else 0
+    return finish(lines, misses, args.out)
 
 
 if __name__ == "__main__":

@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+from own_check import CannotRun, finish
+
 OUTLINE_LIMIT_MM2 = 7.0
 CHANNEL_LIMIT_UM = 20.0
 TILE_MASTER = "trg_tile"
@@ -14,10 +16,6 @@ TILE_COUNT = 4
 
 NUMBER = r"(-?\d+)"
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
-
-
-class CannotRun(Exception):
-    pass
 
 
 # ----------------------------------------------------------------------------
@@ -226,18 +224,7 @@ def main():
         lines.append(f"cannot run: {error}")
         misses = None
 
-    if misses is None:
-        lines.append("result   FAIL (check could not run)")
-    else:
-        lines.append(f"result   {'FAIL (%d misses)' % misses if misses else 'PASS'}")
-    text = "\n".join(lines)
-    print(text)
-    if args.out:
-        with open(args.out, "w") as handle:
-            handle.write(text + "\n")
-    if misses is None:
-        return 2
-    return 1 if misses else 0
+    return finish(lines, misses, args.out)
 
 
 if __name__ == "__main__":
