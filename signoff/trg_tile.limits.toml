@@ -30,3 +30,7 @@ min = 16                           # 16 samples per channel every cycle, no stal
 [[goal]]
 figure = "bench_interpolated_per_threshold_cycle"
 min = 3                            # N interpolated crossings per threshold per cycle, N from 3 to 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 620000                       # tile outline at the 68% utilization with N = 6: about 410,000 um2 of cells over a 602,000 um2 core

@@ -56,3 +56,7 @@ min = 3                            # N interpolated crossings per threshold per 
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 21                           # tile sample input to trigger output
+
+[[goal]]
+figure = "die_area_um2"
+max = 7496000                      # bounding box of the L outline under 7 mm2 with the 1,910 x 260 um deserializer notch
