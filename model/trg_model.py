@@ -7,7 +7,7 @@ from __future__ import annotations
 from dataclasses import dataclass, field
 
 L = 7
-N_DEFAULT = 8
+N_DEFAULT = 6
 
 CMD_APPLY = 1
 CMD_ARM = 2

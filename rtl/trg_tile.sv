@@ -3,7 +3,7 @@
 // ============================================================================
 
 module trg_tile #(
-  parameter int N = 8
+  parameter int N = 6
 ) (
   input  logic         clk_acq,
   input  logic         rst_acq_n,
