@@ -218,7 +218,7 @@ ABSTRACT_FROM ?= finish
 abstract: $(ABSTRACT_FROM)
 	@mkdir -p $(BUILD)/views $(BUILD)/logs
 	@for corner in $(VIEW_CORNERS); do \
-	    lef=; [ $$corner = slow ] && lef=$(BUILD)/views/$(LEVEL).lef; \
+	    lef=; [ $$corner = slow ] && lef="$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).chains"; \
 	    $(STAMP) $(BUILD)/stamps/abstract_$$corner.stamp \
 	        --inputs $(FLOW_COMMON) $(FLOW_LEVEL) flow/$(LEVEL)/abstract.tcl \
 	                 $(FUNC_SDC) $(BUILD)/$(ABSTRACT_FROM).odb \
@@ -235,13 +235,16 @@ abstract: $(ABSTRACT_FROM)
 # ----------------------------------------------------------------------------
 
 CHECK_STAGE ?= place
+TILE_CHAINS_trg_top = build/trg_tile/views/trg_tile.chains
 check_floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) \
 	    --def $(BUILD)/$(CHECK_STAGE).def --lef $(TECH_LEF) $(CELL_LEF) \
 	    --macro-lefs $(wildcard $(PDK_IHP)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
 	                            $(PDK_IHP)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	                            build/trg_tile/views/trg_tile.lef) \
-	    --settings flow/$(LEVEL)
+	    --settings flow/$(LEVEL) \
+	    $(if $(wildcard $(BUILD)/final.def),--routed-def $(BUILD)/final.def) \
+	    $(if $(TILE_CHAINS_$(LEVEL)),--tile-chains $(TILE_CHAINS_$(LEVEL)))
 
 clean_level:
 	rm -rf $(BUILD)

@@ -11,9 +11,11 @@ import re
 import sys
 from collections import defaultdict
 
-# Utilization counts standard cells, SRAMs and tiles over the core area.
+# Utilization counts standard cells, SRAMs and tiles over the core area,
+# after placement and its repair and before the clock tree. It must lie
+# within one point under the target.
 UTILIZATION = {"trg_tile": 0.68, "trg_top": 0.62}
-UTILIZATION_TOLERANCE = 0.025
+UTILIZATION_BAND = 0.01
 
 MAX_SIGNAL_LAYER = {"trg_tile": "Metal4", "trg_top": "Metal5"}
 
@@ -39,6 +41,10 @@ MIRRORED = {"trg_tile": [("bcast_in_", "bcast_out_"), ("scan_in", "scan_out")]}
 KEEPOUT_MIN = 2.0
 
 SCAN_CHAINS = {"trg_tile": 2, "trg_top": 4}
+# Chains by clock domain; those of one domain are within 1% of each other.
+SCAN_DOMAINS = {"trg_tile": {"clk_acq": [0, 1]},
+                "trg_top": {"clk_acq": [0, 1, 2], "clk_reg": [3]}}
+SCAN_BALANCE = 0.01
 FIRST_STAGES = ["*stage1*"]
 PASS_CELLS = re.compile(r"sg13g2_(buf_|dlygate|inv_)")
 INVERTER = re.compile(r"sg13g2_inv_")
@@ -350,10 +356,12 @@ class Report:
             print(f"pass  {name}: {summary}")
 
 
-def check_utilization(level, design, lef, report):
+def utilization(design, lef, values):
+    """Cells, SRAMs and tiles over the core: the rows' bounding box, less the
+    notch at the top, whose core edges stand back by the same margin."""
     units2 = design.units ** 2
     cells = blocks = 0.0
-    block_boxes = []
+    boxes = []
     for component in design.components.values():
         master = component["master"]
         if master not in lef.size or lef.is_filler(master):
@@ -362,23 +370,40 @@ def check_utilization(level, design, lef, report):
         if lef.is_block(master):
             blocks += width * height
             if component["place"]:
-                block_boxes.append(placed_box(component, lef, design.units))
+                boxes.append(placed_box(component, lef, design.units))
         else:
             cells += width * height
-    row_boxes = [(x, y, x + count_x * step_x, y + round(lef.sites[site][1] * design.units))
-                 for site, x, y, count_x, step_x in design.rows]
-    core = union_area(row_boxes + block_boxes) / units2
+    boxes += [(x, y, x + count_x * step_x, y + round(lef.sites[site][1] * design.units))
+              for site, x, y, count_x, step_x in design.rows]
+    if not boxes:
+        return None
+    core = ((max(b[2] for b in boxes) - min(b[0] for b in boxes)) *
+            (max(b[3] for b in boxes) - min(b[1] for b in boxes))) / units2
+    if "notch_width" in values:
+        core -= float(values["notch_width"]) * float(values["notch_height"])
+    return (cells + blocks) / core, cells, blocks, core
+
+
+def check_utilization(level, design, lef, values, routed, report):
     target = UTILIZATION[level]
-    if not core:
+    band = f"{100 * (target - UTILIZATION_BAND):.0f}% to {100 * target:.0f}%"
+    found = utilization(design, lef, values)
+    if found is None:
         report.result("utilization", ["no rows in the DEF"], "core area unknown")
         return
-    value = (cells + blocks) / core
+    value, cells, blocks, core = found
     problems = []
-    if abs(value - target) > UTILIZATION_TOLERANCE:
-        problems.append(f"{100 * value:.1f}% against {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.1f}")
-    report.result("utilization", problems,
-                  f"{100 * value:.1f}% (cells {cells:.0f} um2, macros {blocks:.0f} um2, core {core:.0f} um2, "
-                  f"target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.1f})")
+    if not target - UTILIZATION_BAND <= value <= target:
+        problems.append(f"{100 * value:.2f}% at placement, outside {band}")
+    summary = (f"{100 * value:.2f}% at placement (cells {cells:.0f} um2, macros {blocks:.0f} um2, "
+               f"core {core:.0f} um2, band {band})")
+    if routed:
+        routed_found = utilization(routed, lef, values)
+        if routed_found is None:
+            problems.append("the routed DEF has no rows")
+        else:
+            summary += f"; {100 * routed_found[0]:.2f}% routed (cells {routed_found[1]:.0f} um2)"
+    report.result("utilization", problems, summary)
 
 
 def check_pins(level, design, lef, report):
@@ -513,7 +538,17 @@ def check_orientation(design, lef, report):
     report.result("macro orientation", problems, f"{checked} macros face their logic")
 
 
-def check_scan(level, design, lef, report):
+def read_tile_chains(path):
+    lengths = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) != 2 or not all(word.isdigit() for word in words):
+            raise SystemExit(f"{path}:{number}: unparsed line '{line.strip()}'")
+        lengths[int(words[0])] = int(words[1])
+    return lengths
+
+
+def check_scan(level, design, lef, tile_chains, report):
     problems = []
     master_of = {name: c["master"] for name, c in design.components.items()}
     loads = defaultdict(list)
@@ -587,6 +622,10 @@ def check_scan(level, design, lef, report):
                 ended = name
                 break
             if kind == "tile":
+                chain = int(re.search(r"\d+", pin).group())
+                if chain not in tile_chains:
+                    problems.append(f"chain {index} passes {name}, whose chain {chain} length is not given")
+                count += tile_chains.get(chain, 0)
                 net = nets_of[name].get(pin.replace("scan_in", "scan_out"))
                 continue
             if name in visited:
@@ -601,6 +640,12 @@ def check_scan(level, design, lef, report):
         if last and any(fnmatch.fnmatchcase(last.replace("\\", ""), pattern) for pattern in FIRST_STAGES):
             problems.append(f"chain {index} ends on the first synchronizer stage {last}")
         lengths.append(count)
+    if len(lengths) == chains:
+        for clock, members in SCAN_DOMAINS[level].items():
+            counts = [lengths[member] for member in members]
+            if max(counts) - min(counts) > SCAN_BALANCE * max(counts):
+                problems.append(f"{clock} chains {members} of {counts} flops differ by more than "
+                                f"{100 * SCAN_BALANCE:.0f}%")
     missing = flops - visited
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
@@ -666,6 +711,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--macro-lefs", nargs="*", default=[])
     parser.add_argument("--settings", required=True, help="folder of the level's flow scripts")
+    parser.add_argument("--routed-def", help="routed DEF, whose utilization is printed too")
+    parser.add_argument("--tile-chains", help="scan chain lengths of the tile, one 'chain length' a line")
     options = parser.parse_args()
 
     lef = Lef()
@@ -677,11 +724,13 @@ def main():
     print(f"{options.level}: {options.def_file}")
 
     report = Report()
-    check_utilization(options.level, design, lef, report)
+    routed = Def(options.routed_def) if options.routed_def else None
+    tile_chains = read_tile_chains(options.tile_chains) if options.tile_chains else {}
+    check_utilization(options.level, design, lef, values, routed, report)
     check_pins(options.level, design, lef, report)
     check_keepouts(design, lef, report)
     check_orientation(design, lef, report)
-    check_scan(options.level, design, lef, report)
+    check_scan(options.level, design, lef, tile_chains, report)
     check_layers(options.level, design, lef, options.settings, values, report)
     print(f"{report.failures} of 6 checks failed")
     return 1 if report.failures else 0

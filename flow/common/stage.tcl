@@ -37,6 +37,12 @@ proc save_stage {stage} {
 # ----------------------------------------------------------------------------
 
 proc core_area {} {
+    # The core box of an L also counts the notch, so the top keeps its
+    # core's area with the block.
+    set kept [odb::dbDoubleProperty_find [ord::get_db_block] core_area_um2]
+    if {$kept ne "NULL"} {
+        return [$kept getValue]
+    }
     set core [[ord::get_db_block] getCoreArea]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     expr {double([$core dx]) * [$core dy] / $unit / $unit}

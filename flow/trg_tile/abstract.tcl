@@ -44,6 +44,20 @@ proc obstruction_lines {path layer} {
     return $found
 }
 
+# Scan chain lengths, against which the top balances its own chains
+if {$corner eq "slow"} {
+    set block [ord::get_db_block]
+    set handle [open $build/views/trg_tile.chains w]
+    foreach chain {0 1} {
+        set length [odb::dbIntProperty_find $block scan_chain_$chain]
+        if {$length eq "NULL"} {
+            error "abstract: the layout holds no length of scan chain $chain"
+        }
+        puts $handle "$chain [$length getValue]"
+    }
+    close $handle
+}
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/trg_tile.occupied.lef
     write_abstract_lef $build/views/trg_tile.shapes.lef

@@ -20,25 +20,26 @@ global_placement -timing_driven -virtual_cts -density $place_density
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Two chains, each from its west pin to its east pin through one half of
-# the tile, stitched in the order of the flops' places, in columns 40 um
-# wide. Synchronizer first stages (stage1) never end a chain.
+# Two chains of equal length, each from its west pin to its east pin: the
+# southern half of the flops, by height, and the northern half, each
+# stitched in the order of the flops' places in columns 40 um wide.
+# Synchronizer first stages (stage1) never end a chain.
 set scan_column       40.0
 set scan_first_stages {*stage1*}
 
-set core [[ord::get_db_block] getCoreArea]
-set half [expr {([$core yMin] + [$core yMax]) / 2}]
-set south {}
-set north {}
-foreach flop [scan_flops] {
-    if {[lindex [inst_centre $flop] 1] < $half} {
-        lappend south $flop
-    } else {
-        lappend north $flop
-    }
-}
+set by_height [lsort -integer -index 0 [lmap flop [scan_flops] {list [lindex [inst_centre $flop] 1] $flop}]]
+set flops [lmap entry $by_height {lindex $entry 1}]
+set half [expr {([llength $flops] + 1) / 2}]
+set south [lrange $flops 0 [expr {$half - 1}]]
+set north [lrange $flops $half end]
 scan_stitch {scan_in[0]} {scan_out[0]} [scan_safe_end [scan_order $south $scan_column] $scan_first_stages]
 scan_stitch {scan_in[1]} {scan_out[1]} [scan_safe_end [scan_order $north $scan_column] $scan_first_stages]
+
+# The top balances its own chains against the tile's, so the lengths are
+# kept with the block and written out with the views.
+set block [ord::get_db_block]
+odb::dbIntProperty_create $block scan_chain_0 [llength $south]
+odb::dbIntProperty_create $block scan_chain_1 [llength $north]
 
 # ----------------------------------------------------------------------------
 # Ports and electrical repair
