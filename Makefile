@@ -27,10 +27,12 @@ help:
 SIGNOFF     = signoff run
 SIGNOFF_OUT = build/signoff
 SIGNOFF_J  ?= 4
+# --record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 LEVELS      = trg_tile trg_top
 
 .PHONY: test ci model_test cases cases_check xcheck function flow_all \
-        early layout_checks signoff
+        early layout_checks signoff release
 
 # Model unit tests, the committed cases, the four-state reset check
 test: model_test cases_check xcheck
@@ -86,12 +88,26 @@ ci: test function flow_all early layout_checks
 	done
 
 # Every level from a clean build to GDS, the whole sign-off run of each,
-# one at a time, then the project's own checks
+# one at a time, then the project's own checks on the same layouts
 signoff: flow_all
 	@status=0; \
-	 $(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J) || status=1; \
-	 $(SIGNOFF) signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J) || status=1; \
+	 $(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	 $(SIGNOFF) signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	 $(MAKE) --no-print-directory own_checks || status=1; \
+	 for level in $(LEVELS); do \
+	     $(MAKE) --no-print-directory check_floorplan LEVEL=$$level || status=1; \
+	     $(MAKE) --no-print-directory equiv LEVEL=$$level || status=1; \
+	     $(MAKE) --no-print-directory scan_sim LEVEL=$$level || status=1; \
+	 done; \
+	 $(MAKE) --no-print-directory xcheck || status=1; \
+	 if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
+
+# The release bars on the layouts that make signoff built and signed off,
+# the tile first, since the top's levels check reads the tile's run
+release:
+	@status=0; \
+	 $(SIGNOFF) signoff/trg_tile.toml --release --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	 $(SIGNOFF) signoff/trg_top.toml --release --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	 exit $$status
 
 # ============================================================================
@@ -187,6 +203,7 @@ $(1): $(BEFORE_$(1))
 	             $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk $(INPUT_$(1)) \
 	             $(wildcard flow/$(LEVEL)/config.mk) $(VIEWS_$(LEVEL)) \
 	             $(if $(filter finish,$(1)),$(LAYOUT_$(LEVEL))) \
+	             $(if $(filter route,$(1)),$(wildcard signoff/pending)) \
 	    --outputs $(BUILD)/$(1).odb $(BUILD)/$(1).def \
 	    -- env LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) \
 	       sh -c '$(PNR) $(PNR_LOG) $(BUILD)/logs/$(1).log flow/$(LEVEL)/$(1).tcl > /dev/null \

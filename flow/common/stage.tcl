@@ -114,6 +114,22 @@ proc congested_places {file} {
     return $count
 }
 
+# A miss that signoff/pending lists, under a key of the project's own
+proc pending_miss {key} {
+    if {![file exists signoff/pending]} {
+        return 0
+    }
+    set handle [open signoff/pending]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach line $lines {
+        if {[lindex [split [string trim $line]] 0] eq $key} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc add_to_summary {stage name value} {
     set handle [open $::build/reports/${stage}_summary.rpt a]
     puts $handle [format "%-22s %s" $name $value]

@@ -47,14 +47,24 @@ set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $build/reports/route_congestion.rpt
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_beyond 0.0
 detailed_placement
+file delete -force $build/reports/route_congestion.rpt
 global_route -start_incremental
 global_route -end_incremental
+
+# Detailed routing starts only from a global route without overflow, or
+# with the overflow that signoff/pending lists as an open miss. The router
+# writes its congestion report only while overflow is left.
+set congested [congested_places $build/reports/route_congestion.rpt]
+if {$congested && ![pending_miss ${level}_route_overflow]} {
+    error "route: global routing left $congested gcells over capacity"
+}
 
 repair_antennas $antenna_cell -ratio_margin 10
 

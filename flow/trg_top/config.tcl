@@ -23,19 +23,25 @@ set min_clock_layer   Metal2
 set notch_width       1910.0
 set notch_height       260.0
 
-# Die margins around the core, and the bands from south to north
+# Die margins around the core, and the bands from south to north. The west
+# column carries the buses between the leg and the north band past the
+# register file, and at 120 um wide it ran one track short on five gcell
+# edges (run r09), so it takes 20 um of the east margin.
 set core_margin          5.0
-set west_column        120.0
-set east_margin         40.0
+set west_column        140.0
+set east_margin         20.0
 set tile_channel        20.0
 set feeder_band        520.0
 set north_band_least   200.0
 
-# Utilization counts placed cells, SRAMs and tiles over the core. The
-# synthesized cell area grows by the scan flops, the clock tree and repair.
-# The L outline must stay under the partition's area limit (mm2).
-set target_utilization   0.62
-set cell_growth          1.30
+# Utilization counts placed cells, SRAMs and tiles over the core, after
+# placement and before the clock tree, and must lie from 61% to 62%. The
+# synthesized cell area grows by the scan flops, port buffers and repair: at
+# N = 6 it went from 536,993 um2 to 725,354 um2 placed (run r08). The core
+# is sized for the middle of the band and then rounded up to whole rows. The
+# L outline must stay under the partition's area limit (mm2).
+set target_utilization   0.615
+set cell_growth          1.35
 set outline_limit        7.0
 
 # -----------------------------------------------------------------------------
@@ -94,7 +100,11 @@ set trigger_pins_at      0.50
 
 set rail_width           0.44
 set core_strap_pitch    75.60
-set top_strap_width      4.00
+# Each rail joins the TopMetal1 straps by a via stack as wide as the strap,
+# which takes Metal2 to Metal4 tracks. With 4 um straps, global routing ran
+# 21 tracks over on 20 gcell edges, all at stacks in the west column and at
+# the strap above channel 0's north mouth, and 2 um straps left 5 (run r09).
+set top_strap_width      2.00
 set top_strap_offset    18.90
 set sram_strap_width     2.00
 set sram_strap_pitch    16.00

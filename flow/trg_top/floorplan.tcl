@@ -112,9 +112,10 @@ foreach tile $tiles {
     incr index
 }
 
-# plain channels between the tiles
+# plain channels between the tiles, as high as the tiles stand once on the
+# row grid
 foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
-    hard_blockage [bbox_um $left xMax] $tile_y [bbox_um $right xMin] [expr {$tile_y + $tile_height}]
+    hard_blockage [bbox_um $left xMax] [bbox_um $left yMin] [bbox_um $right xMin] [bbox_um $left yMax]
 }
 
 # -----------------------------------------------------------------------------
@@ -161,6 +162,17 @@ foreach sram [sort_by_name [instances_of $log_master]] {
 
 # No rows, and so no rails, under the macros or touching their edges
 cut_rows -halo_width_x $row_cut_halo -halo_width_y $row_cut_halo
+
+# Nor in the channels between tiles, which are closed to cells. Their rails
+# would be tied by via stacks to the TopMetal1 strap above channel 0, and
+# each stack takes Metal2 to Metal4 tracks where the nets that cross the
+# tile row crowd into the channel's north mouth.
+set reach [expr {$tile_halo + $row_cut_halo}]
+foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+    set removed [remove_rows [bbox_um $left xMax] [expr {[bbox_um $left yMin] - $reach}] \
+                     [bbox_um $right xMin] [expr {[bbox_um $left yMax] + $reach}]]
+    puts "channel east of [$left getName]: $removed rows removed"
+}
 
 # -----------------------------------------------------------------------------
 # Pins

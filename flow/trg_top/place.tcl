@@ -20,15 +20,36 @@ global_placement -timing_driven -density $place_density
 # Scan chains
 # -----------------------------------------------------------------------------
 
-# Chain 2 holds the top's clk_acq flops and chain 3 its clk_reg flops, each
-# stitched in the order of the flops' places. A chain crosses the tile row
-# once, since every crossing takes a track in the narrow channels.
+# The clk_acq flops of the top are shared out so that its chains are equally
+# long: chains 0 and 1, which pass through the four tiles, each take enough
+# of the westernmost flops ahead of the first tile, and chain 2 the rest.
+# Chain 3 holds the clk_reg flops. Each chain is stitched in the order of the
+# flops' places and crosses the tile row once, since every crossing takes a
+# track in the narrow channels.
 set tile_bottom [tcl::mathfunc::min {*}[lmap tile [instances_of $tile_master] {bbox_um $tile yMin}]]
 set scan_masters [lsort -unique [lmap flop [scan_flops] {[$flop getMaster] getName}]]
+set tiles [tiles_in_broadcast_order $tile_master]
+set tile_lengths [tile_chain_lengths $tile_views/trg_tile.chains]
+
+set order [scan_chain_order [chain_flops clk_acq $scan_masters] $tile_bottom]
+set total [llength $order]
+foreach chain $tile_chains {
+    incr total [expr {[llength $tiles] * [dict get $tile_lengths $chain]}]
+}
+set share [expr {round(double($total) / ([llength $tile_chains] + 1))}]
+foreach chain $tile_chains {
+    set count [expr {max(0, $share - [llength $tiles] * [dict get $tile_lengths $chain])}]
+    stitch_head $chain [lrange $order 0 [expr {$count - 1}]] [lindex $tiles 0]
+    set order [lrange $order $count end]
+}
+
 foreach {chain clock} $scan_chains {
-    set flops [chain_flops $clock $scan_masters]
-    set order [scan_safe_end [scan_chain_order $flops $tile_bottom] $scan_first_stages]
-    scan_stitch "scan_in\[$chain\]" "scan_out\[$chain\]" $order
+    if {$clock eq "clk_acq"} {
+        set flops $order
+    } else {
+        set flops [scan_chain_order [chain_flops $clock $scan_masters] $tile_bottom]
+    }
+    scan_stitch "scan_in\[$chain\]" "scan_out\[$chain\]" [scan_safe_end $flops $scan_first_stages]
 }
 
 # -----------------------------------------------------------------------------

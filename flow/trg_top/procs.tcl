@@ -55,6 +55,20 @@ proc hard_blockage {x0 y0 x1 y1} {
     odb::dbBlockage_create [ord::get_db_block] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
 }
 
+# Removes the rows that lie wholly inside a box
+proc remove_rows {x0 y0 x1 y1} {
+    set removed 0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[to_um [$box xMin]] >= $x0 && [to_um [$box xMax]] <= $x1 &&
+            [to_um [$box yMin]] >= $y0 && [to_um [$box yMax]] <= $y1} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+    return $removed
+}
+
 # Keep-out around a placed macro, given as left, bottom, right and top margins
 proc halo {inst left bottom right top} {
     set box [$inst getBBox]
@@ -250,6 +264,46 @@ proc scan_chain_order {flops tile_bottom} {
         }
     }
     concat [scan_order $upper $::scan_column] [scan_rows $lower $::scan_row]
+}
+
+# Threads flops between a chain's input port and the first tile's scan
+# input, once the chain has been joined through the tiles.
+proc stitch_head {chain flops tile} {
+    if {![llength $flops]} return
+    set block [ord::get_db_block]
+    set previous [port_net "scan_in\[$chain\]"]
+    set input [$tile findITerm "scan_in\[$chain\]"]
+    $input disconnect
+    foreach inst $flops {
+        set data [$inst findITerm SCD]
+        if {[$data getNet] ne "NULL"} {
+            $data disconnect
+        }
+        $data connect $previous
+        set out [$inst findITerm Q]
+        set previous [$out getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan_q]
+            $out connect $previous
+        }
+    }
+    $input connect $previous
+    puts "scan: chain $chain takes [llength $flops] top flops ahead of [$tile getName]"
+}
+
+# Scan chain lengths of the tile, as its views give them
+proc tile_chain_lengths {path} {
+    set lengths [dict create]
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\d+) (\d+)$} $line -> chain length]} {
+            error "scan: unparsed line '$line' in $path"
+        }
+        dict set lengths $chain $length
+    }
+    close $handle
+    return $lengths
 }
 
 # Threads a chain from its input port through the same chain of every tile,
