@@ -63,6 +63,11 @@ for its pipeline, settings and broadcast registers, the tile comes to the
 26,800 cells against the 30,000 of the specification, and the difference is
 left for the sample input registers, clock buffers and hold repair.
 
+At N = 6 the tile synthesizes to 19,181 cells, 3,346 of them flip-flops, and
+the top's own logic to 25,000 cells, 7,730 of them flip-flops, so the block
+has 101,724 synthesized cells. Placement repair and the clock tree bring the
+tile to about 24,600 cells and the top to about 40,000 (run r08).
+
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``trg_sram_sp64x64``, ``trg_sram_tp256x32``, ``trg_clock_gate``
 (sg13g2_slgcp_1), ``trg_sync`` (two-stage synchronizer) and
@@ -287,59 +292,67 @@ interface specification (section 7.4).
 --------
 
 The tile's width is fixed at 920 um by the tile row (section 7.3). Its height
-follows from the cell area and the 68% utilization target. The plan sized it
-from the register count, as derived below.
+follows from the cell area at placement, after placement repair and before
+the clock tree, which must fill 67% to 68% of the core. The plan sized it from
+the register count, and it was sized again from measured areas at N = 6 (run
+r08), as derived below.
 
 ============================================== ==========================
-Item (estimate)                                Value
+Item                                           Value
 ============================================== ==========================
-Scan flip-flops, 3,000 x 63.5 um2              190,500 um2
-Other cells, 19,000 x 11 um2                   209,000 um2
-Cell area                                      399,500 um2
-Outline needed at 68%                          587,500 um2
-Outline, 920 x 640 um                          588,800 um2 (67.9%)
+Synthesized area, flip-flops as scan flops     361,512 um2
+Placed area, with taps, port buffers, repair   399,444 um2 (+10.5%)
+Core at 67.5%                                  591,700 um2
+Core width, 920 - 2 x 4.8 um                   910.40 um
+Core height, 173 rows of 3.78 um               653.94 um
+Die, with 3.78 um above and below the core     920 x 661.50 um
+Die area                                       608,580 um2
+Placed utilization                             67.12%
 ============================================== ==========================
 
-The scan flip-flop is sg13g2_sdfrbpq_1. The 11 um2 per other cell is typical
-of placed SG13G2 datapath logic, and 3,000 flip-flops is the top of the 2,300
-to 3,000 expected. After the first synthesis the height was set from the
-synthesized area at 68%, to 127 rows of 3.78 um inside a core margin of 4.8 um
-by 3.78 um, which makes the tile 920 x 487.62 um. The figures behind it are in
-the run records.
+The scan flip-flop is sg13g2_sdfrbpq_1 or sg13g2_sdfrbp_1. The plan's
+estimate of 3,000 scan flip-flops and 19,000 other cells came to 399,500 um2,
+which the measured placement matches. The die stays under the 620,000 um2 of
+the tile's limits.
 
 7.2 Top outline and utilization
 -------------------------------
 
 Utilization at the top counts the placed standard cells, the SRAMs and the
-tiles over the core area::
+tiles over the L-shaped core::
 
     utilization = (A_cells + A_sram + A_tiles) / A_core
 
-The core is sized so that this comes to 62%, with a core margin of 5 um. The
-width is fixed by the tile row at 120 + 4 x 920 + 3 x 20 + 40 = 3,900 um. The
-height is the larger of what the utilization needs and the bands below with a
-north band of 200 um, rounded up to whole rows. The table gives the estimate
-for the plan's tile and for the 127-row tile. Both use the top's estimate of
-30,000 cells at about 14 um2 each.
+The core is sized so that this comes to 61% to 62% after placement, with a
+core margin of 5 um. The width is fixed by the tile row at
+140 + 4 x 920 + 3 x 19.84 + 20.48 = 3,900 um (the channels are rounded down to
+whole sites). The height is the larger of what the utilization needs and the
+bands below with a north band of 200 um, rounded up to whole rows. The table
+gives the plan's estimate and the measured figures at N = 6 (run r08).
 
 ============================================== ============== ==============
-Item (estimate)                                Plan tile      127-row tile
+Item                                           Plan           Measured
 ============================================== ============== ==============
-Tile                                           920 x 640 um   920 x 487.6 um
-Four tiles                                     2.355 mm2      1.794 mm2
+Tile                                           920 x 640 um   920 x 661.5 um
+Four tiles                                     2.355 mm2      2.434 mm2
 16 feeder macros                               0.808 mm2      0.808 mm2
 2 log macros                                   0.193 mm2      0.193 mm2
-Top cells, 30,000 x 14 um2                     0.420 mm2      0.420 mm2
-Sum                                            3.776 mm2      3.215 mm2
-Core needed at 62%                             6.09 mm2       5.19 mm2
-Outline height                                 1,720 um       1,474 um
-Outline area, less the 1,910 x 260 um notch    6.21 mm2       5.25 mm2
+Top cells, placed                              0.420 mm2      0.725 mm2
+Sum                                            3.776 mm2      4.160 mm2
+Core                                           6.09 mm2       6.766 mm2
+Outline height                                 1,720 um       1,878.66 um
+Die bounding box                               6.71 mm2       7.327 mm2
+Outline area, less the 1,910 x 260 um notch    6.21 mm2       6.830 mm2
+Placed utilization                             62%            61.59%
 ============================================== ============== ==============
 
-The outline is an L, with the notch at the southeast corner for the
-deserializer, and stays under the 7 mm2 limit of the specification (Function).
-The floorplan script applies the same rule to the synthesized areas, and the
-run records give the outline that results. Coordinates below are in um from
+The top's cells were estimated at 30,000 cells of about 14 um2. They
+synthesize to 25,000 cells of 536,994 um2, and the scan flip-flops, port
+buffers and placement repair bring them to about 725,000 um2 placed, a factor
+of 1.35 that the floorplan script applies to the synthesized area. The
+outline is an L, with the notch at the southeast corner for the deserializer,
+and stays under the 7 mm2 limit of the specification (Function) and the
+7,496,000 um2 bounding box of the top's limits. Coordinates below are in um from
 the southwest corner, with H_t for the tile height.
 
 7.3 Bands
@@ -354,19 +367,22 @@ Band            Extent (um)             Content
 North           y 780 + H_t to the      merge transport registers above each tile, merge
                 north edge, 200 or more stages spread along the band, ``trig_`` registers at
                                         the pins
-Tiles           y 780 to 780 + H_t      four tiles of width 920 um on a 940 um pitch from
-                                        x = 120, with 20 um channels
+Tiles           y 780 to 780 + H_t      four tiles of width 920 um on a 939.84 um pitch
+                                        from x = 140, with 19.84 um channels
 Feeders         y 260 to 780            under each tile its feeder, four macros in two
                                         facing pairs with a side channel on the east side
 Southwest leg   y 0 to 260, x < 1,990   register block, log macros, input registers of
                                         channels 0 and 1
-West column     x 0 to 120              control and broadcast source at tile 0's west edge,
+West column     x 0 to 140              control and broadcast source at tile 0's west edge,
                                         configuration and log buses to the north band
 =============== ======================= ====================================================
 
-Tile k lies from x = 120 + 940k to x = 1,040 + 940k. The three channels lie at
-x 1,040 to 1,060, 1,980 to 2,000 and 2,920 to 2,940, are closed to cells, and
-40 um are left east of tile 3. The four tile buses converge in the north band,
+Tile k lies from x = 140 + 939.84k to x = 1,060 + 939.84k, and the tiles stand
+on the row grid at y = 778.68. The three channels lie at x 1,060 to 1,079.84,
+1,999.84 to 2,019.68 and 2,939.68 to 2,959.52. They are closed to cells and
+hold no rows, so that no rail or via stack takes their tracks, and 20.48 um
+are left east of tile 3. The west column was widened from the plan's 120 um,
+since its vertical tracks ran short beside the register file (run r09). The four tile buses converge in the north band,
 away from the feeder macros, which block Metal1 to Metal4.
 
 7.4 Feeder band and SRAM placement
@@ -409,10 +425,13 @@ foot of their feeders' side channels, directly above their pins.
 
 The tile row is a wall for the top's wiring. Top nets cross it vertically only
 in the west column and the three channels, on Metal2 and Metal4 (about 40
-tracks per layer in each channel and 250 in the west column), and run over the
+tracks per layer in each channel and 290 in the west column), and run over the
 tiles only east to west on Metal5 between the tile's straps. Only narrow
 traffic crosses it: the configuration bus, the log write record and the status
-bits, about 130 wires, mostly in the west column.
+bits, about 130 wires. The router takes the log write record through the
+channel between tiles 0 and 1, the shortest way from the merge to the log,
+where 42 nets cross the mouth of the channel (run r09), and the rest through
+the west column.
 
 7.6 Pin edges
 -------------
@@ -557,15 +576,17 @@ Tile   Metal1 rails                  standard-cell rows
 Tile   Metal4 straps, vertical       join the rails to Metal5, 75.6 um pitch
 Tile   Metal5 straps, horizontal     supply pins of the tile, 75.6 um pitch
 Top    Metal1 rails                  standard-cell rows of the top
-Top    TopMetal1 stripes, vertical   main grid, joined straight to the rails, 75.6 um
-                                     pitch
+Top    TopMetal1 stripes, vertical   main grid, 2 um wide, joined straight to the
+                                     rails, 75.6 um pitch
 Top    Metal5 stripes, horizontal    over each macro only, across its Metal4 supply
                                      pins, joined to TopMetal1
 Top    TopMetal1 to Metal5 vias      onto the tiles' Metal5 pins
 ====== ============================= ==================================================
 
 Over the open core the top has no Metal5 stripes, because their via stacks
-down to the rails left no room. The tile's Metal5 straps leave most Metal5
+down to the rails left no room. Each rail joins a TopMetal1 stripe by a via
+stack as wide as the stripe, which takes Metal2 to Metal4 tracks, so the
+stripes are 2 um wide (run r09). The tile's Metal5 straps leave most Metal5
 tracks free, and its LEF blocks Metal5 only at the straps. Top signals can
 therefore cross the tile east to west.
 TopMetal2 is left to the chip.
