@@ -7,7 +7,7 @@ BUILD ?= build/$(LEVEL)
 
 include tools/tools.mk
 
-.PHONY: all help synth floorplan place cts route finish abstract picture \
+.PHONY: all help synth floorplan place cts route finish abstract picture images \
         check_floorplan clean_level
 
 all: help
@@ -222,6 +222,17 @@ picture:
 	    -- env LEVEL=$(LEVEL) BUILD=$(BUILD) STAGE=$(STAGE) \
 	       sh -c '$(VIEW) -log $(BUILD)/logs/$(STAGE)_picture.log scripts/picture.tcl > /dev/null \
 	              || { tail -30 $(BUILD)/logs/$(STAGE)_picture.log; exit 1; }'
+
+# Pictures of the documents, from the final layouts, made small and with a
+# colour map so that they can be committed
+IMAGE_WIDTH_trg_top  = 640
+IMAGE_WIDTH_trg_tile = 480
+images:
+	@for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory picture LEVEL=$$level STAGE=finish || exit 1; \
+	done
+	convert build/trg_top/reports/finish.png -resize $(IMAGE_WIDTH_trg_top)x -colors 256 doc/images/trg_top.png
+	convert build/trg_tile/reports/finish.png -resize $(IMAGE_WIDTH_trg_tile)x -colors 256 doc/images/trg_tile.png
 
 # ----------------------------------------------------------------------------
 # Views of a hardened level
