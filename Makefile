@@ -5,6 +5,10 @@
 LEVEL ?= trg_tile
 BUILD ?= build/$(LEVEL)
 
+# The flow's results repeat exactly only at one thread count, and every
+# layout of the run records was built with 8.
+THREADS ?= 8
+
 include tools/tools.mk
 
 .PHONY: all help synth floorplan place cts route finish abstract picture images \
@@ -80,7 +84,10 @@ layout_checks:
 	done
 
 # The landing check, as .ci/run calls it
-ci: test function flow_all early layout_checks
+# The benches and the flow run side by side, on 4 and 8 threads.
+ci: test
+	$(MAKE) --no-print-directory -j 2 function flow_all
+	$(MAKE) --no-print-directory early layout_checks
 	@for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory check_floorplan LEVEL=$$level || exit 1; \
 	    $(MAKE) --no-print-directory equiv LEVEL=$$level || exit 1; \
