@@ -648,12 +648,18 @@ declared in the RTL of both levels. The chains at the top are listed below.
 ===== ======== ====================================================================
 Chain Clock    Content and route
 ===== ======== ====================================================================
-0     clk_acq  half of each tile's flip-flops, scan_in west, through tiles 0 to 3,
-               back to the west edge
-1     clk_acq  the other half of each tile's flip-flops, same route
-2     clk_acq  the top's clk_acq flip-flops
+0     clk_acq  westernmost top flip-flops, then half of each tile's flip-flops,
+               scan_in west, through tiles 0 to 3, back to the west edge
+1     clk_acq  the next top flip-flops, then the other half of each tile's
+               flip-flops, same route
+2     clk_acq  the rest of the top's clk_acq flip-flops
 3     clk_reg  the top's clk_reg flip-flops
 ===== ======== ====================================================================
+
+The chains of one clock domain are within 1% of each other in length. Each
+tile's two chains hold equal halves of its flip-flops (1,673 each at N = 6),
+and the top shares out its own clk_acq flip-flops so that chains 0 to 2
+hold 7,003, 7,003 and 7,004. The floorplan check holds the balance.
 
 Each tile has two chains, entering on its west edge and leaving on its east
 edge. The clock gates are sg13g2_slgcp_1 with their test enable on
@@ -670,19 +676,21 @@ The top-level testbench prints ``FIGURE channel_samples_per_cycle``,
 12 RTL freeze
 =============
 
-The RTL is frozen from commit ``b9812e2``: the files under ``rtl/`` stay as
-they are there, and a later functional change is made as an ECO, with a
-patch in ``eco/`` that the flow applies to a copy and a sign-off
-configuration of its own. At the freeze the top's outline was measured on
-the routed layout (run r05 and its sign-off run):
+The RTL was first frozen at commit ``b9812e2`` with N = 8. It is frozen again
+from commit ``f0cf34d``, which sets the default of N to 6 so that both
+outlines meet their utilization targets under the 7 mm2 limit (run r08).
+The files under ``rtl/`` stay as they are there, and a later functional
+change is made as an ECO, with a patch in ``eco/`` that the flow applies to
+a copy and a sign-off configuration of its own. The outlines at the freeze,
+measured on the routed layouts (runs r08 and r09), are below.
 
 ==================================== ============================
 Figure                               Value
 ==================================== ============================
-Die bounding box                     3,900.00 x 1,916.46 um
-Die area (``die_area_um2``)          7,474,194 um2
+Die bounding box                     3,900.00 x 1,878.66 um
+Die area (``die_area_um2``)          7,326,774 um2
 Notch at the southeast corner        1,910.00 x 260.00 um
-L-shaped outline                     6.978 mm2
-Tile die                             920.00 x 703.08 um
-Tile die area (``die_area_um2``)     646,834 um2
+L-shaped outline                     6.830 mm2
+Tile die                             920.00 x 661.50 um
+Tile die area (``die_area_um2``)     608,580 um2
 ==================================== ============================
