@@ -106,7 +106,10 @@ set core_strap_pitch    75.60
 # the strap above channel 0's north mouth, and 2 um straps left 5 (run r09).
 set top_strap_width      2.00
 set top_strap_offset    18.90
-set sram_strap_width     2.00
+# SRAM stripes as wide as the tile's Metal5 straps: at 2 um, the crossing
+# with a 2 um TopMetal1 strap holds no TopVia1 array, and the SRAMs' supply
+# pins were cut off from the grid.
+set sram_strap_width     3.00
 set sram_strap_pitch    16.00
 set sram_strap_offset    6.00
 
@@ -129,7 +132,10 @@ set scan_first_stages  {*stage1*}
 
 set place_density        0.70
 set setup_margin         0.00
-set hold_margin          0.05
+# Sign-off's extraction read an input path from smp_ch2_data 50 ps worse in
+# hold at the fast corner than the flow did after routing, so hold is
+# repaired with 0.10 ns in hand.
+set hold_margin          0.10
 set trial_route_fanout   1000
 
 # -----------------------------------------------------------------------------

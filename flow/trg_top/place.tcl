@@ -21,31 +21,46 @@ global_placement -timing_driven -density $place_density
 # -----------------------------------------------------------------------------
 
 # The clk_acq flops of the top are shared out so that its chains are equally
-# long: chains 0 and 1, which pass through the four tiles, each take enough
-# of the westernmost flops ahead of the first tile, and chain 2 the rest.
-# Chain 3 holds the clk_reg flops. Each chain is stitched in the order of the
-# flops' places and crosses the tile row once, since every crossing takes a
-# track in the narrow channels.
+# long. Chains 0 and 1 pass through the four tiles and then run back along
+# the north band to the west edge, so each takes enough of the top's flops
+# there, from east to west, behind tile 3. Chain 2 holds the rest, and chain
+# 3 the clk_reg flops. Each chain is stitched in the order of the flops'
+# places and crosses the tile row once, since every crossing takes a track
+# in the narrow channels. The tiles' own scan inputs stay on the ports, as
+# in the synthesized netlist.
 set tile_bottom [tcl::mathfunc::min {*}[lmap tile [instances_of $tile_master] {bbox_um $tile yMin}]]
 set scan_masters [lsort -unique [lmap flop [scan_flops] {[$flop getMaster] getName}]]
 set tiles [tiles_in_broadcast_order $tile_master]
 set tile_lengths [tile_chain_lengths $tile_views/trg_tile.chains]
 
-set order [scan_chain_order [chain_flops clk_acq $scan_masters] $tile_bottom]
-set total [llength $order]
+set acq_flops [chain_flops clk_acq $scan_masters]
+set upper {}
+set lower {}
+foreach flop $acq_flops {
+    if {[to_um [lindex [inst_centre $flop] 1]] >= $tile_bottom} {
+        lappend upper $flop
+    } else {
+        lappend lower $flop
+    }
+}
+set upper [scan_order $upper $scan_column]
+set lower [scan_rows $lower $scan_row]
+
+set total [llength $acq_flops]
 foreach chain $tile_chains {
     incr total [expr {[llength $tiles] * [dict get $tile_lengths $chain]}]
 }
 set share [expr {round(double($total) / ([llength $tile_chains] + 1))}]
 foreach chain $tile_chains {
     set count [expr {max(0, $share - [llength $tiles] * [dict get $tile_lengths $chain])}]
-    stitch_head $chain [lrange $order 0 [expr {$count - 1}]] [lindex $tiles 0]
-    set order [lrange $order $count end]
+    set tail [lreverse [lrange $upper end-[expr {$count - 1}] end]]
+    set upper [lrange $upper 0 end-$count]
+    stitch_tail $chain [lindex $tiles end] [scan_safe_end $tail $scan_first_stages]
 }
 
 foreach {chain clock} $scan_chains {
     if {$clock eq "clk_acq"} {
-        set flops $order
+        set flops [concat $upper $lower]
     } else {
         set flops [scan_chain_order [chain_flops $clock $scan_masters] $tile_bottom]
     }

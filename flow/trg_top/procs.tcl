@@ -266,14 +266,14 @@ proc scan_chain_order {flops tile_bottom} {
     concat [scan_order $upper $::scan_column] [scan_rows $lower $::scan_row]
 }
 
-# Threads flops between a chain's input port and the first tile's scan
-# input, once the chain has been joined through the tiles.
-proc stitch_head {chain flops tile} {
+# Threads flops between the last tile's scan output and the chain's output
+# port, once the chain has been joined through the tiles.
+proc stitch_tail {chain tile flops} {
     if {![llength $flops]} return
     set block [ord::get_db_block]
-    set previous [port_net "scan_in\[$chain\]"]
-    set input [$tile findITerm "scan_in\[$chain\]"]
-    $input disconnect
+    set previous [[$tile findITerm "scan_out\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    $port disconnect
     foreach inst $flops {
         set data [$inst findITerm SCD]
         if {[$data getNet] ne "NULL"} {
@@ -287,8 +287,8 @@ proc stitch_head {chain flops tile} {
             $out connect $previous
         }
     }
-    $input connect $previous
-    puts "scan: chain $chain takes [llength $flops] top flops ahead of [$tile getName]"
+    $port connect $previous
+    puts "scan: chain $chain takes [llength $flops] top flops after [$tile getName]"
 }
 
 # Scan chain lengths of the tile, as its views give them
