@@ -11,13 +11,14 @@ THREADS ?= 8
 
 include tools/tools.mk
 
-.PHONY: all help synth floorplan place cts route finish abstract picture images \
+.PHONY: all help synth floorplan place cts route eco finish abstract picture images \
         check_floorplan clean_level
 
 all: help
 
 help:
 	@echo "make synth|floorplan|place|cts|route|finish LEVEL=trg_tile|trg_top"
+	@echo "make eco LEVEL=trg_top           fast-corner hold repair of the routed top"
 	@echo "make abstract LEVEL=trg_tile      tile LEF and timing views"
 	@echo "make picture LEVEL=... STAGE=...  layout picture of a stage"
 	@echo "make check_floorplan LEVEL=...    floorplan and scan targets"
@@ -64,7 +65,7 @@ function:
 # Both levels at full size through detailed routing, the tile first
 flow_all:
 	$(MAKE) synth floorplan place cts route finish abstract LEVEL=trg_tile
-	$(MAKE) synth floorplan place cts route finish LEVEL=trg_top
+	$(MAKE) synth floorplan place cts route eco finish LEVEL=trg_top
 
 # Constraints and taps on each placed layout
 early:
@@ -122,9 +123,13 @@ release:
 # ============================================================================
 
 PDK_IHP         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB        = $(PDK_IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIBS       = $(PDK_IHP)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
-                  $(PDK_IHP)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# Liberty files are the platform's copies where it has them, as sign-off
+# reads them, else the kit's.
+PLATFORM_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+liberty_file    = $(or $(wildcard $(PLATFORM_LIB)/$(notdir $(1))),$(1))
+CELL_LIB        = $(call liberty_file,$(PDK_IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib)
+SRAM_LIBS       = $(call liberty_file,$(PDK_IHP)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib) \
+                  $(call liberty_file,$(PDK_IHP)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
 PLATFORM_LEF    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 TECH_LEF        = $(PLATFORM_LEF)/sg13g2_tech.lef
 CELL_LEF        = $(PLATFORM_LEF)/sg13g2_stdcell.lef
@@ -180,17 +185,23 @@ synth:
 
 # Each stage reads the database of the one before it and runs again only
 # when the content of its scripts, settings, constraints or input changes.
-STAGES           = floorplan place cts route finish
+# The top repairs hold on its routed database at the fast corner alone
+# (eco) before it is finished; the tile is finished from its route.
+STAGES           = floorplan place cts route eco finish
+FINISH_FROM_trg_tile = route
+FINISH_FROM_trg_top  = eco
 INPUT_floorplan  = $(BUILD)/synth.v
 INPUT_place      = $(BUILD)/floorplan.odb
 INPUT_cts        = $(BUILD)/place.odb
 INPUT_route      = $(BUILD)/cts.odb
-INPUT_finish     = $(BUILD)/route.odb
+INPUT_eco        = $(BUILD)/route.odb
+INPUT_finish     = $(BUILD)/$(FINISH_FROM_$(LEVEL)).odb
 BEFORE_floorplan = synth
 BEFORE_place     = floorplan
 BEFORE_cts       = place
 BEFORE_route     = cts
-BEFORE_finish    = route
+BEFORE_eco       = route
+BEFORE_finish    = $(FINISH_FROM_$(LEVEL))
 PICTURE_STAGES   = place route finish
 
 FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))

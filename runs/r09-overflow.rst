@@ -36,6 +36,9 @@ West column held to 50% cell density       some 300     feeder 0 strips, x 115 t
                                            edges        220, y 320 to 785
 West column 140 um wide, east margin 20 um 6 edges,     west column edge beside
 (the route stage, after repair)            6 tracks     feeder 0, notch corner
+The same, with 3 um SRAM stripes, the      2 edges,     west column edge beside
+chains' top flops behind tile 3 and a      2 tracks     feeder 0
+hold margin of 0.10 ns (route stage)
 ========================================== ============ ============================
 
 The first map had two places. In the channel between tiles 0 and 1, 42 nets
@@ -64,8 +67,30 @@ Outcome
 =======
 
 The layout keeps 2 um straps, rows out of the channels and a west column of
-140 um. The remaining overflow of 6 edges, 6 tracks over the adjusted
-capacity with free tracks on each, is listed in ``signoff/pending`` as
-``trg_top_route_overflow``, and detailed routing closes it with no
-violation. Three attempts at its cause were made, so it stays open with this
-figure.
+140 um. The last run of the top (the layout that sign-off judges) leaves 2
+gcell edges 2 tracks over the adjusted capacity, with free tracks on each,
+in one gcell at the west column's edge just under the southwest corner of
+feeder 0's upper SRAM (x 136.8 to 144.0, y 655.2 to 662.4). The report of
+the route stage holds:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   violation type: Vertical congestion
+   comment: capacity:2 usage:4 congestion:2
+   bbox = (136.8000, 655.2000) - (144.0000, 662.4000) on Layer -
+
+Three attempts at its cause were made, so it stays open in
+``signoff/pending`` as ``trg_top_route_overflow`` with this figure, and the
+route stage goes on to detailed routing only because that row lists it.
+Detailed routing closes it with no violation. Not tried: a finer gcell grid,
+and moving the feeder SRAMs east within their band.
+
+========================= ============== ==============
+Figure                    Before (N = 8) After
+========================= ============== ==============
+Top edges over capacity   8              2
+Top tracks over           8              2
+Tile gcells over          1              0
+Router violations         0              0
+========================= ============== ==============

@@ -51,11 +51,23 @@ proc read_lefs {} {
     }
 }
 
+# The platform's copy of a kit Liberty file where it has one, as sign-off
+# reads them. The copies differ from the kit's (standard cells 0.1.3 against
+# 0.1.4), and with the kit's files the flow read hold at the fast corner up
+# to 80 ps better than sign-off (run r10).
+proc liberty_file {kit_path} {
+    set copy $::platform/lib/[file tail $kit_path]
+    if {[file exists $copy]} {
+        return $copy
+    }
+    return $kit_path
+}
+
 # Liberty files of one corner, standard cells first
 proc corner_libraries {corner} {
-    set files [list $::ihp/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $::cell_corner $corner].lib]
+    set files [list [liberty_file $::ihp/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $::cell_corner $corner].lib]]
     foreach sram $::srams {
-        lappend files $::ihp/sg13g2_sram/lib/${sram}_[dict get $::sram_corner $corner].lib
+        lappend files [liberty_file $::ihp/sg13g2_sram/lib/${sram}_[dict get $::sram_corner $corner].lib]
     }
     if {[uses_tile_views]} {
         lappend files $::tile_views/trg_tile_$corner.lib

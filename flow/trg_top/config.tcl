@@ -131,7 +131,11 @@ set scan_first_stages  {*stage1*}
 # -----------------------------------------------------------------------------
 
 set place_density        0.70
-set setup_margin         0.00
+# Sign-off's extraction takes the slow corner's capacitance at 1.12 times
+# the nominal that the flow extracts, which put the 3.8 mm reset net to
+# tile 3 0.23 ns behind the flow's figure and 8 ps short (run r10). Setup is
+# repaired with 0.30 ns in hand.
+set setup_margin         0.30
 # Sign-off's extraction read an input path from smp_ch2_data 50 ps worse in
 # hold at the fast corner than the flow did after routing, so hold is
 # repaired with 0.10 ns in hand.

@@ -8,7 +8,7 @@ source flow/trg_top/config.tcl
 source flow/trg_top/procs.tcl
 
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 check_placement
