@@ -22,6 +22,8 @@ help:
 	@echo "make abstract LEVEL=trg_tile      tile LEF and timing views"
 	@echo "make picture LEVEL=... STAGE=...  layout picture of a stage"
 	@echo "make check_floorplan LEVEL=...    floorplan and scan targets"
+	@echo "make handoff                      hand-off views, after make signoff"
+	@echo "make check_handoff                hand-off SDC read back against sign-off"
 
 # ============================================================================
 # Tests, models and sign-off
@@ -411,18 +413,28 @@ own_parasitics:
 	    || { tail -20 $(OWN_OUT)/parasitics.log; exit 1; }
 
 # Flat timing of the top with its four tiles, then the top on the tile's
-# timing views against it, one corner a session
+# timing views, one corner a session. Both read the stand-alone SDC of the
+# corner, and every path through a tile pin is compared between them.
 check_timing_flat: own_parasitics
-	@rm -f $(OWN_OUT)/boundary_*.txt $(OWN_OUT)/hierarchy_timing_*.rpt
+	@rm -f $(OWN_OUT)/boundary_*.tsv $(OWN_OUT)/hierarchy_timing*.rpt $(OWN_OUT)/ports_func_*.sdc
 	@start=$$(date +%s); status=0; \
-	 for corner in $(OWN_CORNERS); do for view in flat model; do \
-	    report=$(OWN_OUT)/hierarchy_timing_$${view}_$$corner.rpt; \
-	    log=$(OWN_OUT)/timing_$${view}_$$corner.log; \
-	    env TIMING_VIEW=$$view TIMING_CORNER=$$corner $(OWN_TIMER) $$log \
-	        scripts/check_hierarchy_timing.tcl > /dev/null || status=1; \
-	    echo "---- $$view, $$corner corner"; \
-	    if [ -f $$report ]; then cat $$report; else tail -20 $$log; fi; \
-	 done; done; \
+	 for corner in $(OWN_CORNERS); do \
+	    sdc=$(OWN_OUT)/ports_func_$$corner.sdc; \
+	    log=$(OWN_OUT)/ports_func_$$corner.log; \
+	    env SDC_MODE=func TIMING_CORNER=$$corner SDC_OUT=$$sdc $(OWN_TIMER) $$log \
+	        scripts/handoff_sdc.tcl > /dev/null || { status=1; tail -20 $$log; continue; }; \
+	    for view in flat model; do \
+	        report=$(OWN_OUT)/hierarchy_timing_$${view}_$$corner.rpt; \
+	        log=$(OWN_OUT)/timing_$${view}_$$corner.log; \
+	        env TIMING_VIEW=$$view TIMING_CORNER=$$corner TIMING_SDC=$$sdc $(OWN_TIMER) $$log \
+	            scripts/check_hierarchy_timing.tcl > /dev/null || status=1; \
+	        echo "---- $$view, $$corner corner"; \
+	        if [ -f $$report ]; then cat $$report; else tail -20 $$log; fi; \
+	    done; \
+	 done; \
+	 echo "---- tile models against flat timing"; \
+	 $(PYTHON) scripts/compare_boundary.py --checks $(OWN_OUT) $(addprefix --corner ,$(OWN_CORNERS)) \
+	     --out $(OWN_OUT)/hierarchy_timing.rpt || status=1; \
 	 echo "check_timing_flat: $$(( $$(date +%s) - start )) s"; \
 	 if [ $$status -ne 0 ]; then echo "check_timing_flat: FAIL"; exit 1; fi; echo "check_timing_flat: PASS"
 
@@ -457,3 +469,67 @@ check_latency:
 	@$(PYTHON) scripts/check_latency.py --report $(TOP_REPORT) --out $(OWN_OUT)/latency.rpt \
 	    || { echo "check_latency: FAIL"; exit 1; }
 	@echo "check_latency: PASS"
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The views that the chip takes, copied from the signed-off layouts and the
+# parasitics that sign-off extracted, after make signoff. The top gets an SDC
+# for each mode and corner, since its port delays hold that corner's mean
+# clock arrival.
+HANDOFF          ?= build/handoff
+HANDOFF_MODES     = func shift
+HANDOFF_CORNERS   = slow typ fast
+SIGNOFF_CORNERS   = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+HANDOFF_ARGS      = --out $(HANDOFF) --build build --signoff $(SIGNOFF_OUT) $(addprefix --corner ,$(SIGNOFF_CORNERS))
+HANDOFF_TIMER     = $(PNR) $(PNR_LOG)
+READBACK          = $(HANDOFF)/check
+MISSPELLED        = scan_enable
+
+.PHONY: handoff check_handoff
+
+handoff:
+	@$(PYTHON) scripts/handoff.py copy $(HANDOFF_ARGS)
+	@mkdir -p $(HANDOFF)/logs
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF)/logs/sdc_$${mode}_$$corner.log; \
+	    env LEVEL=trg_top BUILD=build/trg_top SDC_MODE=$$mode TIMING_CORNER=$$corner STAGE=final \
+	        TIMING_LIBRARIES=signoff SDC_OUT=$(HANDOFF)/trg_top/trg_top.$$mode.$$corner.sdc \
+	        TIMING_PARASITICS=$(HANDOFF)/trg_top/trg_top_$$corner.spef \
+	        $(HANDOFF_TIMER) $$log scripts/handoff_sdc.tcl > /dev/null \
+	        || { tail -20 $$log; echo "handoff: FAIL"; exit 1; }; \
+	    grep -h "^wrote" $$log; \
+	 done; done
+	@$(PYTHON) scripts/handoff.py manifest $(HANDOFF_ARGS)
+
+# Each SDC is read back in a session of its own on the hand-off netlist,
+# parasitics and tile views, and must load clean and give sign-off's slack.
+# A copy with a misspelled port must show as unmatched, or the check fails.
+# The tile's netlist is read with its parasitics alone.
+check_handoff:
+	@rm -rf $(READBACK) && mkdir -p $(READBACK)
+	@start=$$(date +%s); status=0; \
+	 sed 's/\[get_ports scan_en\]/[get_ports $(MISSPELLED)]/' $(HANDOFF)/trg_top/trg_top.func.slow.sdc \
+	     > $(READBACK)/misspelled.sdc || status=1; \
+	 env LEVEL=trg_top BUILD=build/trg_top SDC_MODE=func TIMING_CORNER=slow HANDOFF=$(HANDOFF) \
+	     READBACK_LOAD_ONLY=1 READBACK_SDC=$(READBACK)/misspelled.sdc READBACK_RESULT=$(READBACK)/misspelled.txt \
+	     $(HANDOFF_TIMER) $(READBACK)/misspelled.log scripts/check_handoff.tcl > /dev/null || status=1; \
+	 for corner in $(HANDOFF_CORNERS); do \
+	    env LEVEL=trg_tile BUILD=build/trg_tile TIMING_CORNER=$$corner HANDOFF=$(HANDOFF) \
+	        READBACK_RESULT=$(READBACK)/parasitics_$$corner.txt \
+	        $(HANDOFF_TIMER) $(READBACK)/parasitics_$$corner.log scripts/check_handoff.tcl > /dev/null || status=1; \
+	    for mode in $(HANDOFF_MODES); do \
+	        env LEVEL=trg_top BUILD=build/trg_top SDC_MODE=$$mode TIMING_CORNER=$$corner HANDOFF=$(HANDOFF) \
+	            READBACK_SDC=$(HANDOFF)/trg_top/trg_top.$$mode.$$corner.sdc \
+	            READBACK_RESULT=$(READBACK)/$${mode}_$$corner.txt \
+	            $(HANDOFF_TIMER) $(READBACK)/$${mode}_$$corner.log scripts/check_handoff.tcl > /dev/null || status=1; \
+	    done; \
+	 done; \
+	 $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --results $(READBACK) \
+	     --report $(TOP_REPORT) $(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --corner ,$(SIGNOFF_CORNERS)) \
+	     --unmatched '$(PNR_UNMATCHED)' \
+	     --canary $(READBACK)/misspelled.log --misspelled $(MISSPELLED) \
+	     --out $(READBACK)/readback.rpt || status=1; \
+	 echo "check_handoff: $$(( $$(date +%s) - start )) s"; \
+	 if [ $$status -ne 0 ]; then echo "check_handoff: FAIL"; exit 1; fi; echo "check_handoff: PASS"

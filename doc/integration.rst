@@ -20,33 +20,86 @@ provide around it and how software drives it.
 2 Deliverables
 ==============
 
-The block is handed over as the views listed below. They are built by the
-Makefile from the repository and the installed tools. Figures that are still
-estimates in the block specification are measured in the run records.
+2.1 Views
+---------
 
-==================== ========== ================================================
-View                 Level      Content
-==================== ========== ================================================
-LEF                  trg_tile   outline, pins, Metal1 to Metal4 blockage,
-                                Metal5 supply straps
-GDS                  trg_tile   layout of one tile
-Netlist              trg_tile   routed gate-level Verilog
-Liberty              trg_tile   timing models at slow (1.08 V, 125 C), typical
-                                (1.20 V, 25 C) and fast (1.32 V, -40 C)
-GDS                  trg_top    layout of the whole block, tiles included
-Netlist              trg_top    routed gate-level Verilog, tiles and SRAMs as
-                                instances
-Constraints          trg_top    SDC for the ``func`` and ``shift`` modes
-Parasitics           both       SPEF per corner, for flat timing
-Run records          both       table of runs, a record of each deciding run,
-                                sign-off reports
-==================== ========== ================================================
+The block is handed over as the views listed below, under ``build/handoff/``.
+``<corner>`` stands for ``slow``, ``typ`` or ``fast``.
 
-No abstract or timing model of ``trg_top`` is part of the hand-off. The chip
-times the block flat from its netlist, parasitics and constraints.
+======================================== ============== ==========================================
+Path under ``build/handoff/``            Corner, mode   Content
+======================================== ============== ==========================================
+``trg_tile/trg_tile.lef``                all            outline, pins, Metal1 to Metal4 blockage,
+                                                        Metal5 supply straps
+``trg_tile/trg_tile.gds``                all            layout of one tile
+``trg_tile/trg_tile.v``                  all            routed gate-level Verilog
+``trg_tile/trg_tile_<corner>.lib``       each corner    timing model of the tile
+``trg_tile/trg_tile_<corner>.spef``      each corner    parasitics of one tile
+``trg_top/trg_top.gds``                  all            layout of the whole block, tiles and
+                                                        SRAMs merged
+``trg_top/trg_top.v``                    all            routed gate-level Verilog, tiles and
+                                                        SRAMs as instances
+``trg_top/trg_top_<corner>.spef``        each corner    parasitics of the top
+``trg_top/trg_top.func.<corner>.sdc``    func, each     constraints of the functional mode
+                                         corner
+``trg_top/trg_top.shift.<corner>.sdc``   shift, each    constraints of scan shift
+                                         corner
+``manifest.txt``                         all            size, SHA-256 and source of each file
+======================================== ============== ==========================================
+
+The corners are listed below. They are the corners of the sign-off runs.
+
+======== ========================== ====================
+Corner   Cells                      Parasitics
+======== ========================== ====================
+slow     1.08 V, 125 C              maximum RC
+typ      1.20 V, 25 C               nominal RC
+fast     1.32 V, -40 C              minimum RC
+======== ========================== ====================
 
 The SRAM models are the PDK's. Their fast corner is characterized at -55 C,
 not -40 C.
+
+No abstract or timing model of ``trg_top`` is part of the hand-off. The chip
+times the block flat from its netlist, parasitics and constraints, either
+with the tile's Liberty views for ``u_tile0`` to ``u_tile3`` or with the
+tile's netlist and its parasitics read below each of those instances. The
+run records (``runs/``) and the sign-off reports
+(``build/signoff/<level>/report.json``) go with the views.
+
+2.2 Building the views
+----------------------
+
+The views are rebuilt with ``make handoff`` after ``make signoff``. The target
+refuses a level whose sign-off run did not pass, or whose layout has changed
+since that run. It copies the layouts, netlists and tile views that the runs
+judged, and the parasitics that the runs extracted at each corner. The tile's
+Liberty views are those with which the top was signed off. Each was written
+in a session with its corner alone, since a session with several corners
+gives every view the slow corner's clock-to-output, and the target checks
+that clock-to-output falls from the slow to the fast view.
+
+The committed constraints place the port budgets with a helper of the
+sign-off installation, which the chip does not have. The hand-off SDC is
+written for each mode and corner from the committed constraints on the routed
+netlist with the sign-off parasitics of that corner, and sources no other
+file. It holds the clocks, uncertainty, derates, case analysis, port drivers
+and loads, the exceptions with their reasons, and every port delay as a plain
+number. Each delay is a budget of sections 5 to 7 moved by the mean clock
+arrival at the block's registers, measured after the clock tree with the
+constraints' 5% derates: ``-max`` delays include the late arrival and
+``-min`` delays the early one, as sign-off counts them. The delays therefore
+count from the clock ports, and each file states the arrivals that it
+includes.
+
+``make check_handoff`` reads each SDC into a timing session of its own with
+the hand-off netlist, the tile's Liberty view, the top's parasitics of the
+corner and the cell and SRAM Liberty files that sign-off reads. It fails
+when any object of the SDC matches nothing, when a loaded net has no
+parasitics, or when the setup or hold slack differs from the sign-off run's
+by more than 2% of the 6.666 ns period, the tolerance of the run record. The
+tile's netlist is read with its own parasitics in the same way. The report
+is ``build/handoff/check/readback.rpt``.
 
 3 Outline, pins and layers
 ==========================
@@ -57,9 +110,9 @@ not -40 C.
 The block is an L, 3,900 um wide, with a notch of 1,910 x 260 um at the
 southeast corner that the deserializer occupies. Its corners, in um from the
 southwest corner, are (0, 0), (1,990, 0), (1,990, 260), (3,900, 260),
-(3,900, H) and (0, H). The height H follows from the synthesized cell area at
-62% utilization and is estimated at about 1,474 um (5.25 mm2). The delivered
-GDS and the run records give the final figure, which stays under 7 mm2.
+(3,900, H) and (0, H). The height H follows from the cell area at 62%
+utilization and is taken from the hand-off GDS. The L-shaped outline stays
+under 7 mm2. The tile's outline is that of its hand-off LEF.
 
 3.2 Pin edges
 -------------
@@ -79,7 +132,9 @@ clk_acq, rst_acq_n             notch north edge at the inner corner     Metal4
 ``scan_*``                     west edge                                Metal3, Metal5
 ============================== ======================================== ==============
 
-The exact pin positions are those of the delivered GDS and netlist.
+The pin positions are taken from the hand-off GDS. The chip keeps the
+notch free for the deserializer and connects every port at its position on
+the outline.
 
 3.3 Layers
 ----------
@@ -128,9 +183,10 @@ high, because the reset synchronizers pass them straight through while
 The port budgets below are counted from the mean clock arrival at the block's
 registers, which lies some nanoseconds after the clock port. The clock tree
 puts the tile port registers at most 5.1 ns after ``clk_acq``. The measured mean
-arrival of each clock is given in the run records, and the chip must clock the
-deserializer, the acquisition controller and the register host in step with
-it.
+arrival of each clock at each corner is written in the hand-off SDC, whose
+port delays include it (section 2.2). The chip must clock the deserializer,
+the acquisition controller and the register host in step with it, and keep
+the budgets of sections 5 to 7.
 
 5 Sample port
 =============
@@ -297,7 +353,7 @@ Because each chain belongs to one clock domain and the domains are
 asynchronous, capture pulses one clock at a time.
 
 The SRAMs are not on the chains, and their BIST ports are tied inactive, so
-the block provides no test of its memories.
+the block provides no test of its memories (section 10).
 
 9 Power
 =======
@@ -307,3 +363,33 @@ tiles and 1.5% at the top, and counted from the block's TopMetal1 stripes. The
 drop in the chip's grid, from its supply to those stripes, is not part of the
 3% and is the chip's share, to be budgeted within the chip's total. The
 measured drops are in the run records.
+
+10 Left to the chip
+===================
+
+The block leaves the items below to the chip.
+
+=================== ========================================== ===========================================
+Item                In the block                               Left to the chip
+=================== ========================================== ===========================================
+SRAM test           the 18 SRAMs are on no scan chain, their   test access of its own at the macro pins,
+                    BIST ports are tied inactive, and A_DLY    such as a memory BIST collar or a test
+                    and B_DLY are tied to 1                    multiplexer, which the block does not
+                                                               provide
+Metal fill          none in either GDS, and density is not     fill over the block and the density check
+                    checked at this level
+DRC                 the top's run leaves out the kit's extra   the extra rules over the block, if the
+                    rules, as the sign-off command does at a   chip's release runs them
+                    release over 10,000 cells
+TopMetal2           not used                                   the chip's grid and signals over the block
+Static IR drop      1.5% per rail in the tile and 1.5% at the  its own drop down to the block's TopMetal1
+                    top, from the TopMetal1 stripes            stripes, within the chip's total
+Pin map and notch   section 3, positions from the hand-off     every port at its position, the notch
+                    GDS                                        free for the deserializer
+Clocks and budgets  sections 4 to 7, delays in the hand-off    clocks in step with the mean arrival, and
+                    SDC                                        the port budgets
+=================== ========================================== ===========================================
+
+The macros' pins reach none of the block's ports, so test logic for the SRAMs
+has to stand at those pins. The block contains none, and its memories cannot
+be tested as delivered.

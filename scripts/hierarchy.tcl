@@ -42,17 +42,35 @@ proc top_stage {} {
 
 # The finish stage writes the routed top's parasitics. Any other stage gets
 # them from scripts/hierarchy_parasitics.tcl, next to the checks.
+# TIMING_PARASITICS names another file, such as a sign-off corner's.
 proc top_parasitics {stage} {
+    if {[info exists ::env(TIMING_PARASITICS)] && $::env(TIMING_PARASITICS) ne ""} {
+        return $::env(TIMING_PARASITICS)
+    }
     if {$stage in {final finish} && [file exists $::top_build/final.spef]} {
         return $::top_build/final.spef
     }
     return $::checks/$stage.spef
 }
 
+# Sign-off reads the flow platform's copy of a kit's Liberty file where the
+# platform has one, and these differ: the cells' copies are revision 0.1.3
+# against the kit's 0.1.4. A session that must give sign-off's slack reads
+# the same files.
+proc signoff_libraries {files} {
+    lmap file $files {
+        set copy $::platform/lib/[file tail $file]
+        expr {[string match $::ihp/* $file] && [file exists $copy] ? $copy : $file}
+    }
+}
+
 # Libraries of one corner: cells and SRAMs, and the tile's timing view when
-# the tile is a model
+# the tile is a model. TIMING_LIBRARIES=signoff takes sign-off's files.
 proc hierarchy_libraries {corner view} {
     set files [lsearch -all -inline -not [corner_libraries $corner] */trg_tile_*]
+    if {[info exists ::env(TIMING_LIBRARIES)] && $::env(TIMING_LIBRARIES) eq "signoff"} {
+        set files [signoff_libraries $files]
+    }
     if {$view eq "model"} {
         lappend files $::tile_build/views/trg_tile_$corner.lib
     }
@@ -66,17 +84,18 @@ proc hierarchy_libraries {corner view} {
 # Session
 # -----------------------------------------------------------------------------
 
-# Links the top in one of two views and times it in functional mode at one
-# corner. In the flat view every tile is its routed netlist with its own
-# parasitics below its instance, and in the model view it is the Liberty
-# view. No LEF is read, so the design is linked for timing alone.
+# Links the top in one of two views and times it in one mode at one corner,
+# with the committed constraints of the mode or the SDC given. In the flat
+# view every tile is its routed netlist with its own parasitics below its
+# instance, and in the model view it is the Liberty view. No LEF is read, so
+# the design is linked for timing alone.
 #
 # The router's timer, linking a netlist with the libraries of several
 # corners, times only the corner read first correctly: in a slow-then-fast
 # session the clock reached a tile register at 0.27 ns at the fast corner,
 # against 0.38 ns in a fast session alone. Every corner therefore gets a
 # session of its own.
-proc open_hierarchy {view corner} {
+proc open_hierarchy {view corner {mode func} {sdc ""}} {
     set stage [top_stage]
     set top_spef [need_file [top_parasitics $stage]]
 
@@ -104,11 +123,14 @@ proc open_hierarchy {view corner} {
     }
 
     # The mode first, then its scene, as the flow sets them up
+    if {$sdc eq ""} {
+        set sdc constraints/trg_top.$mode.sdc
+    }
     set ::clock_tree_built 1
-    read_sdc -mode func constraints/trg_top.func.sdc
-    define_scene func_$corner -mode func -liberty $libraries
+    read_sdc -mode $mode [need_file $sdc]
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries
 
-    puts "timing the top at stage $stage, $view, $corner corner, parasitics $top_spef"
+    puts "timing the top at stage $stage, $view, $mode mode, $corner corner, parasitics $top_spef, constraints $sdc"
     return $stage
 }
 

@@ -48,3 +48,11 @@ cell_models = yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(3);
 # Netlists carry no time unit, the testbench does.
 #   $(call scan_simulate,defines,argument file,sources)
 scan_simulate = $(SIM) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps $(addprefix -D,$(1)) -f $(2) --top trg_scan_tb $(3)
+
+# ----------------------------------------------------------------------------
+# Hand-off read-back
+# ----------------------------------------------------------------------------
+
+# Timer warnings of an SDC object that matches nothing, which fail the
+# hand-off read-back
+PNR_UNMATCHED = not found|keeps nothing|does nothing|no match|unmatched
