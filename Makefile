@@ -495,7 +495,7 @@ handoff:
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    log=$(HANDOFF)/logs/sdc_$${mode}_$$corner.log; \
 	    env LEVEL=trg_top BUILD=build/trg_top SDC_MODE=$$mode TIMING_CORNER=$$corner STAGE=final \
-	        TIMING_LIBRARIES=signoff SDC_OUT=$(HANDOFF)/trg_top/trg_top.$$mode.$$corner.sdc \
+	        SDC_OUT=$(HANDOFF)/trg_top/trg_top.$$mode.$$corner.sdc \
 	        TIMING_PARASITICS=$(HANDOFF)/trg_top/trg_top_$$corner.spef \
 	        $(HANDOFF_TIMER) $$log scripts/handoff_sdc.tcl > /dev/null \
 	        || { tail -20 $$log; echo "handoff: FAIL"; exit 1; }; \

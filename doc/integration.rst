@@ -79,7 +79,7 @@ in a session with its corner alone, since a session with several corners
 gives every view the slow corner's clock-to-output, and the target checks
 that clock-to-output falls from the slow to the fast view.
 
-The committed constraints place the port budgets with a helper of the
+The committed constraints place the port budgets with a procedure file of the
 sign-off installation, which the chip does not have. The hand-off SDC is
 written for each mode and corner from the committed constraints on the routed
 netlist with the sign-off parasitics of that corner, and sources no other

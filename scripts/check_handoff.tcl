@@ -56,7 +56,7 @@ proc write_result {fields} {
 # the tile's view from the hand-off, since the top's netlist holds the tiles
 # as instances
 set tile_views $handoff/trg_tile
-foreach file [signoff_libraries [corner_libraries $corner]] {
+foreach file [corner_libraries $corner] {
     read_liberty [need_file $file]
 }
 read_verilog [need_file $handoff/$level/$level.v]

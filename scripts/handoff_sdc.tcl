@@ -18,7 +18,7 @@ set stage [open_hierarchy model $corner $mode]
 # -----------------------------------------------------------------------------
 
 # Early and late arrival of the rising edge at the registers that the
-# sign-off helper counts: rising-edge registers that the edge reaches, with
+# sign-off budget file counts: rising-edge registers that the edge reaches, with
 # macros and clock gates left out.
 proc arrival_means {clock} {
     set head "([get_name [get_clocks $clock]] ^) r "
@@ -44,14 +44,14 @@ proc arrival_means {clock} {
     list [expr {$early / $count}] [expr {$late / $count}] $count
 }
 
-# The midpoint must be the helper's own mean, or the registers differ.
+# The midpoint must be the budget file's own mean, or the registers differ.
 set means {}
 set parts {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     lassign [arrival_means $clock] early late count
     set mean [mean_clock_arrival $clock]
     if {abs(($early + $late) / 2.0 - $mean) > 0.001} {
-        error [format "clock %s: mean of %d registers %.4f ns, the sign-off helper's %.4f ns" \
+        error [format "clock %s: mean of %d registers %.4f ns, the sign-off budget file's %.4f ns" \
             $clock $count [expr {($early + $late) / 2.0}] $mean]
     }
     dict set means $clock [list $early $late]
@@ -60,7 +60,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         $clock $count $mean $early $late]
 }
 
-# Note in place of the helper
+# Note in place of the budget file
 set text "At the $corner corner the mean arrival on the routed layout, early to\
     late with the derates above, is [join $parts { and }]. Every port delay\
     below includes it, so the delays count from the clock ports: the late\
@@ -83,6 +83,6 @@ lappend note $line
 file mkdir [file dirname $target]
 set sources [standalone::write constraints/trg_top.$mode.sdc $target $corner $means $note]
 if {$sources != 1} {
-    error "constraints/trg_top.$mode.sdc sources the sign-off helper $sources times, not once"
+    error "constraints/trg_top.$mode.sdc sources the sign-off budget file $sources times, not once"
 }
 puts "wrote $target from stage $stage, [join $parts {, }]"

@@ -53,24 +53,10 @@ proc top_parasitics {stage} {
     return $::checks/$stage.spef
 }
 
-# Sign-off reads the flow platform's copy of a kit's Liberty file where the
-# platform has one, and these differ: the cells' copies are revision 0.1.3
-# against the kit's 0.1.4. A session that must give sign-off's slack reads
-# the same files.
-proc signoff_libraries {files} {
-    lmap file $files {
-        set copy $::platform/lib/[file tail $file]
-        expr {[string match $::ihp/* $file] && [file exists $copy] ? $copy : $file}
-    }
-}
-
 # Libraries of one corner: cells and SRAMs, and the tile's timing view when
-# the tile is a model. TIMING_LIBRARIES=signoff takes sign-off's files.
+# the tile is a model
 proc hierarchy_libraries {corner view} {
     set files [lsearch -all -inline -not [corner_libraries $corner] */trg_tile_*]
-    if {[info exists ::env(TIMING_LIBRARIES)] && $::env(TIMING_LIBRARIES) eq "signoff"} {
-        set files [signoff_libraries $files]
-    }
     if {$view eq "model"} {
         lappend files $::tile_build/views/trg_tile_$corner.lib
     }

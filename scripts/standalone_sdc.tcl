@@ -11,8 +11,8 @@ namespace eval standalone {
     variable objects {}
     variable lines {}
     variable means {}
-    variable helper_note {}
-    variable helper_used 0
+    variable budget_note {}
+    variable budget_used 0
 }
 
 set standalone::queries {
@@ -76,7 +76,7 @@ proc standalone::mean_clock_arrival {clock {corner ""}} {
 
 # A delay from the mean arrival is moved by the clock's mean arrival at the
 # registers: an input delay that much later and an output delay that much
-# shorter. The timer counts the register that the helper names with the
+# shorter. The timer counts the register that the budget file names with the
 # derates of the constraints, late for -max delays and early for -min ones,
 # so the means are taken the same way. A delay for both sides is written once
 # for each.
@@ -124,18 +124,18 @@ proc standalone::port_delay {name arguments} {
     return $written
 }
 
-# Only the sign-off helper may be sourced. It is replaced by a note of the
+# Only the sign-off budget file may be sourced. It is replaced by a note of the
 # mean arrivals that the delays below it include.
 proc standalone::source {path} {
     variable lines
-    variable helper_note
-    variable helper_used
+    variable budget_note
+    variable budget_used
     if {![regexp {/opt/signoff/sdc\.tcl$} $path]} {
         error "the constraints source $path, which a stand-alone SDC cannot"
     }
-    incr helper_used
-    if {$helper_used == 1} {
-        lappend lines {*}$helper_note
+    incr budget_used
+    if {$budget_used == 1} {
+        lappend lines {*}$budget_note
     }
     return
 }
@@ -180,12 +180,12 @@ proc standalone::statements {path} {
 
 # Writes the stand-alone form of the committed constraints source to target.
 # means gives the early and late mean arrival of each clock in ns, and note
-# the comment that takes the place of the helper.
+# the comment that takes the place of the budget file.
 proc standalone::write {source target corner means note} {
     variable objects {}
     variable lines {}
-    variable helper_used 0
-    variable helper_note $note
+    variable budget_used 0
+    variable budget_note $note
     set standalone::means $means
 
     set reader [interp create]
@@ -228,5 +228,5 @@ proc standalone::write {source target corner means note} {
     set handle [open $target w]
     puts $handle [join $kept \n]
     close $handle
-    return $helper_used
+    return $budget_used
 }
