@@ -39,6 +39,11 @@ West column 140 um wide, east margin 20 um 6 edges,     west column edge beside
 The same, with 3 um SRAM stripes, the      2 edges,     west column edge beside
 chains' top flops behind tile 3 and a      2 tracks     feeder 0
 hold margin of 0.10 ns (route stage)
+The same, on sign-off's Liberty copies     1 edge,      west column edge beside
+with a setup margin of 0.30 ns (route      1 track      feeder 0
+stage, the layout signed off)
+TopMetal1 straps moved 6 um west (scratch  2 edges,     feeder 2's east end, notch
+session on the clocked database)           2 tracks     corner
 ========================================== ============ ============================
 
 The first map had two places. In the channel between tiles 0 and 1, 42 nets
@@ -67,30 +72,33 @@ Outcome
 =======
 
 The layout keeps 2 um straps, rows out of the channels and a west column of
-140 um. The last run of the top (the layout that sign-off judges) leaves 2
-gcell edges 2 tracks over the adjusted capacity, with free tracks on each,
-in one gcell at the west column's edge just under the southwest corner of
-feeder 0's upper SRAM (x 136.8 to 144.0, y 655.2 to 662.4). The report of
-the route stage holds:
+140 um. The layout that sign-off judges leaves 1 gcell edge 1 track over
+the adjusted capacity, with free tracks, in one gcell at the west column's
+edge just under the southwest corner of feeder 0's upper SRAM (x 136.8 to
+144.0, y 655.2 to 662.4). A TopMetal1 strap stands at x 136.6 to 138.6 there,
+and its via stacks at the rails take the Metal2 to Metal4 tracks between the
+west column's cells and the SRAM. Moving the straps 6 um west cleared that
+gcell and put the same pattern at the east end of feeder 2, so the straps
+were left where they were. The report of the route stage holds:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
    violation type: Vertical congestion
-   comment: capacity:2 usage:4 congestion:2
+   comment: capacity:2 usage:3 congestion:1
    bbox = (136.8000, 655.2000) - (144.0000, 662.4000) on Layer -
 
-Three attempts at its cause were made, so it stays open in
+More than three attempts at its cause were made, so it stays open in
 ``signoff/pending`` as ``trg_top_route_overflow`` with this figure, and the
 route stage goes on to detailed routing only because that row lists it.
 Detailed routing closes it with no violation. Not tried: a finer gcell grid,
-and moving the feeder SRAMs east within their band.
+and straps that skip the SRAM ends.
 
 ========================= ============== ==============
 Figure                    Before (N = 8) After
 ========================= ============== ==============
-Top edges over capacity   8              2
-Top tracks over           8              2
+Top edges over capacity   8              1
+Top tracks over           8              1
 Tile gcells over          1              0
 Router violations         0              0
 ========================= ============== ==============
