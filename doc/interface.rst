@@ -294,6 +294,12 @@ unrelated samples and no sample is delivered twice. The samples of a word made
 not valid are of no consequence. After reset the feeders deliver D_K = 0 and no
 valid word until the word sampled at edge 0 arrives.
 
+Through the blanked cycles the channel keeps its state S from the old
+alignment, and that held S takes part in the pattern (section 8.1). Software
+that raises a deskew therefore sets ``STOP`` in the ``APPLY`` and arms the
+engine again at least 128 cycles after the command's cycle, when every
+channel has restarted.
+
 7 Registers
 ===========
 
@@ -311,7 +317,10 @@ addresses are ignored, and reads of them return 0. A write returns
 
 Accesses to the log (0x1000 to 0x11FF) and to ``ID`` are served in ``clk_reg``.
 All other registers live in ``clk_acq`` and are reached through a four-phase
-handshake with two-stage synchronizers in each direction.
+handshake with two-stage synchronizers in each direction. The port carries one
+access at a time, so two accesses never reach ``clk_acq`` in the same cycle
+(a ``CMD`` write and a shadow write, for example), and they take effect in the
+order of the handshakes. The latency of the handshake is not specified.
 
 7.2 Shadow registers and commands
 ---------------------------------
@@ -330,17 +339,28 @@ reaches ``clk_acq``, in every tile, the feeders and the merge at once:
 - ``STOP``: the engine is disarmed at the start of cycle c.
 
 A command is committed 32 cycles before the cycle it acts on, and from then on
-it takes effect whatever is written later. A write to ``CMD`` replaces a
+it takes effect in full whatever is written later. A write to ``CMD`` replaces a
 command that has not been committed, and a write with none of bits 16 to 18
-set cancels it. The host chooses T at least 256 cycles after the value read
-from ``TIMEBASE_LO``, which covers the register handshake in both directions
-and the commit lead, or the command waits for the next time the low 16 bits
-match (65,536 cycles later). A shadow write taken in ``clk_acq`` after a ``CMD``
-write and before its cycle may or may not be included, so the host writes the
-shadows first. A shadow write taken at a ``clk_acq`` edge after the command's
-cycle c (edge c is the edge at which the word of cycle c enters the tiles) is
-never included, in the tiles, the feeders or the merge. ``STATUS.pending`` is 1 from a ``CMD`` write with a command bit until
-the command takes effect, and 0 after a cancel.
+set cancels it. A ``CMD`` write that reaches ``clk_acq`` once the waiting
+command has committed is a new command of its own. With no command bit it
+cancels nothing, and with the same target it waits for the next match. Several
+committed commands can be in flight, and each takes effect on its own cycle.
+
+The host chooses T at least 256 cycles after the value read from
+``TIMEBASE_LO``, which covers the register handshake in both directions and the
+commit lead. A target already passed waits for the next time the low 16 bits
+match (65,536 cycles later), and so may one nearer than 256 cycles.
+
+A shadow write taken in ``clk_acq`` after a ``CMD`` write and up to the
+command's cycle c may or may not be included, so the host writes the shadows
+first. A shadow write taken at a ``clk_acq`` edge after edge c (the edge at
+which the word of cycle c enters the tiles) is never included, in the tiles,
+the feeders or the merge. A shadow reads back the last value written to it,
+whether or not an apply has taken it.
+
+``STATUS.pending`` is 1 from a ``CMD`` write with a command bit until the
+command takes effect. A cancel clears it at once, unless a committed command
+is still in flight.
 
 7.3 Register map
 ----------------
@@ -377,7 +397,10 @@ Address  Name          Access Domain Fields
 ======== ============= ====== ====== ==========================================
 
 ``TIMEBASE_LO`` returns a cycle count within a few cycles of the words then
-entering the tiles. Unwritten bits of a register read as 0.
+entering the tiles. ``TIMEBASE_HI`` returns the high part latched by the last
+``TIMEBASE_LO`` read, 0 after reset. A read of ``STATUS`` or ``LOG_COUNT`` while
+the value changes returns the value of one edge between the request and the
+acknowledge. Unwritten bits of a register read as 0.
 
 7.4 Resets of one domain
 ------------------------
@@ -389,17 +412,34 @@ records of the cycles before it are gone. The register port keeps working for
 ``ID`` and the log, which then reads as empty. A ``clk_acq`` access that is
 waiting when the reset begins, or that is requested during it, is not
 acknowledged while the domain is in reset. It is carried out once, on the reset
-state, after the domain leaves reset, and then acknowledged.
+state, after the domain leaves reset, and then acknowledged. An access that
+the port acknowledged before the reset began was carried out on the old state,
+which the reset then clears. Once the domain runs again, ``STATUS`` and
+``LOG_COUNT`` read 0.
 
 A reset of ``clk_reg`` alone clears the register port: ``reg_ack`` falls and a
 transfer in progress ends. A write in progress takes effect once or not at
-all, and is never partly applied. The ``clk_acq`` domain keeps running, with its
-configuration, triggers and log. A new access can be made in the first
-``clk_reg`` cycle after the reset ends and is served normally.
+all, and is never partly applied. The data of a read in progress is lost. The
+``clk_acq`` domain keeps running, with its configuration, commands, armed
+state, triggers and log, and ``STATUS`` reads as before. A new access can be
+made in the first ``clk_reg`` cycle after the reset ends and is served normally.
 
 Each domain sees the other's reset through a reset synchronizer in its own
 clock followed by a two-stage synchronizer, and uses it only as a synchronous
 clear of its side of the handshake.
+
+The testbench of ``trg_top`` runs each of these cases as listed below.
+
+========================================================= ==============
+Case                                                      Bench run
+========================================================= ==============
+``rst_acq_n`` alone, in mid-traffic                       test=reset_acq
+``rst_acq_n`` at each point of a register access          test=reset_acq
+Access in the first ``clk_reg`` cycle after ``rst_acq_n`` test=reset_acq
+``rst_reg_n`` alone, in mid-traffic                       test=reset_reg
+``rst_reg_n`` at each phase of a register access          test=reset_reg
+Access in the first ``clk_reg`` cycle after ``rst_reg_n`` test=reset_reg
+========================================================= ==============
 
 8 Merge and trigger (top)
 =========================
@@ -412,6 +452,11 @@ and looks up P = ``PATTERN_TABLE``[V]. At the start of cycle c, V is formed from
 the four ``xing_state_prev`` values. Within the cycle, the changes of all four
 channels are taken in timestamp order. Changes with equal timestamps apply
 together, and P is evaluated after each group.
+
+A channel whose cycle is not valid (switched off, or blanked after a deskew
+increase) keeps its S, and the held S enters V. Pattern events do not wait
+until every channel has restarted, so that a channel the table ignores, or
+one that is not used, never blocks them.
 
 8.2 Pattern duration
 --------------------
@@ -468,7 +513,9 @@ contiguous run of the trigger sequence.
 The register port keeps a copy of the record count in ``clk_reg``, which may lag
 the true count but never leads it. The copy is loaded from every completed
 ``clk_acq`` access, which also returns the count, and is set to 0 when a
-``LOG_CLEAR`` write is issued and while ``clk_acq`` is in reset. A log read at
+``LOG_CLEAR`` write is issued and while ``clk_acq`` is in reset. The
+``LOG_CLEAR`` write returns the count after the clear, so a record read next
+returns 0 until a later access reloads the copy. A log read at
 an index at or above the copy returns 0 without reading the SRAM, so a read
 never meets the write of the same record. A host reads ``LOG_COUNT`` first and
 then the records below it.

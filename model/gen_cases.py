@@ -39,10 +39,19 @@ OP_WAIT = 6
 OP_REG_RESET = 7
 OP_ACQ_RESET = 8
 OP_LOG_LIVE = 9
+OP_MARGIN = 10
+
+WRITE_DEADLINE = 1
 
 ACQ_RESET_WAITING = 1
 ACQ_RESET_DURING = 2
 ACQ_RESET_AFTER = 4
+ACQ_RESET_ACCESS = 8
+ACQ_RESET_READ = 16
+ACQ_RESET_SHORT = 32
+
+PHASE_EDGES = 6
+PHASE_CYCLES = 7
 
 # registers
 ID = 0x0000
@@ -87,6 +96,11 @@ SETTLE = 24
 COMMAND_LEAD = 64
 COMMAND_SLACK = 24
 
+# Host rule for a command's target, counted from the TIMEBASE_LO read, and
+# the commit lead of a command
+COMMAND_MARGIN = 256
+COMMIT_LEAD = 32
+
 # =============================================================================
 # Crossings
 # =============================================================================
@@ -99,6 +113,10 @@ def crossing_frac(threshold, x, y):
     if x > threshold >= y:
         return (16 * (2 * x - 2 * threshold - 1)) // (x - y)
     return None
+
+
+def has_pair(threshold, frac, x_range, y_range):
+    return any(crossing_frac(threshold, x, y) == frac for x in x_range for y in y_range)
 
 
 def find_pair(threshold, frac, x_range, y_range, prefer=None):
@@ -183,6 +201,15 @@ class Stream:
         self._grow(edge)
         self.data[edge] = [max(-128, min(127, int(x))) for x in samples]
         self.valid[edge] = 1 if valid else 0
+
+    def repeat(self, first_edge, count, samples):
+        """One word for count edges. The edges share it as a tuple, which
+        nothing may change in place."""
+        word = tuple(max(-128, min(127, int(x))) for x in samples)
+        self._grow(first_edge + count - 1)
+        for edge in range(first_edge, first_edge + count):
+            self.data[edge] = word
+            self.valid[edge] = 1
 
     def set_valid(self, edge, valid):
         self._grow(edge)
@@ -527,18 +554,43 @@ class Script:
     def log_run(self, records, wait=0):
         return self._op(OP_LOG_RUN, wait, cost=ACQ_ACCESS + 2 * REG_ACCESS * (records + 3))
 
-    def reg_reset(self, addr, data, old, phase, wait=0, read=False, length=4, other=0):
+    def reg_reset(self, addr, data, old, phase, wait=0, read=False, length=4, other=0, edges=0):
         """An access cut by a clk_reg reset of length cycles in a phase of its
         handshake, then a read in the first cycle after the reset: of the same
-        register, or after a read of other, whose value is then data."""
+        register, or after a read of other, whose value is then data. Phase
+        PHASE_EDGES cuts it a number of clk_reg edges after the request."""
         if not read:
             self.shadow[addr] = old
             wait = max(wait, self.quiet_after)
-        return self._op(OP_REG_RESET, wait, addr, data, old, phase | other << 16, flags=int(read) | length << 1,
-                        cost=3 * ACQ_ACCESS)
+        return self._op(OP_REG_RESET, wait, addr, data, old, phase | edges << 8 | other << 16,
+                        flags=int(read) | length << 1, cost=3 * ACQ_ACCESS)
 
-    def acq_reset(self, flags, length, addr=0, data=0, expect=0, wait=0):
-        return self._op(OP_ACQ_RESET, wait, addr, data, expect, length, flags=flags, cost=0)
+    def acq_reset(self, flags, length, addr=0, data=0, expect=0, wait=0, delay=0):
+        return self._op(OP_ACQ_RESET, wait, addr, data, expect, length | delay << 16, flags=flags, cost=0)
+
+    def cmd_write(self, value, wait=0, deadline=0):
+        """A CMD write whose effect the caller gives the model. With a
+        deadline the bench fails the write unless it is acknowledged by that
+        cycle, and so has reached clk_acq before it."""
+        return self._op(OP_WRITE, wait, CMD, value, aux=deadline, flags=WRITE_DEADLINE if deadline else 0)
+
+    def margin_command(self, cycle, apply=False, arm=False, stop=False, config=None):
+        """A command written at once after a TIMEBASE_LO read that returns
+        a value just COMMAND_MARGIN cycles before its target."""
+        if config is not None:
+            for addr, value in sorted(config_registers(config).items()):
+                if self.shadow.get(addr, 0) != value:
+                    self.write(addr, value, wait=self.last_command + SETTLE)
+        start = cycle - COMMAND_MARGIN - 3 * ACQ_ACCESS
+        if start < max(self.time, self.last_command + SETTLE):
+            raise ValueError(f"command at {cycle} cannot be issued at the margin")
+        value = (cycle & 0xFFFF) | int(apply) << 16 | int(arm) << 17 | int(stop) << 18
+        self._op(OP_MARGIN, start, CMD, value, aux=cycle, cost=cycle - COMMAND_MARGIN + 2 * ACQ_ACCESS - start)
+        self.last_command = cycle
+        self.quiet_after = cycle + SETTLE
+        self.commands.append(Command(cycle, apply=apply, arm=arm, stop=stop,
+                                     config=copy.deepcopy(config) if config is not None else None))
+        return cycle
 
     def earliest(self, config=None):
         """Earliest target cycle of a command issued next."""
@@ -610,10 +662,10 @@ class TopCase:
     def script(self):
         return self.segment.script
 
-    def new_segment(self, flags, length, addr=0, data=0, expect=0, wait=0):
+    def new_segment(self, flags, length, addr=0, data=0, expect=0, wait=0, delay=0):
         """Ends the current segment with a clk_acq reset, as a script op. The
         new segment's script starts after the accesses around the release."""
-        self.script.acq_reset(flags, length, addr, data, expect, wait)
+        self.script.acq_reset(flags, length, addr, data, expect, wait, delay)
         self.ops += self.script.ops
         segment = Segment()
         if flags & ACQ_RESET_WAITING:
@@ -1359,18 +1411,31 @@ def build_pattern(n):
     config9.channels[0] = copy.deepcopy(config5.channels[0])
     apply_cycle = max(cycle + 10, script.earliest(config9))
     script.command(apply_cycle, apply=True, arm=True, config=config9)
+
+    # A late PATTERN_TABLE write for channel 1 alone, which would hide
+    # channel 0's pattern if the merge took it into this apply
+    script.late_write(PATTERN_TABLE, 1 << 0b0010, apply_cycle)
     for offset, duration, what in ((20, 45, "event"), (30, 45, "none")):
         end_point = short_pulse(painters[0], apply_cycle + offset, 3, duration)
+        plans.append((what, end_point[0]))
+    cycle = apply_cycle + 40
+    config10 = copy.deepcopy(config9)
+    config10.merge.table = 1 << 0b0010
+    apply_cycle = max(cycle + 10, script.earliest(config10))
+    script.command(apply_cycle, apply=True, arm=True, config=config10)
+    for offset, channel, what in ((20, 0, "none"), (30, 1, "event")):
+        end_point = short_pulse(painters[channel], apply_cycle + offset, 3, 45)
         plans.append((what, end_point[0]))
     cycle = apply_cycle + 40
     if cycle + 40 > quiet_end:
         raise ValueError("pattern: late writes run past the quiet samples")
 
     script.wait(cycle + 40)
-    script.read(PATTERN_TABLE, config9.merge.table)
+    script.read(PATTERN_TABLE, config10.merge.table)
     script.read(MODE, 0b10)
     script.read(PATTERN_MIN, 40)
     script.read(PATTERN_MAX, 50)
+    plans += pattern_limits(case, painters, rng, cycle + 40, config10)
     case.finish()
 
     for what, event_cycle in plans:
@@ -1380,9 +1445,138 @@ def build_pattern(n):
             expect_none(case, event_cycle)
         elif what == "event":
             expect_trigger(case, event_cycle, kind=model.KIND_PATTERN)
-        else:
+        elif what == "channel 1":
             expect_trigger(case, event_cycle, kind=model.KIND_WIDTH, channel=1)
+        elif what == "limit":
+            (end_cycle, lane, frac), qualifies = event_cycle
+            if qualifies:
+                expect_trigger(case, end_cycle, kind=model.KIND_PATTERN, lane=lane, frac=frac)
+            else:
+                expect_none(case, end_cycle)
+        else:
+            raise ValueError(f"pattern: unknown plan {what}")
     return case
+
+
+def pattern_limits(case, painters, rng, cycle, applied):
+    """A table write while a pattern is true, then pattern-true intervals
+    just inside and just outside the limits, ending in every lane: within
+    one cycle, carried from the cycle before, and between a second rise and
+    fall inside one lane, and across changes of several channels at one
+    timestamp. Returns the plans."""
+    script = case.script
+    lower, upper = -40, 40
+    plans = []
+    base = copy.deepcopy(applied)
+    for settings in base.channels:
+        settings.qualify = 0
+        settings.lower, settings.upper = lower, upper
+    base.merge.continuous = True
+    base.merge.pattern_enable = True
+
+    def quiet(first, last):
+        for channel in range(4):
+            painters[channel].hold(first, last, lambda c, l: rng.randint(-120, -60))
+
+    # A PATTERN_TABLE write while channel 2's pattern is true for 60 cycles
+    # goes to the shadow only. The interval ends under the applied table,
+    # and the new table, true with all channels low, starts nothing.
+    held = copy.deepcopy(base)
+    held.merge.table = 1 << 0b0100
+    held.merge.pattern_min = 60 * 512 - 40
+    held.merge.pattern_max = 60 * 512 + 40
+    start = max(cycle + 10, script.earliest(held))
+    quiet(cycle, start + 200)
+    script.command(start, apply=True, arm=True, config=held)
+    end = paint_pulse(painters[2], "pw", lower, upper, start + 10, 6, 60 * 512)
+    script.write(PATTERN_TABLE, 1 << 0b0000 | 1 << 0b0001, wait=start + 20)
+    plans.append(("limit", (end, True)))
+    script.wait(end[0] + 40)
+    script.read(PATTERN_TABLE, 1 << 0b0000 | 1 << 0b0001)
+    cycle = end[0] + 60
+
+    # exactly one channel high, one pulse every four cycles in turn
+    single = copy.deepcopy(base)
+    single.merge.table = 1 << 0b0001 | 1 << 0b0010 | 1 << 0b0100 | 1 << 0b1000
+    for low, high in ((165, 346), (700, 1000), (100, 600)):
+        limits = copy.deepcopy(single)
+        limits.merge.pattern_min, limits.merge.pattern_max = low, high
+        start = max(cycle + 10, script.earliest(limits))
+        figures = [(lane, duration) for lane in range(16) for duration in (low - 1, low, high, high + 1)]
+        last = start + 8 + 4 * len(figures) + 8
+        quiet(cycle, last)
+        script.command(start, apply=True, arm=True, config=limits)
+        for index, (lane, duration) in enumerate(figures):
+            end = paint_ending(painters[index % 4], "pw", lower, upper, start + 8 + 4 * index, lane,
+                               END_FRACS[index % 2], duration)
+            plans.append(("limit", (end, low <= duration <= high)))
+        cycle = last
+
+    # A fall, a rise and a second fall inside lane l: channel 1 rises, then
+    # channel 0 falls and channel 2 rises d units later. Only d from 5 to 9
+    # qualifies.
+    second = copy.deepcopy(single)
+    second.merge.pattern_min, second.merge.pattern_max = 5, 9
+    start = max(cycle + 10, script.earliest(second))
+    figures = [(lane, gap) for lane in range(16) for gap in (4, 5, 9, 10)]
+    last = start + 8 + 4 * len(figures) + 8
+    quiet(cycle, last)
+    script.command(start, apply=True, arm=True, config=second)
+    regions = (band(-128, lower), band(upper + 1, 127))
+    for index, (lane, gap) in enumerate(figures):
+        cycle = start + 8 + 4 * index
+        rise = 15 + index % 3
+        fall = rise + 3
+        pairs = {1: find_pair(upper, rise, *regions, (LOW, HIGH)),
+                 0: find_pair(lower, fall, regions[1], regions[0], (HIGH, LOW)),
+                 2: find_pair(upper, fall + gap, *regions, (LOW, HIGH))}
+        painters[0].put(cycle - 2, 4, [LOW] + [HIGH] * 11)
+        painters[0].hold(cycle - 1, cycle - 1, lambda c, l: HIGH)
+        painters[0].put(cycle, 0, [HIGH] * lane + list(pairs[0]))
+        for channel in (1, 2):
+            painters[channel].hold(cycle + 1, cycle + 1, lambda c, l: HIGH)
+            painters[channel].put(cycle + 2, 0, [HIGH] * (1 + 5 * channel) + [LOW])
+            painters[channel].put(cycle, lane, list(pairs[channel]))
+        if lane < 15:
+            for channel in (1, 2):
+                painters[channel].put(cycle, lane + 2, [HIGH] * (14 - lane))
+            painters[0].put(cycle, lane + 2, [LOW] * (14 - lane))
+        plans.append(("limit", ((cycle, lane, fall + gap), 5 <= gap <= 9)))
+    cycle = last
+
+    # Changes at one timestamp apply together. Channel 0 rises, and in lane
+    # l it falls as channel 1 rises (V 0001 to 0010), or as channels 1 to 3
+    # rise (V 0001 to 1110). The interval ends when they fall together two
+    # cycles later, and the limits admit only its whole length.
+    together = copy.deepcopy(base)
+    together.merge.table = 1 << 0b0001 | 1 << 0b0010 | 1 << 0b1110
+    rise_pair = find_pair(upper, 24, *regions, (LOW, HIGH))
+    length = model.timestamp(2, 6, 20) - model.timestamp(0, 2, 24)
+    together.merge.pattern_min = together.merge.pattern_max = length
+    start = max(cycle + 10, script.earliest(together))
+    figures = [(lane, group, extra) for lane in range(16) for group in ((1,), (1, 2, 3)) for extra in (0, 1)]
+    last = start + 8 + 4 * len(figures) + 8
+    quiet(cycle, last)
+    script.command(start, apply=True, arm=True, config=together)
+    for index, (lane, group, extra) in enumerate(figures):
+        cycle = start + 8 + 4 * index
+        frac = 16 + (lane + index) % 12
+        painters[0].put(cycle, 2, list(rise_pair) + [HIGH] * 12)
+        painters[0].hold(cycle + 1, cycle + 1, lambda c, l: HIGH)
+        painters[0].put(cycle + 1, 0, [HIGH] * lane + list(find_pair(lower, frac, regions[1], regions[0], (HIGH, LOW))))
+        if lane < 15:
+            painters[0].put(cycle + 1, lane + 2, [LOW] * (14 - lane))
+        closing = find_pair(lower, 20 + extra, regions[1], regions[0], (HIGH, LOW))
+        for channel in group:
+            painters[channel].put(cycle + 2, 0, [HIGH] * 6 + list(closing))
+            painters[channel].put(cycle + 1, lane, list(find_pair(upper, frac, *regions, (LOW, HIGH))))
+            if lane < 15:
+                painters[channel].put(cycle + 1, lane + 2, [HIGH] * (14 - lane))
+        plans.append(("limit", ((cycle + 2, 6, 20 + extra), extra == 0)))
+    cycle = last
+    script.wait(cycle + 40)
+    script.read(PATTERN_MIN, length)
+    return plans
 
 
 # -----------------------------------------------------------------------------
@@ -1544,10 +1738,125 @@ def build_deskew(n):
             stream.set_word(edge, [rng.randint(-128, 127) for _ in range(16)], valid=0)
     script.wait(end - 100)
     script.read(channel_base(2) + DESKEW, 120)
+    checks = held_channels(case, rng, end, config)
     case.finish()
     if len(case.triggers_of()) < 100:
         raise ValueError("deskew: too few triggers")
+    for check in checks:
+        check()
     return case
+
+
+def held_channels(case, rng, edge, applied):
+    """Deskew changes that leave a channel without samples for a span: a
+    word ramp at both parities of L + D, a decrease from 100 to 20 and the
+    increase back, an ARM while channel 0 is blanked, and a blanked
+    channel's held state in the pattern. The samples of the earlier phases
+    end at the given edge. Returns the checks."""
+    script = case.script
+    streams = case.segment.streams
+    lower, upper = -20, 20
+    checks = []
+
+    # Channels 2 and 3 carry a ramp of flat words in steps of 10 at deskews
+    # 1 and 0. A word taken out of order, as in 0, 30, 20, 50, crosses the
+    # thresholds 24 and 25 twice more and ends a width of its own.
+    ramp = copy.deepcopy(applied)
+    for channel, deskew in enumerate((0, 20, 1, 0)):
+        ramp.channels[channel].deskew = deskew
+    for channel in (2, 3):
+        ramp.channels[channel] = ChannelConfig(lower=24, upper=25, qualify=POSITIVE_WIDTH | NEGATIVE_WIDTH,
+                                               width_min=1, width_max=100000, deskew=ramp.channels[channel].deskew)
+    first = script.command(apply=True, config=ramp)
+
+    # Channel 0 from 0 to 100 and channel 1 back from 20 to 100, with APPLY
+    # and STOP. An ARM 60 cycles later lands while channel 0 is blanked, and
+    # must arm the merge all the same.
+    rearm = copy.deepcopy(ramp)
+    for channel, deskew in enumerate((100, 100, 0, 0)):
+        rearm.channels[channel].deskew = deskew
+    blanked = script.command(apply=True, stop=True, config=rearm)
+    armed = blanked + 60
+    script.cmd_write(armed & 0xFFFF | 1 << 17, wait=blanked - 20, deadline=armed - COMMIT_LEAD - 1)
+    script.commands.append(Command(armed, arm=True))
+    script.last_command = armed
+    checks.append(lambda: none_between(case, blanked, armed - 1))
+
+    def armed_while_blanked():
+        if not any(armed <= t.cycle < blanked + 100 and t.channel in (2, 3) for t in case.triggers_of()):
+            raise ValueError("deskew: no trigger after the ARM on a blanked cycle of channel 0")
+    checks.append(armed_while_blanked)
+
+    # APPLY raising channel 2's deskew from 0 to 100 in continuous mode. The
+    # table is true for S2 = 1 and S0 = 1, and channel 3 is switched off.
+    # Channel 2 holds S2 = 1 from the old alignment through cycles c to
+    # c + 99, so a qualifying S0 pulse at c + 10 triggers. Once channel 2
+    # has restarted low, the same pulse does not.
+    held = make_config([ChannelConfig(lower=lower, upper=upper, deskew=deskew) for deskew in (100, 100, 100, 0)],
+                       continuous=True, pattern_enable=True,
+                       table=1 << 0b0101 | 1 << 0b0111 | 1 << 0b1101 | 1 << 0b1111,
+                       pattern_min=150, pattern_max=250)
+    raised = script.command(apply=True, config=held)
+
+    # The software sequence instead stops the engine with the APPLY and
+    # arms it again 128 cycles later, when channel 2 has restarted (high
+    # this time)
+    lowered = copy.deepcopy(held)
+    lowered.channels[2].deskew = 0
+    lowered_at = script.command(apply=True, config=lowered)
+    stopped = script.command(apply=True, stop=True, config=held)
+    rearmed = script.command(stopped + 128, arm=True)
+
+    # samples of the ramp phases, ending well before the held phase
+    ramp_end = raised - 80 - L - 100
+    for channel, slope in enumerate((3, 5)):
+        period = 256 // slope * slope
+        streams[channel].fill(edge, ramp_end - edge, lambda index, slope=slope, period=period, channel=channel:
+                              -128 + (slope * index + 37 * channel) % period)
+    for channel in (2, 3):
+        for word in range(edge, ramp_end):
+            level = 10 * (12 - abs((word + 5 * channel) % 24 - 12))
+            streams[channel].set_word(word, [level] * 16)
+    checks.append(lambda: some_between(case, first + 4, blanked - 1, 20))
+
+    def low(c, l):
+        return noisy(rng, LOW, 10)
+
+    def high(c, l):
+        return noisy(rng, HIGH, 10)
+
+    late = [Painter(streams[channel], 100) for channel in range(3)]
+    for channel in (0, 1):
+        late[channel].hold(raised - 80, rearmed + 60, low)
+    Painter(streams[2], 0).hold(raised - 80, raised - 1, high)
+    late[2].hold(raised + 100, lowered_at - 1, low)
+    pulses = {}
+    for name, cycle in (("held", raised + 10), ("restarted", raised + 110), ("stopped", stopped + 10),
+                        ("rearmed", rearmed + 12)):
+        pulses[name] = paint_pulse(late[0], "pw", lower, upper, cycle, 5, 200)
+    Painter(streams[2], 0).hold(lowered_at, stopped - 1, high)
+    late[2].hold(stopped + 100, rearmed + 60, high)
+
+    def held_state():
+        expect_trigger(case, pulses["held"][0], kind=model.KIND_PATTERN, lane=pulses["held"][1])
+        expect_none(case, pulses["restarted"][0])
+        expect_none(case, pulses["stopped"][0])
+        expect_trigger(case, pulses["rearmed"][0], kind=model.KIND_PATTERN, lane=pulses["rearmed"][1])
+    checks.append(held_state)
+    script.wait(rearmed + 60)
+    script.read(STATUS, 0b001, 0b011)
+    return checks
+
+
+def none_between(case, first, last):
+    if any(first <= t.cycle <= last for t in case.triggers_of()):
+        raise ValueError(f"{case.name}: trigger between cycles {first} and {last}")
+
+
+def some_between(case, first, last, least):
+    count = len([t for t in case.triggers_of() if first <= t.cycle <= last])
+    if count < least:
+        raise ValueError(f"{case.name}: {count} triggers between cycles {first} and {last}")
 
 
 # -----------------------------------------------------------------------------
@@ -1601,6 +1910,17 @@ def build_config_flight(n):
     # an apply with nothing changed still restarts every channel
     script.command(apply=True, config=shadow)
 
+    # Upper 10 to 40 with intervals from 5 to 20 on both sides of the apply,
+    # which cross 10 (a = 11, d = 15) and not 40
+    step = copy.deepcopy(shadow)
+    for settings in step.channels:
+        settings.lower, settings.upper = -20, 10
+    script.command(apply=True, config=step)
+    raised = copy.deepcopy(step)
+    for settings in raised.channels:
+        settings.upper = 40
+    raised_at = script.command(apply=True, config=raised)
+
     # triangles that cross every threshold pair in use, each channel its own
     end = script.time + 300
     for channel, period in enumerate([23, 37, 41, 29]):
@@ -1609,6 +1929,12 @@ def build_config_flight(n):
             level = phase if phase < period else 2 * period - phase
             return -110 + (220 * level) // period + rng.randint(-3, 3)
         case.segment.streams[channel].fill(0, end, triangle)
+    for channel in range(4):
+        painter = Painter(case.segment.streams[channel])
+        painter.hold(raised_at - 2, raised_at + 2, lambda c, l: 0)
+        for cycle, lane in ((raised_at - 1, 12 + channel % 3), (raised_at - 1, 14), (raised_at, 2 + channel),
+                            (raised_at + 1, 7)):
+            painter.put(cycle, lane, [5, 20, 0])
     script.wait(end - 80)
     case.finish()
     if len(case.triggers_of()) < 200:
@@ -1669,6 +1995,14 @@ def build_log(n, stride=4):
     script.wait(third + 200)
     script.log_run(70)
     script.read(STATUS, 0b001, 0b101)
+
+    # Records read straight after a clear, with no LOG_COUNT read between,
+    # lie at or above the count copy, which the clear set to 0
+    script.write(LOG_CLEAR, 1)
+    script.read(0x1000, 0)
+    script.read(0x1001, 0)
+    script.read(0x1000 + 2 * 40, 0)
+    script.read(LOG_COUNT, 0)
     case.segment.edges = script.time + 100
     case.finish()
     triggers = case.triggers_of()
@@ -1704,8 +2038,8 @@ def build_arm(n):
         painters[0].put(cycle, lane, [LOW] + [HIGH] * 6 + [LOW])
 
     for channel in range(4):
-        painters[channel].hold(L, 4000, lambda c, l: rng.randint(-120, -60))
-    for cycle in range(20, 3900, 5):
+        painters[channel].hold(L, ARM_TRAFFIC, lambda c, l: rng.randint(-120, -60))
+    for cycle in range(20, ARM_TRAFFIC - 100, 5):
         pulse(cycle)
 
     # first arm: a long pulse on channel 1 that began before it never triggers
@@ -1764,6 +2098,10 @@ def build_arm(n):
     script.read(STATUS, 0b011, 0b011, wait=eighth + 120)
     script.wait(ninth + 60)
     script.read(STATUS, 0b000, 0b011)
+
+    checks = host_commands(case, painters, continuous, rng)
+    if script.time > ARM_TRAFFIC - 200:
+        raise ValueError(f"arm: commands run to {script.time}, past the traffic")
     case.segment.edges = script.time + 100
 
     # Across the wrap of the 16-bit target: an ARM written shortly before
@@ -1774,7 +2112,11 @@ def build_arm(n):
     script.read(STATUS, 0b010, 0b011, wait=wrap + 20)
     script.read(STATUS, 0b001, 0b011, wait=tenth + 40)
     script.timebase()
+
+    checks += long_durations(case, tenth + 200)
     case.finish()
+    for check in checks:
+        check()
 
     triggers = case.triggers_of()
     in_single = [t for t in triggers if t.cycle < seventh]
@@ -1797,6 +2139,264 @@ def build_arm(n):
                                                                      preview_armed(case, soon + 20)):
         raise ValueError("arm: triggers after STOP, or no events to show an early arm")
     return case
+
+
+# Channel 0 pulses every 5 cycles up to this cycle
+ARM_TRAFFIC = 9000
+
+# Cycles of the long durations, just over 2^26 units
+LONG_SPAN = (1 << 26) // 512 + 160
+
+
+def host_commands(case, painters, applied, rng):
+    """Commands as a host meets them: a target at the margin from the
+    TIMEBASE_LO read and one already passed, a command replaced before it
+    commits, a cancel, writes after a commit, an ARM while channel 0 has
+    no samples, and a pattern that ends just before an arm. The engine is
+    disarmed with the settings applied on entry. Returns the checks of the
+    triggers."""
+    script = case.script
+    checks = []
+
+    def pulse(channel, cycle, lane=4, painter=None):
+        (painter or painters[channel]).put(cycle, lane, [LOW] + [HIGH] * 6 + [LOW])
+
+    def triggered(first, last, channel=None, count=None):
+        def check():
+            found = [t for t in case.triggers_of() if first <= t.cycle <= last and
+                     (channel is None or t.channel == channel)]
+            if (count is None and not found) or (count is not None and len(found) != count):
+                raise ValueError(f"arm: {len(found)} triggers of channel {channel} in cycles {first} to {last}")
+        return check
+
+    # An ARM whose TIMEBASE_LO read lies just 256 cycles before its target
+    # takes effect there. One written for a target already passed waits for
+    # the next match of the low 16 bits.
+    margin = script.margin_command(script.time + COMMAND_MARGIN + 4 * ACQ_ACCESS, arm=True)
+    checks += [triggered(margin - 40, margin - 1, count=0), triggered(margin, margin + 5, channel=0)]
+    passed = margin + 20
+    script.cmd_write((passed - 100) & 0xFFFF | 1 << 18, wait=passed)
+    script.read(STATUS, 0b011, 0b011)
+    checks.append(triggered(script.time, script.time + 40, channel=0))
+
+    # APPLY and then ARM for 100 cycles later, written at once: the ARM
+    # replaces the APPLY, so the engine arms with the old settings and the
+    # narrow width window written for the APPLY stays in the shadows
+    stop = script.command(stop=True)
+    narrow = copy.deepcopy(applied)
+    narrow.channels[0].width_min = 1000
+    narrow.channels[0].width_max = 2000
+    for addr, value in sorted(config_registers(narrow).items()):
+        if script.shadow.get(addr, 0) != value:
+            script.write(addr, value, wait=stop + SETTLE)
+    dropped = max(script.time, stop + SETTLE) + 200
+    script.cmd_write(dropped & 0xFFFF | 1 << 16, wait=stop + SETTLE)
+    replacing = dropped + 100
+    script.cmd_write(replacing & 0xFFFF | 1 << 17, deadline=dropped - COMMIT_LEAD - 1)
+    script.commands.append(Command(replacing, arm=True, config=copy.deepcopy(narrow)))
+    script.last_command = replacing
+    script.read(STATUS, 0b010, 0b011, wait=dropped + 40)
+    script.wait(replacing + 40)
+    script.read(STATUS, 0b001, 0b011)
+    checks += [triggered(stop, replacing - 1, count=0), triggered(replacing, replacing + 5, channel=0)]
+
+    # A CMD write with no command bit, here the literal 0x1234, cancels a
+    # waiting ARM and clears pending at once
+    stop = script.command(stop=True)
+    cancelled = max(script.time, stop + SETTLE) + 200
+    script.cmd_write(cancelled & 0xFFFF | 1 << 17, wait=stop + SETTLE)
+    if script.time + 2 * ACQ_ACCESS > 0x1234 - COMMIT_LEAD:
+        raise ValueError("arm: the cancel comes too late for its target field")
+    script.cmd_write(0x1234, deadline=cancelled - COMMIT_LEAD - 1)
+    script.read(STATUS, 0b000, 0b011)
+    script.wait(cancelled + 40)
+    script.read(STATUS, 0b000, 0b011)
+    script.last_command = cancelled
+    checks.append(triggered(stop + 1, cancelled + 60, count=0))
+
+    def cancel_shown():
+        if not any(cancelled <= t.cycle < cancelled + 20 for t in preview_armed(case, cancelled)):
+            raise ValueError("arm: no events after the cancelled ARM")
+    checks.append(cancel_shown)
+
+    # Writes after a command has committed. An APPLY with ARM that changes
+    # every tile, channel 3's feeder and the merge takes effect in full
+    # although a STOP for the same target reaches clk_acq after the commit.
+    # That STOP waits for the next match. Channels 1 and 3 then qualify
+    # short pulses, and channel 2 alone is the pattern.
+    every = copy.deepcopy(applied)
+    for channel in (1, 2, 3):
+        every.channels[channel] = ChannelConfig(lower=-50, upper=30, qualify=POSITIVE_WIDTH, width_min=100,
+                                                width_max=300)
+    every.channels[2].qualify = 0
+    every.channels[3].deskew = 5
+    every.merge.pattern_enable = True
+    every.merge.table = 1 << 0b0100
+    every.merge.pattern_min = 100
+    every.merge.pattern_max = 300
+    committed = script.command(apply=True, arm=True, config=every)
+    script.cmd_write(committed & 0xFFFF | 1 << 18, wait=committed - COMMIT_LEAD + 1, deadline=committed - 1)
+    script.read(STATUS, 0b011, 0b011, wait=committed + 50)
+    pulse(1, committed + 10)
+    pulse(2, committed + 20)
+    pulse(3, committed + 30, painter=Painter(painters[3].stream, 5))
+    for cycle in (committed + 10, committed + 20, committed + 30):
+        for offset in (-1, 0, 1):
+            painters[0].hold(cycle + offset, cycle + offset, lambda c, l: rng.randint(-120, -60))
+
+    def every_applied():
+        for cycle, channel, kind in ((committed + 10, 1, model.KIND_WIDTH), (committed + 20, 0, model.KIND_PATTERN),
+                                     (committed + 30, 3, model.KIND_WIDTH)):
+            expect_trigger(case, cycle, channel=channel, kind=kind)
+    checks.append(every_applied)
+
+    # a cancel after the commit leaves the ARM to take effect
+    stop = script.command(stop=True)
+    armed = script.command(arm=True)
+    script.cmd_write(armed & 0xFFFF, wait=armed - COMMIT_LEAD + 1, deadline=armed - 1)
+    script.read(STATUS, 0b001, 0b011, wait=armed + 40)
+    checks += [triggered(stop, armed - 1, count=0), triggered(armed, armed + 5, channel=0)]
+
+    # An ARM on cycles where channel 0 has no samples still arms the merge
+    stop = script.command(stop=True)
+    armed = script.command(arm=True)
+    painters[0].gap(armed - 10, 21)
+    pulse(1, armed + 3)
+    checks += [triggered(stop, armed - 1, count=0), triggered(armed + 3, armed + 3, channel=1, count=1)]
+
+    # A pattern from t - 40 to t - 17, qualified while disarmed, does not
+    # trigger after an ARM at t in single mode; the next one does. The
+    # table ignores channel 0, whose pulses go on.
+    pattern = copy.deepcopy(every)
+    for settings in pattern.channels:
+        settings.qualify = 0
+    pattern.channels[3].deskew = 0
+    pattern.merge.continuous = False
+    pattern.merge.table = 1 << 0b0100 | 1 << 0b0101
+    pattern.merge.pattern_min = 23 * 512 - 200
+    pattern.merge.pattern_max = 23 * 512 + 200
+    script.command(apply=True, stop=True, config=pattern)
+    armed = script.command(arm=True)
+    thresholds = (pattern.channels[2].lower, pattern.channels[2].upper)
+    early = paint_pulse(painters[2], "pw", *thresholds, armed - 40, 4, 23 * 512)
+    late = paint_pulse(painters[2], "pw", *thresholds, armed + 10, 4, 23 * 512)
+
+    def pattern_after_arm():
+        if any(armed - 60 <= t.cycle < late[0] for t in case.triggers_of()):
+            raise ValueError("arm: the pattern before the arm triggered")
+        expect_trigger(case, late[0], kind=model.KIND_PATTERN, lane=late[1], frac=late[2])
+        if not any(p is not None for p in case.segment.result.pattern[early[0]:early[0] + 1]):
+            raise ValueError("arm: the pattern before the arm does not qualify")
+    checks.append(pattern_after_arm)
+    script.wait(late[0] + 40)
+    script.read(STATUS, 0b000, 0b011)
+    return checks
+
+
+def paint_levels(painter, repeat, level, steps, first, last, lower, upper):
+    """Flat levels (LOW, MIDDLE or HIGH) from cycle first to last, changing
+    at each step (cycle, lane, threshold, new level) with one interval that
+    crosses the threshold. Spans longer than HOLD_MINIMUM go through
+    repeat(cycle, count, samples). Returns the change timestamps."""
+    regions = {LOW: band(-128, lower), MIDDLE: band(lower + 1, upper), HIGH: band(upper + 1, 127)}
+    changes = []
+    cursor = first
+    for number, (cycle, lane, threshold, to) in enumerate(steps):
+        if lane > 14:
+            raise ValueError("a level change in lane 15 would end in the next cycle")
+        if cycle - cursor > HOLD_MINIMUM:
+            repeat(cursor, cycle - cursor, [level] * 16)
+        else:
+            painter.hold(cursor, cycle - 1, lambda c, l, level=level: level)
+        frac, x, y = next((frac, *find_pair(threshold, frac, regions[level], regions[to], (level, to)))
+                          for frac in sorted(range(32), key=lambda f: abs(f - 3 * lane - number))
+                          if has_pair(threshold, frac, regions[level], regions[to]))
+        painter.put(cycle, 0, [level] * lane + [x, y] + [to] * (14 - lane))
+        changes.append((cycle, lane, frac))
+        level = to
+        cursor = cycle + 1
+    painter.hold(cursor, last, lambda c, l, level=level: level)
+    return changes
+
+
+def long_durations(case, wait):
+    """Widths, runts and a pattern of just over 2^26 units in continuous
+    mode, so that bit 26 of the duration counts rises and falls. The
+    signals are flat between the crossings, and the case files hold each
+    flat stretch in one line. Returns the checks."""
+    script = case.script
+    lower, upper = -40, 40
+    span = LONG_SPAN
+
+    # Channels 0 and 3 rise and drop between the thresholds, a negative runt
+    # inside a positive width. Channels 1 and 2 fall and rise between them, a
+    # positive runt inside a negative width. The pattern is true from channel
+    # 3's rise (V = 1001) through the ends of the widths (1000, 1010, 1110,
+    # 0110) until channel 0 rises again (0111), which ends no qualified width.
+    # Every end falls in a cycle of its own.
+    kinds = {0: NEGATIVE_RUNT | POSITIVE_WIDTH, 1: POSITIVE_RUNT | NEGATIVE_WIDTH,
+             2: POSITIVE_RUNT | NEGATIVE_WIDTH, 3: NEGATIVE_RUNT | POSITIVE_WIDTH}
+    settings = [ChannelConfig(lower=lower, upper=upper, qualify=kinds[channel], width_min=1, width_max=1,
+                              runt_min=1, runt_max=1) for channel in range(4)]
+    table = sum(1 << vector for vector in (0b1001, 0b1000, 0b1010, 0b1110, 0b0110))
+    config = make_config(settings, continuous=True, pattern_enable=True, table=table, pattern_min=1,
+                         pattern_max=1)
+    apply_cycle = max(wait, script.earliest(config))
+    first = apply_cycle + 4
+    last = first + span
+    waves = {
+        0: (LOW, [(first, 4, upper, HIGH), (first + 1, 9, upper, MIDDLE), (last, 6, upper, HIGH),
+                  (last + 1, 11, lower, LOW), (last + 8, 3, upper, HIGH)]),
+        1: (HIGH, [(first + 2, 3, lower, LOW), (first + 3, 12, lower, MIDDLE), (last + 2, 8, lower, LOW),
+                   (last + 3, 2, upper, HIGH)]),
+        2: (HIGH, [(first + 4, 10, lower, LOW), (first + 5, 5, lower, MIDDLE), (last + 4, 13, lower, LOW),
+                   (last + 5, 7, upper, HIGH)]),
+        3: (LOW, [(first + 6, 1, upper, HIGH), (first + 7, 6, upper, MIDDLE), (last + 6, 9, upper, HIGH),
+                  (last + 7, 4, lower, LOW)]),
+    }
+    changes = {}
+    for channel, (level, steps) in waves.items():
+        stream = case.segment.streams[channel]
+        found = paint_levels(Painter(stream), lambda cycle, count, word, stream=stream:
+                             stream.repeat(cycle - L, count, word), level, steps, apply_cycle - 20, last + 40,
+                             lower, upper)
+        for number, change in enumerate(found):
+            changes[(channel, number)] = change
+
+    # (start, end) of each measured interval, by channel and kind
+    def since(start, end):
+        return model.timestamp(*changes[end]) - model.timestamp(*changes[start])
+
+    events = {("pattern", None): ((3, 0), (0, 4))}
+    for channel in range(4):
+        events[(channel, "width")] = ((channel, 0), (channel, 3))
+        events[(channel, "runt")] = ((channel, 1), (channel, 2))
+    durations = {key: since(*ends) for key, ends in events.items()}
+    for (channel, kind), duration in durations.items():
+        if channel == "pattern":
+            config.merge.pattern_min = config.merge.pattern_max = duration
+        elif kind == "runt":
+            settings[channel].runt_min = settings[channel].runt_max = duration
+        else:
+            settings[channel].width_min = settings[channel].width_max = duration
+    config.channels = settings
+    script.command(apply_cycle, apply=True, arm=True, config=config)
+    script.wait(last + 60)
+    script.read(STATUS, 0b001, 0b011)
+    case.segment.edges = last + 100
+
+    def check():
+        for key, duration in durations.items():
+            if not 1 << 26 <= duration < 1 << 27:
+                raise ValueError(f"arm: long duration {duration} of {key} misses bit 26")
+        for (channel, kind), (_, end) in events.items():
+            cycle, lane, frac = changes[end]
+            if channel == "pattern":
+                expect_trigger(case, cycle, kind=model.KIND_PATTERN, lane=lane, frac=frac)
+            else:
+                expect_trigger(case, cycle, channel=channel, lane=lane, frac=frac,
+                               kind=model.KIND_RUNT if kind == "runt" else model.KIND_WIDTH)
+    return [check]
 
 
 # -----------------------------------------------------------------------------
@@ -1822,6 +2422,13 @@ def busy_config():
     settings = [ChannelConfig(lower=-40, upper=40, qualify=POSITIVE_WIDTH, width_min=100, width_max=300)
                 for _ in range(4)]
     return make_config(settings, continuous=True)
+
+
+# clk_acq cycles from a request to the reset, and whether the access reads.
+# At 14 and 17 cycles the acknowledge is inside the clk_reg synchronizer,
+# the case of the review's row 5; they come last, after the rest have run.
+ACCESS_RESETS = ((3, False), (7, False), (9, False), (11, False), (20, False), (23, False), (26, False),
+                 (11, True), (20, True), (14, False), (17, False))
 
 
 def build_reset_acq(n):
@@ -1882,6 +2489,31 @@ def build_reset_acq(n):
     arm = script.command(apply=True, arm=True, config=config)
     busy_traffic(rng, case.segment, L + 4, arm + 400)
     script.wait(arm + 300)
+
+    # A pulse of rst_acq_n shorter than a cycle, 5 to 14 cycles after an ARM
+    # has taken effect, while the ARM's mark is still in the tiles. The
+    # domain restarts disarmed.
+    for offset in range(5, 15):
+        armed = case.script.command(arm=True)
+        case.new_segment(ACQ_RESET_SHORT, 0, wait=armed + offset)
+        case.script.read(STATUS, 0)
+
+    # A reset at each point of a handshake, counted in clk_acq cycles from
+    # the request: writes of channel 0's WIDTH_MAX, which holds another
+    # value before, and reads of it. STATUS and LOG_COUNT are read after.
+    target = channel_base(0) + WIDTH_MAX
+    for number, (delay, read) in enumerate(ACCESS_RESETS):
+        before = 0x0100 + number
+        script = case.script
+        script.write(target, before)
+        if read:
+            case.new_segment(ACQ_RESET_ACCESS | ACQ_RESET_READ, 4, target, before, 0, wait=script.time + 20,
+                             delay=delay)
+        else:
+            case.new_segment(ACQ_RESET_ACCESS, 4, target, 0x5A00 + number, 0, wait=script.time + 20, delay=delay)
+        case.script.read(STATUS, 0)
+        case.script.read(LOG_COUNT, 0)
+
     case.finish()
     if cut + 400 > case.segments[1].edges:
         raise ValueError("reset_acq: the second reset comes after the traffic")
@@ -1902,6 +2534,16 @@ def build_reset_reg(n):
     old = config_registers(config)[target]
     for phase, length in ((1, 4), (2, 4), (3, 4), (4, 4), (5, 4), (2, 1), (3, 1), (4, 1)):
         script.reg_reset(target, 0x0000_0ABC + phase, old, phase, length=length)
+        script.write(target, old)
+
+    # Resets while the request travels to clk_acq and the acknowledge comes
+    # back, one clk_reg edge apart and then one clk_acq cycle apart around
+    # the edge that copies the write. The clk_acq side keeps its state and
+    # stays armed.
+    cuts = [(PHASE_EDGES, edges) for edges in range(3, 10)] + [(PHASE_CYCLES, cycles) for cycles in range(3, 13)]
+    for number, (phase, count) in enumerate(cuts):
+        script.reg_reset(target, 0x0000_0A00 + number, old, phase, length=1 + number % 3, edges=count)
+        script.read(STATUS, 0b001, 0b011)
         script.write(target, old)
     script.reg_reset(MODE, 0, 1, 2, read=True)
     script.reg_reset(ID, 0, ID_VALUE, 3, read=True)
@@ -2070,7 +2712,6 @@ class TileCase:
         self.tags = {}
         self.bundles = None
         self.skipped = set()
-        self.held = None
 
     def index(self, cycle):
         return cycle - self.first
@@ -2691,8 +3332,8 @@ def build_tile_long(n):
             plans.append((end, extra == 0))
             cycle = end[0] + 4
 
-    # A positive runt of just over 2^24 units, whose middle is held in one
-    # line of the case files
+    # A positive runt of just over 2^24 units, whose middle the case files
+    # hold in one line
     runt = (1 << 24) + 777
     settings = copy.deepcopy(settings)
     settings.runt_min = settings.runt_max = runt
@@ -2701,9 +3342,36 @@ def build_tile_long(n):
     start = cycle + 6
     end = paint_pulse(painter, "pr", lower, upper, start, rng.randint(1, 12), runt)
     plans.append((end, True))
-    case.held = (case.index(start + 2), end[0] - start - 5)
     cycle = end[0] + 4
     case.hold(cycle, cycle + 8, lambda c, l: noisy(rng, HIGH, 10))
+    cycle += 9
+
+    # Just over 2^26 units, so that bit 26 of each count rises and falls: a
+    # negative runt inside a positive width, then a positive runt inside a
+    # negative width
+    def repeat(first, count, word):
+        case.stream.repeat(case.index(first), count, word)
+
+    for level, bits, steps in ((LOW, NEGATIVE_RUNT | POSITIVE_WIDTH, ((0, upper, HIGH), (1, upper, MIDDLE),
+                                                                       (LONG_SPAN, upper, HIGH),
+                                                                       (LONG_SPAN + 1, lower, LOW))),
+                               (HIGH, POSITIVE_RUNT | NEGATIVE_WIDTH, ((0, lower, LOW), (1, lower, MIDDLE),
+                                                                       (LONG_SPAN, lower, LOW),
+                                                                       (LONG_SPAN + 1, upper, HIGH)))):
+        begin = cycle + 40
+        timed = [(begin + offset, 3 + 3 * number, threshold, to)
+                 for number, (offset, threshold, to) in enumerate(steps)]
+        changes = paint_levels(case, repeat, level, timed, cycle, begin + LONG_SPAN + 10, lower,
+                               upper)
+        stamps = [model.timestamp(*change) for change in changes]
+        settings = ChannelConfig(lower=lower, upper=upper, qualify=bits,
+                                 runt_min=stamps[2] - stamps[1], runt_max=stamps[2] - stamps[1],
+                                 width_min=stamps[3] - stamps[0], width_max=stamps[3] - stamps[0])
+        if not all(1 << 26 <= value < 1 << 27 for value in (settings.runt_min, settings.width_min)):
+            raise ValueError("tile_long: a long duration misses bit 26")
+        case.apply(cycle + 20, settings)
+        plans += [(changes[2], True), (changes[3], True)]
+        cycle = begin + LONG_SPAN + 11
     case.finish()
     for (event_cycle, lane, frac), qualifies in plans:
         bundle = tile_bundle(case, event_cycle)
@@ -2722,11 +3390,41 @@ def write_lines(path, lines):
     path.write_text(HEADER + "\n" + "\n".join(lines) + "\n")
 
 
+# Runs of equal sample lines at least this long are held in one line, and
+# listed from this word of params.mem
+HOLD_MINIMUM = 256
+MAX_HOLDS = 32
+HOLD_PARAMS = 192
+
+
+def hold_runs(lines):
+    """Lines with each long run of equal lines cut to its first, and the
+    runs as (first edge, further edges)."""
+    kept = []
+    holds = []
+    index = 0
+    while index < len(lines):
+        end = index + 1
+        while end < len(lines) and lines[end] == lines[index]:
+            end += 1
+        if end - index > HOLD_MINIMUM:
+            holds.append((index, end - index - 1))
+            kept.append(lines[index])
+        else:
+            kept += lines[index:end]
+        index = end
+    if len(holds) > MAX_HOLDS:
+        raise ValueError("too many held runs of samples")
+    return kept, holds
+
+
 # Files of a trg_tb run, one hexadecimal word a line:
 #   params.mem    segment count, operation count, watchdog cycles, figure
-#                 window and flag, then per segment from word 8: first sample
-#                 line, sample lines, first trigger line, trigger lines
-#   samples.mem   per edge, channel K in bits [132K+131:132K], valid at 128
+#                 window and flag, held runs, then per segment from word 8:
+#                 first edge, edges, first trigger line, trigger lines, and
+#                 from word 192 the held runs as first edge and further edges
+#   samples.mem   per edge, channel K in bits [132K+131:132K], valid at 128;
+#                 the first line of a held run stands for the whole run
 #   triggers.mem  log record in [63:0], crafted crossing count in [71:64],
 #                 covered channel and flag in [74:72], covered cycles in
 #                 [95:80] and [111:96]
@@ -2736,12 +3434,14 @@ def write_top(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
     samples = []
     triggers = []
-    params = [0] * 64
+    params = [0] * 256
     params[0] = len(case.segments)
     params[1] = len(case.ops)
     total = 0
     for index, segment in enumerate(case.segments):
         base = 8 + 4 * index
+        if base + 3 >= HOLD_PARAMS:
+            raise ValueError(f"{case.name}: too many segments")
         params[base] = len(samples)
         params[base + 1] = segment.edges
         params[base + 2] = len(triggers)
@@ -2763,6 +3463,11 @@ def write_top(case, folder):
     params[2] = 3 * total + 20000
     params[3], params[4] = case.window
     params[5] = int(case.figures)
+    samples, holds = hold_runs(samples)
+    params[6] = len(holds)
+    for index, (first, length) in enumerate(holds):
+        params[HOLD_PARAMS + 2 * index] = first
+        params[HOLD_PARAMS + 1 + 2 * index] = length
     ops = []
     for code, wait, addr, data, expect, aux in case.ops:
         value = code | (wait & 0xFFFFFFFF) << 32 | addr << 64 | (data & 0xFFFFFFFF) << 96
@@ -2780,16 +3485,21 @@ def write_top(case, folder):
 
 # Files of a trg_tile_tb run:
 #   params.mem    cycles, hop, first cycle low and high, figure window and
-#                 flag, edge and length of a reset in mid-traffic
+#                 flag, edge and length of a reset in mid-traffic, held runs,
+#                 and from word 16 each held run as first edge and further
+#                 edges
 #   inputs.mem    per edge: smp_data, smp_valid at 128, bcast_in_cmd at 129,
 #                 cfg valid, address and data from 132
 #   expected.mem  per cycle the north bundle, as TileCase.expected_lines packs
 #                 it, with bit 167 set where a reset leaves it undefined
-#   The line of edge P9 in both files also stands for the P10 edges after
-#   it, which carry the same word and bundle but for the cycle.
+#   The first line of a held run in both files also stands for the further
+#   edges, which carry the same word and bundle but for the cycle.
+MAX_TILE_HOLDS = 40
+
+
 def write_tile(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
-    params = [0] * 16
+    params = [0] * 96
     params[0] = len(case.bundles)
     params[1] = case.hop
     params[2] = case.first & 0xFFFFFFFF
@@ -2800,17 +3510,24 @@ def write_tile(case, folder):
         params[7], params[8] = case.reset
     inputs = case.input_lines()
     expected = case.expected_lines()
-    if case.held is not None:
-        first, length = case.held
-        params[9], params[10] = case.held
-        for index in range(first + 1, first + length + 1):
-            bundle = copy.copy(case.bundles[index])
-            bundle.cycle = case.bundles[first].cycle
-            if inputs[index] != inputs[first] or index in case.skipped or case.tags.get(case.bundles[index].cycle) \
-                    or bundle != case.bundles[first]:
-                raise ValueError(f"{case.name}: edge {index} differs from the held edge {first}")
-        inputs = inputs[:first + 1] + inputs[first + length + 1:]
-        expected = expected[:first + 1] + expected[first + length + 1:]
+
+    # Edges whose input line and bundle repeat, but for the cycle, are held
+    # in one line of both files
+    keys = []
+    for index, bundle in enumerate(case.bundles):
+        plain = copy.copy(bundle)
+        plain.cycle = 0
+        keys.append((inputs[index], repr(plain), index in case.skipped, case.tags.get(bundle.cycle, 0)))
+    keys += [(line, None, False, 0) for line in inputs[len(keys):]]
+    _, holds = hold_runs(keys)
+    if len(holds) > MAX_TILE_HOLDS:
+        raise ValueError(f"{case.name}: too many held runs")
+    params[9] = len(holds)
+    for number, (first, length) in enumerate(holds):
+        params[16 + 2 * number], params[17 + 2 * number] = first, length
+    for first, length in reversed(holds):
+        del inputs[first + 1:first + length + 1]
+        del expected[first + 1:first + length + 1]
     write_lines(folder / "params.mem", [f"{value:08x}" for value in params])
     write_lines(folder / "inputs.mem", inputs)
     write_lines(folder / "expected.mem", expected)

@@ -13,7 +13,7 @@ module trg_tb;
   localparam int MAX_SAMPLES  = 16384;
   localparam int MAX_TRIGGERS = 8192;
   localparam int MAX_OPS      = 4096;
-  localparam int MAX_PARAMS   = 64;
+  localparam int MAX_PARAMS   = 256;
   localparam int MAX_WINDOW   = 2048;
 
   // parameter words
@@ -23,7 +23,10 @@ module trg_tb;
   localparam int P_WINDOW_FIRST = 3;
   localparam int P_WINDOW_LAST  = 4;
   localparam int P_FIGURES      = 5;
+  localparam int P_HOLDS        = 6;
   localparam int P_SEGMENT      = 8;
+  localparam int P_HOLD         = 192;
+  localparam int MAX_HOLDS      = 32;
 
   // script operations
   localparam int OP_END       = 0;
@@ -36,11 +39,23 @@ module trg_tb;
   localparam int OP_REG_RESET = 7;
   localparam int OP_ACQ_RESET = 8;
   localparam int OP_LOG_LIVE  = 9;
+  localparam int OP_MARGIN    = 10;
+
+  // flags of OP_WRITE
+  localparam int WRITE_DEADLINE = 1;
 
   // flags of OP_ACQ_RESET
   localparam int ACQ_RESET_WAITING = 1;
   localparam int ACQ_RESET_DURING  = 2;
   localparam int ACQ_RESET_AFTER   = 4;
+  localparam int ACQ_RESET_ACCESS  = 8;
+  localparam int ACQ_RESET_READ    = 16;
+  localparam int ACQ_RESET_SHORT   = 32;
+
+  // phases of OP_REG_RESET counted in clk_reg edges or clk_acq cycles
+  // after the request
+  localparam int PHASE_EDGES = 6;
+  localparam int PHASE_CYCLES = 7;
 
   // registers
   localparam logic [15:0] ADDR_ID          = 16'h0000;
@@ -55,6 +70,9 @@ module trg_tb;
   localparam logic [31:0] ID_VALUE         = 32'h42575447;
 
   localparam int ACK_LIMIT = 64;
+
+  // host rule for a command's target, from the TIMEBASE_LO read
+  localparam int COMMAND_MARGIN = 256;
 
   // ==========================================================================
   // Design
@@ -165,8 +183,10 @@ module trg_tb;
   bit  req_at_edge;
   logic [15:0] addr_at_edge;
   bit  rst_reg_at_edge;
+  bit  rst_acq_at_edge;
   bit  ack_before;
   int  reg_accesses;
+  int  ack_seen_cycle;
 
   // log clear times, in acquisition cycles
   int  clear_req_cycle;
@@ -188,6 +208,22 @@ module trg_tb;
     errors++;
     $finish;
   endtask
+
+  // A held line of samples.mem stands for itself and a number of edges
+  // after it that carry the same word.
+  function automatic int sample_line(input int index);
+    int skipped;
+
+    skipped = 0;
+    for (int i = 0; i < int'(params[P_HOLDS]) && i < MAX_HOLDS; i++) begin
+      if (index <= int'(params[P_HOLD + 2 * i]))
+        break;
+      if (index <= int'(params[P_HOLD + 2 * i]) + int'(params[P_HOLD + 2 * i + 1]))
+        return int'(params[P_HOLD + 2 * i]) - skipped;
+      skipped += int'(params[P_HOLD + 2 * i + 1]);
+    end
+    return index - skipped;
+  endfunction
 
   function automatic string record_text(input logic [63:0] record);
     return $sformatf("cycle %0d lane %0d frac %0d kind %0d channel %0d overrun %0d",
@@ -271,7 +307,7 @@ module trg_tb;
     next_edge = acq_high - 2;
     word = '0;
     if (segment_active && next_edge >= 0 && next_edge < sample_count) begin
-      word = samples[sample_offset + next_edge];
+      word = samples[sample_line(sample_offset + next_edge)];
     end else if (next_edge < 0) begin
       for (int k = 0; k < 4; k++)
         word[132 * k +: 129] = {1'b1, $urandom, $urandom, $urandom, $urandom};
@@ -336,6 +372,7 @@ module trg_tb;
     req_at_edge = reg_req;
     addr_at_edge = reg_addr;
     rst_reg_at_edge = rst_reg_n;
+    rst_acq_at_edge = rst_acq_n;
     if (rst_reg_n !== 1'b1) begin
       reg_reset_edges++;
       if (reg_reset_edges >= 2)
@@ -353,7 +390,7 @@ module trg_tb;
         fail("reg_ack high during the clk_reg reset");
       if (reg_ack === 1'b1 && !ack_before && !req_at_edge)
         fail("reg_ack rose without a request");
-      if (!rst_acq_n && reg_ack === 1'b1 && !ack_before && addr_at_edge < ADDR_LOG && addr_at_edge != ADDR_ID)
+      if (!rst_acq_at_edge && reg_ack === 1'b1 && !ack_before && addr_at_edge < ADDR_LOG && addr_at_edge != ADDR_ID)
         fail($sformatf("access to %h acknowledged while clk_acq is in reset", addr_at_edge));
       ack_before = (reg_ack === 1'b1);
     end
@@ -430,6 +467,7 @@ module trg_tb;
     what = $sformatf("%0s of %h", reg_we ? "write" : "read", reg_addr);
     @(negedge clk_reg);
     wait_ack(1'b1, limit, what);
+    ack_seen_cycle = acq_cycle;
     data = reg_rdata;
     if (reg_we && data !== 32'd0)
       fail($sformatf("%0s returned reg_rdata %h", what, data));
@@ -647,10 +685,12 @@ module trg_tb;
 
   // An access with rst_reg_n asserted in the given phase of its handshake:
   // 1 and 2 cycles after the request, 3 with the acknowledge seen and the
-  // request still high, 4 after the request fell, 5 after the acknowledge fell.
+  // request still high, 4 after the request fell, 5 after the acknowledge
+  // fell, 6 and 7 a given number of clk_reg edges or clk_acq cycles after
+  // the request, which span its trip to clk_acq and the way back.
   // After a read, another register may be read back, with data its value.
   task automatic reg_reset_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
-                                  input logic [31:0] old, input int phase, input int length,
+                                  input logic [31:0] old, input int phase, input int edges, input int length,
                                   input logic [15:0] other);
     logic [31:0] value;
 
@@ -658,6 +698,8 @@ module trg_tb;
     case (phase)
       1: @(posedge clk_reg);
       2: repeat (2) @(posedge clk_reg);
+      PHASE_EDGES: repeat (edges) @(posedge clk_reg);
+      PHASE_CYCLES: repeat (edges) @(negedge clk_acq);
       default: begin
         @(negedge clk_reg);
         wait_ack(1'b1, ACK_LIMIT, "access before a clk_reg reset");
@@ -698,20 +740,41 @@ module trg_tb;
     else if (value !== old && value !== data)
       fail($sformatf("clk_reg reset in phase %0d of a write of %h to %h: reads %h, expected %h or %h",
                      phase, data, addr, value, old, data));
+    else if (write && phase >= PHASE_EDGES)
+      $display("clk_reg reset in phase %0d after %0d: write to %h %0s", phase, edges, addr,
+               (value === data) ? "done" : "dropped");
     else if (write)
       $display("clk_reg reset in phase %0d: write to %h %0s", phase, addr, (value === data) ? "done" : "dropped");
   endtask
 
+  // With ACQ_RESET_ACCESS the reset falls a given number of clk_acq cycles
+  // into an access. An access that the port acknowledged before the reset
+  // was carried out on the old state, which the reset clears, and any other
+  // is carried out on the reset state once the domain runs again. For a
+  // read, data is the value before the reset and value the one after it.
+  // ACQ_RESET_SHORT makes the reset a pulse of 1 ns just after the falling
+  // edge of cycle start, which no rising edge samples.
   task automatic acq_reset(input int flags, input logic [15:0] addr, input logic [31:0] data,
-                           input logic [31:0] value, input int length);
+                           input logic [31:0] value, input int length, input int delay, input int start);
     logic [31:0] result;
+    logic        write;
+    bit          acknowledged;
+    bit          waiting;
 
     // Assert just after a falling edge, when the monitor has taken every
     // trigger registered so far, so that the cut is exact.
-    if (flags & ACQ_RESET_WAITING)
-      request(1'b1, addr, data);
-    @(negedge clk_acq);
+    write = !(flags & ACQ_RESET_READ);
+    waiting = (flags & (ACQ_RESET_WAITING | ACQ_RESET_ACCESS)) != 0;
+    if (waiting)
+      request(write, addr, data);
+    if (flags & ACQ_RESET_SHORT) begin
+      while (acq_cycle < start)
+        @(negedge clk_acq);
+    end else begin
+      repeat (delay + 1) @(negedge clk_acq);
+    end
     #1;
+    acknowledged = (reg_ack === 1'b1);
     rst_acq_n = 1'b0;
     segment_close();
     $display("clk_acq reset at edge %0d of segment %0d", acq_cycle, segment - 1);
@@ -719,7 +782,22 @@ module trg_tb;
     if (trig_valid !== 1'b0)
       fail("trig_valid 1 ns after rst_acq_n fell");
 
+    // Edge 0 of the domain is then the third rising edge after the pulse.
+    if (flags & ACQ_RESET_SHORT) begin
+      rst_acq_n = 1'b1;
+      acq_high = 0;
+      segment_open();
+      @(negedge clk_reg);
+      return;
+    end
+
     @(negedge clk_reg);
+    if (waiting && acknowledged) begin
+      complete(ACK_LIMIT, result);
+      if (!write && result !== data)
+        fail($sformatf("read of %h acknowledged before the clk_acq reset gave %h, expected %h", addr, result, data));
+      waiting = 1'b0;
+    end
     if (flags & ACQ_RESET_DURING) begin
       read_check(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID during the clk_acq reset");
       read_check(ADDR_LOG, 32'd0, 32'hFFFFFFFF, "log during the clk_acq reset");
@@ -735,9 +813,21 @@ module trg_tb;
     rst_acq_n = 1'b1;
     segment_open();
 
-    if (flags & ACQ_RESET_WAITING)
+    if (waiting) begin
       complete(ACK_LIMIT, result);
-    if (!(flags & (ACQ_RESET_WAITING | ACQ_RESET_AFTER)))
+      if (!write && result !== value)
+        fail($sformatf("read of %h waiting across the clk_acq reset gave %h, expected %h", addr, result, value));
+    end
+    if (flags & ACQ_RESET_ACCESS) begin
+      request(1'b0, addr, 32'd0);
+      complete(ACK_LIMIT, result);
+      if (result !== ((write && !acknowledged) ? data : value))
+        fail($sformatf("clk_acq reset %0d cycles into a %0s of %h: %h then reads %h, expected %h", delay,
+                       write ? "write" : "read", addr, addr, result, (write && !acknowledged) ? data : value));
+      $display("clk_acq reset %0d cycles into a %0s of %h: %0s", delay, write ? "write" : "read", addr,
+               acknowledged ? "acknowledged before it" : "carried out after it");
+    end
+    if (!(flags & (ACQ_RESET_WAITING | ACQ_RESET_AFTER | ACQ_RESET_ACCESS)))
       @(negedge clk_reg);
     if (flags & ACQ_RESET_AFTER) begin
       @(negedge clk_reg);
@@ -747,6 +837,36 @@ module trg_tb;
         fail($sformatf("read of %h in the first clk_reg cycle after the clk_acq reset gave %h, expected %h",
                        addr, result, value));
     end
+  endtask
+
+  // ==========================================================================
+  // Command at the host margin
+  // ==========================================================================
+
+  // The target of a command counts from the value read from TIMEBASE_LO. A
+  // first read measures how far that value lies from the request, so that
+  // the second read returns a value just at the margin before the target.
+  // The CMD write follows it at once.
+  task automatic margin_command(input logic [31:0] command, input int target);
+    logic [31:0] result;
+    int          req_cycle;
+    int          ack_cycle;
+    int          lead;
+    int          ahead;
+
+    access(1'b0, ADDR_TIMEBASE_LO, 32'd0, result, req_cycle, ack_cycle);
+    lead = int'(result) - req_cycle;
+    wait_cycle(target - COMMAND_MARGIN - lead - 1);
+    access(1'b0, ADDR_TIMEBASE_LO, 32'd0, result, req_cycle, ack_cycle);
+    ahead = target - int'(result);
+    if (ahead < COMMAND_MARGIN || ahead > COMMAND_MARGIN + 6)
+      fail($sformatf("TIMEBASE_LO read %0d cycles before the target %0d, not at the margin of %0d",
+                     ahead, target, COMMAND_MARGIN));
+    if (int'(command[15:0]) != target % 65536)
+      fail($sformatf("CMD %h does not name the target %0d", command, target));
+    access(1'b1, ADDR_CMD, command, result, req_cycle, ack_cycle);
+    $display("CMD %h requested at cycle %0d after TIMEBASE_LO read %0d, target %0d", command, req_cycle,
+             target - ahead, target);
   endtask
 
   // ==========================================================================
@@ -788,9 +908,12 @@ module trg_tb;
 
     case (code)
       OP_WRITE: begin
-        if (addr == ADDR_CMD && aux != 0 && acq_cycle > int'(aux))
+        if (addr == ADDR_CMD && aux != 0 && !(flags & WRITE_DEADLINE) && acq_cycle > int'(aux))
           fail($sformatf("script late: CMD %h requested at cycle %0d, latest %0d", data, acq_cycle, aux));
         access(1'b1, addr, data, result, req_cycle, ack_cycle);
+        if ((flags & WRITE_DEADLINE) && ack_seen_cycle > int'(aux))
+          fail($sformatf("write of %h to %h acknowledged at cycle %0d, after its deadline %0d", data, addr,
+                         ack_seen_cycle, aux));
         if (addr == ADDR_LOG_CLEAR) begin
           clear_req_cycle = req_cycle;
           clear_ack_cycle = ack_cycle;
@@ -813,12 +936,14 @@ module trg_tb;
         log_live(int'(data), (aux == 0) ? 1 : int'(aux));
       OP_WAIT, OP_END: ;
       OP_REG_RESET:
-        reg_reset_access(flags[0] == 0, addr, data, value, int'(aux[15:0]), (flags[7:1] == 0) ? 4 : int'(flags[7:1]),
-                         aux[31:16]);
+        reg_reset_access(flags[0] == 0, addr, data, value, int'(aux[7:0]), int'(aux[15:8]),
+                         (flags[7:1] == 0) ? 4 : int'(flags[7:1]), aux[31:16]);
       OP_ACQ_RESET: begin
-        wait_cycle(start);
-        acq_reset(flags, addr, data, value, int'(aux));
+        wait_cycle((flags & ACQ_RESET_SHORT) ? start - 4 : start);
+        acq_reset(flags, addr, data, value, int'(aux[15:0]), int'(aux[31:16]), start);
       end
+      OP_MARGIN:
+        margin_command(data, int'(aux));
       default:
         fail($sformatf("unknown script operation %0d", code));
     endcase
@@ -904,8 +1029,10 @@ module trg_tb;
     req_at_edge = 1'b0;
     addr_at_edge = 16'd0;
     rst_reg_at_edge = 1'b0;
+    rst_acq_at_edge = 1'b0;
     ack_before = 1'b0;
     reg_accesses = 0;
+    ack_seen_cycle = 0;
     segment = 0;
     segment_active = 1'b0;
     sample_offset = 0;

@@ -11,7 +11,7 @@ module trg_tile_tb;
   // ==========================================================================
 
   localparam int MAX_CYCLES = 32768;
-  localparam int MAX_PARAMS = 16;
+  localparam int MAX_PARAMS = 96;
   localparam int LATENCY    = 12;
 
   // parameter words
@@ -24,8 +24,9 @@ module trg_tile_tb;
   localparam int P_FIGURES      = 6;
   localparam int P_RESET_EDGE   = 7;
   localparam int P_RESET_LENGTH = 8;
-  localparam int P_HOLD_FIRST   = 9;
-  localparam int P_HOLD_LENGTH  = 10;
+  localparam int P_HOLDS        = 9;
+  localparam int P_HOLD         = 16;
+  localparam int MAX_HOLDS      = 40;
 
   // ==========================================================================
   // Design
@@ -133,19 +134,20 @@ module trg_tile_tb;
   logic [7:0]   sent_cfg_addr;
   logic [31:0]  sent_cfg_data;
 
-  // Line P_HOLD_FIRST of both files stands for P_HOLD_LENGTH more edges,
-  // whose bundles differ from it only in the cycle.
+  // The first line of a held run in both files stands for itself and the
+  // edges after it, whose bundles differ from it only in the cycle.
   function automatic int line(input int index);
-    int first;
-    int length;
+    int skipped;
 
-    first = int'(params[P_HOLD_FIRST]);
-    length = int'(params[P_HOLD_LENGTH]);
-    if (length == 0 || index <= first)
-      return index;
-    if (index <= first + length)
-      return first;
-    return index - length;
+    skipped = 0;
+    for (int i = 0; i < int'(params[P_HOLDS]) && i < MAX_HOLDS; i++) begin
+      if (index <= int'(params[P_HOLD + 2 * i]))
+        break;
+      if (index <= int'(params[P_HOLD + 2 * i]) + int'(params[P_HOLD + 2 * i + 1]))
+        return int'(params[P_HOLD + 2 * i]) - skipped;
+      skipped += int'(params[P_HOLD + 2 * i + 1]);
+    end
+    return index - skipped;
   endfunction
 
   task automatic fail(input string message);

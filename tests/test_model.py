@@ -597,6 +597,35 @@ def test_deskew_change_restarts_tile():
     assert (bundles[51].valid, bundles[51].restart) == (1, 1)
 
 
+def test_held_state_enters_pattern():
+    # Channel 2 sits at 100 (S2 = 1) until an apply on cycle 20 raises its
+    # deskew from 0 to 100, which blanks cycles 20 to 119. S2 keeps 1 through
+    # them. Channel 0 rises at (30, 3, 16) and falls at (31, 7, 28), so P,
+    # true for S2 = 1 and S0 = 1 (table 0xA0A0), is true for 652 units and
+    # triggers before channel 2 has restarted. Channel 3 never has samples
+    # and holds S3 = 0, which the table does not need.
+    def run(level):
+        channel0 = [flat(0)] * 23 + [RISE, FALL] + [flat(0)] * 120
+        channel2 = [flat(level)] * 145
+        channel3 = [INVALID] * 145
+        steps = [STEP, STEP, STEP, STEP]
+        before = config(steps, pattern_enable=True, table=0xA0A0, pattern_min=0, pattern_max=WIDE,
+                        continuous=True)
+        raised = config(steps[:2] + [ChannelConfig(lower=10, upper=50, deskew=100), STEP], pattern_enable=True,
+                        table=0xA0A0, pattern_min=0, pattern_max=WIDE, continuous=True)
+        commands = [Command(0, apply=True, arm=True, config=before), Command(20, apply=True, config=raised)]
+        return block([channel0, [flat(0)] * 145, channel2, channel3], commands)
+
+    result = run(100)
+    assert [(b.valid, b.state_prev) for b in result.bundles[2][29:32]] == [(0, 1)] * 3
+    assert result.bundles[2][120].restart == 1
+    assert result.bundles[3][31].valid == 0
+    assert result.triggers == [Trigger(31, 7, 28, 2, 0, 0)]
+
+    # with channel 2 at 0 the held state is 0 and nothing triggers
+    assert run(0).triggers == []
+
+
 def test_cycles_before_first_word():
     # With deskew 0 the first word arrives on cycle 7. Cycles 0 to 6 are
     # bundles without samples, and the run ends on the last word's cycle.
