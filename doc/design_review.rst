@@ -29,8 +29,8 @@ fix says so and stays open. The tests and runs named in the last column
 exist and pass on the frozen RTL and the routed layouts (runs r02 to r06),
 except where the column says otherwise. Each bench run named holds the row's
 exact case, and the layout rows name the run and the script that measured
-them. On the RTL as it stands the tests of rows 5 and 9 fail on the row's
-own case.
+them. The tests of rows 5 and 9 failed on the RTL of the N = 6 freeze, which
+was corrected for them (run r11), and pass on the RTL as it stands.
 
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | No. | Failing case                                 | Sev. | Fix                                  | Covered by                             |
@@ -66,10 +66,10 @@ own case.
 | 5   | A reset of one domain faked or repeated a    | H    | Address, data and read-data holds    | test=reset_reg (each phase, and 3 to   |
 |     | transfer. ``rst_acq_n`` falling between the  |      | have no reset, and ``clk_acq``       | 12 clk_acq cycles after the request),  |
 |     | two ``clk_reg`` stages of the acknowledge    |      | copies them where its synchronized   | test=reset_acq (3 to 26 cycles into an |
-|     | still acknowledged a write that the reset    |      | request rises. The other domain's    | access), which fails at 14 and 17      |
-|     | undid, and ``rst_reg_n`` falling after the   |      | reset reaches the handshake as in    | cycles: the RTL acknowledges, after    |
-|     | request reached ``clk_acq`` wrote cleared    |      | row 15.                              | rst_acq_n fell, a write that the reset |
-|     | address and data (0 to address 0).           |      |                                      | undid                                  |
+|     | still acknowledged a write that the reset    |      | request rises. The other domain's    | access), which failed at 14 and 17     |
+|     | undid, and ``rst_reg_n`` falling after the   |      | reset reaches the handshake as in    | cycles before the acknowledge          |
+|     | request reached ``clk_acq`` wrote cleared    |      | row 15, and clears the ``clk_reg``   | synchronizer took the reset at once    |
+|     | address and data (0 to address 0).           |      | acknowledge synchronizer at once.    |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | 6   | The reset synchronizers on the scan chains   | H    | The reset synchronizer passes its    | scan shift simulation through every    |
 |     | reset their domain during shift. A 0 shifted |      | port through while ``scan_mode`` is  | chain (``make scan_sim``), whose       |
@@ -92,11 +92,11 @@ own case.
 |     | gives.                                       |      |                                      |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | 9   | A read of the record being written was torn. | M    | ``clk_reg`` keeps a copy of the      | test=log (reads at and above the count |
-|     | With the count at 5, a poll of index 5 met   |      | count that lags but never leads, and | while triggers arrive), which fails on |
-|     | the write of the sixth trigger on the        |      | a read at or above it returns 0      | records read right after a LOG_CLEAR:  |
-|     | two-port macro, which has no collision       |      | without enabling port B.             | the clear returns the count from       |
-|     | handling, so the two words came from         |      |                                      | before it, so the count copy leads     |
-|     | different triggers.                          |      |                                      |                                        |
+|     | With the count at 5, a poll of index 5 met   |      | count that lags but never leads, and | while triggers arrive, and records     |
+|     | the write of the sixth trigger on the        |      | a read at or above it returns 0      | read right after a LOG_CLEAR, which    |
+|     | two-port macro, which has no collision       |      | without enabling port B. A           | failed while the clear loaded the copy |
+|     | handling, so the two words came from         |      | LOG_CLEAR access leaves the copy at  | with the count from before it)         |
+|     | different triggers.                          |      | 0.                                   |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | 10  | Five division steps did not fit two stages.  | H    | Three interpolate stages (2 + 2 + 1  | run r02 (placed and routed tile at the |
 |     | One step costs about 2.46 ns at the slow     |      | bits), with a and d formed in the    | slow corner, stage summaries), run r06 |

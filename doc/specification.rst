@@ -676,9 +676,13 @@ The top-level testbench prints ``FIGURE channel_samples_per_cycle``,
 12 RTL freeze
 =============
 
-The RTL was first frozen at commit ``b9812e2`` with N = 8. It is frozen again
-from commit ``f0cf34d``, which sets the default of N to 6 so that both
-outlines meet their utilization targets under the 7 mm2 limit (run r08).
+The RTL was first frozen at commit ``b9812e2`` with N = 8, and again at commit
+``f0cf34d``, which sets the default of N to 6 so that both outlines meet their
+utilization targets under the 7 mm2 limit (run r08). It is frozen from the
+commit that corrects the register port for review rows 5 and 9 (run r11):
+the ``clk_reg`` acknowledge synchronizer is cleared as soon as ``clk_acq``
+enters reset, and a ``LOG_CLEAR`` access leaves the count copy at 0. That
+commit is named in the run records and the README.
 The files under ``rtl/`` stay as they are there, and a later functional
 change is made as an ECO, with a patch in ``eco/`` that the flow applies to
 a copy and a sign-off configuration of its own. The outlines at the freeze,

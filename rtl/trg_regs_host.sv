@@ -33,6 +33,7 @@ module trg_regs_host (
 
   logic acq_released;
   logic acq_running;
+  logic ack_reset_n;
   logic ack_seen;
   logic ack_copy;
   logic ack_valid;
@@ -51,19 +52,28 @@ module trg_regs_host (
     .q     (acq_running)
   );
 
+  // The acknowledge synchronizer and its copy are cleared the moment either
+  // domain enters reset, and released on clk_reg. An acknowledge caught in
+  // the synchronizer when clk_acq enters reset is then never taken, even
+  // while the running view still lags. The request stays raised, and the
+  // access is carried out again on the reset state once clk_acq leaves
+  // reset.
+  trg_reset_sync u_ack_reset (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_reg_n & rst_acq_pin_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (ack_reset_n)
+  );
+
   trg_sync u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (rst_reg_n),
+    .rst_n (ack_reset_n),
     .d     (access_ack),
     .q     (ack_seen)
   );
 
-  // The acknowledge copy is one stage behind the reset view, so an
-  // acknowledge caught in the synchronizer when clk_acq enters reset is
-  // cleared before it is taken. The request stays raised, and the access is
-  // carried out again on the reset state once clk_acq leaves reset.
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
+  always_ff @(posedge clk_reg or negedge ack_reset_n) begin
+    if (!ack_reset_n) begin
       ack_copy <= 1'b0;
     end else begin
       ack_copy <= ack_seen && acq_running;
@@ -196,14 +206,16 @@ module trg_regs_host (
   // Log count copy
   // --------------------------------------------------------------------------
 
-  // The copy may lag the record count but never leads it.
+  // The copy may lag the record count but never leads it. The count that
+  // a LOG_CLEAR access brings back was sampled at the edge that clears it,
+  // so that access leaves the copy at 0.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       count_copy <= '0;
     end else if (!acq_running) begin
       count_copy <= '0;
     end else if (complete_acq) begin
-      count_copy <= access_count;
+      count_copy <= is_log_clear ? '0 : access_count;
     end else if (launch && is_log_clear) begin
       count_copy <= '0;
     end
