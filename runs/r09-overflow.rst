@@ -41,7 +41,9 @@ chains' top flops behind tile 3 and a      2 tracks     feeder 0
 hold margin of 0.10 ns (route stage)
 The same, on sign-off's Liberty copies     1 edge,      west column edge beside
 with a setup margin of 0.30 ns (route      1 track      feeder 0
-stage, the layout signed off)
+stage)
+The same, with the corrected register      2 edges,     west column edge beside
+port (route stage, the layout signed off)  2 tracks     feeder 0
 TopMetal1 straps moved 6 um west (scratch  2 edges,     feeder 2's east end, notch
 session on the clocked database)           2 tracks     corner
 ========================================== ============ ============================
@@ -72,10 +74,10 @@ Outcome
 =======
 
 The layout keeps 2 um straps, rows out of the channels and a west column of
-140 um. The layout that sign-off judges leaves 1 gcell edge 1 track over
-the adjusted capacity, with free tracks, in one gcell at the west column's
-edge just under the southwest corner of feeder 0's upper SRAM (x 136.8 to
-144.0, y 655.2 to 662.4). A TopMetal1 strap stands at x 136.6 to 138.6 there,
+140 um. The layout that sign-off judges leaves 2 gcell edges 2 tracks over
+the adjusted capacity, with free tracks, in the column of gcells at the west
+column's edge beside the southwest corner of feeder 0's upper SRAM (x 136.8
+to 144.0, y 655.2 to 669.6). A TopMetal1 strap stands at x 136.6 to 138.6 there,
 and its via stacks at the rails take the Metal2 to Metal4 tracks between the
 west column's cells and the SRAM. Moving the straps 6 um west cleared that
 gcell and put the same pattern at the east end of feeder 2, so the straps
@@ -83,10 +85,11 @@ were left where they were. The report of the route stage holds:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-   violation type: Vertical congestion
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
    comment: capacity:2 usage:3 congestion:1
    bbox = (136.8000, 655.2000) - (144.0000, 662.4000) on Layer -
+   comment: capacity:2 usage:3 congestion:1
+   bbox = (136.8000, 662.4000) - (144.0000, 669.6000) on Layer -
 
 More than three attempts at its cause were made, so it stays open in
 ``signoff/pending`` as ``trg_top_route_overflow`` with this figure, and the
@@ -97,8 +100,8 @@ and straps that skip the SRAM ends.
 ========================= ============== ==============
 Figure                    Before (N = 8) After
 ========================= ============== ==============
-Top edges over capacity   8              1
-Top tracks over           8              1
+Top edges over capacity   8              2
+Top tracks over           8              2
 Tile gcells over          1              0
 Router violations         0              0
 ========================= ============== ==============
