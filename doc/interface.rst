@@ -341,10 +341,10 @@ reaches ``clk_acq``, in every tile, the feeders and the merge at once:
 A command is committed 32 cycles before the cycle it acts on, and from then on
 it takes effect in full whatever is written later. A write to ``CMD`` replaces a
 command that has not been committed, and a write with none of bits 16 to 18
-set cancels it. A ``CMD`` write that reaches ``clk_acq`` once the waiting
-command has committed is a new command of its own. With no command bit it
-cancels nothing, and with the same target it waits for the next match. Several
-committed commands can be in flight, and each takes effect on its own cycle.
+set cancels it. A ``CMD`` write that reaches ``clk_acq`` after a command has
+committed is a new command of its own. With no command bit it cancels nothing,
+and with the same target it waits for the next match. Several committed
+commands can be in flight, and each takes effect on its own cycle.
 
 The host chooses T at least 256 cycles after the value read from
 ``TIMEBASE_LO``, which covers the register handshake in both directions and the

@@ -34,7 +34,7 @@ The tile's bench takes 1.8 s, of which test=tile_long takes 1.6 s.
 1 Figures
 =========
 
-Two of the new cases fail on the RTL (section 2). The top's figures were
+Two of the new cases failed on the RTL (section 2). The top's figures were
 measured with those two cases taken out of the case files and nothing else
 changed. The results per level and draw are below.
 
@@ -76,15 +76,15 @@ specification:
   at 1, where the specification defines no function;
 - lost resets of pipeline registers whose input comes from registers with a
   reset, so the first edges in reset flush them (``u_timebase_at_merge``,
-  ``scan_tile_valid``, and in the tile ``width_hit_q``, ``low_lane_q``,
-  ``lane_sample_q``, ``xing_cycle``, ``cfg_valid_q`` and the two-deep
-  ``u_delay_qualify``, which the top's reset synchronizer holds in reset for
-  two edges at least); the tile's change count without reset, which is read
-  only after a start that the reset clears; the tile's settings behind a
-  clock gate (``qualify_q``), whose limits read 0 after a reset until the next
-  apply, so that no duration qualifies; and at the tile's seed 2 the
-  three-deep ``u_delay_divide``, whose stale entry the tile bench's 2-edge
-  reset did not bring out;
+  ``scan_tile_valid``, the last stage of tile 0's ``u_delay_north``, and in
+  the tile ``width_hit_q``, ``low_lane_q``, ``lane_sample_q``,
+  ``xing_cycle``, ``cfg_valid_q``, one stage of ``u_delay_divide`` and the
+  two-deep ``u_delay_qualify``); the top's reset synchronizer holds the tiles
+  in reset for two edges at least, even for a pulse shorter than a cycle;
+- the tile's change count without reset, which is read only after a start
+  that the reset clears, and the tile's settings behind a clock gate
+  (``qualify_q``), whose limits read 0 after a reset until the next apply, so
+  that no duration qualifies;
 - bit 30 of a tile's change count stuck at 0, bit 43 of the cycle count, the
   middle carry's low compare stuck at 1, and ``timebase_read`` on every read:
   they need 2^30 units or 2^32 cycles;
@@ -99,8 +99,13 @@ specification:
 2 Faults found
 ==============
 
-Two cases fail on the RTL, and stay in the benches as listed misses
-(``tb/pending``). The RTL was not changed.
+Two cases failed on the RTL of the N = 6 freeze. Both are faults against the
+interface specification, and the register port was corrected for them in
+its own commit (``3a6986f``), after which both runs pass and the RTL is
+frozen again (block specification, section 12). The figures of section 1
+were taken before that correction, with the two cases out of the case
+files; the whole sign-off runs of run r12 give coverage and mutants on the
+corrected RTL with every case in.
 
 A ``clk_acq`` reset 14 or 17 cycles into a write of channel 0's
 ``WIDTH_MAX`` (test=reset_acq) finds the acknowledge at the second stage of
