@@ -182,11 +182,30 @@ def read_module(path, top, lef_pins):
             pins.update(zip(bits, nets))
         module.instances.append((cell, name, pins))
 
+    # A port joined to a net of another name is written as an assignment.
+    aliases = []
+    for statement in statements:
+        match = re.match(r"\s*assign\s+(.+?)\s*=\s*(.+?)\s*$", statement, re.S)
+        if not match:
+            continue
+        targets = expand(module, match.group(1))
+        sources = expand(module, match.group(2))
+        if len(targets) != len(sources):
+            fail(f"cannot read the assignment {statement.strip()!r}")
+        aliases.extend(zip(targets, sources))
+
     for bit, direction in module.ports.items():
         if direction == "input":
             module.driver[bit] = ("port", bit)
         else:
             module.loads[bit].append(("port", bit))
+    for target, source in aliases:
+        if module.ports.get(target) == "output":
+            module.loads[source].append(("port", target))
+        elif module.ports.get(source) == "input":
+            module.driver[target] = ("port", source)
+        else:
+            fail(f"an assignment of {target} from {source} joins no port")
     for index, (cell, name, pins) in enumerate(module.instances):
         for pin, net in pins.items():
             if lef_pins[cell].get(pin) == "output":
