@@ -39,7 +39,8 @@ SIGNOFF_ARGS ?=
 LEVELS      = trg_tile trg_top
 
 .PHONY: test ci model_test cases cases_check xcheck function flow_all \
-        early layout_checks signoff release
+        early layout_checks signoff release \
+        $(foreach check,function early layout_checks,$(addprefix $(check)_,$(LEVELS)))
 
 # Model unit tests, the committed cases, the four-state reset check
 test: model_test cases_check xcheck
@@ -57,12 +58,13 @@ cases_check: cases
 xcheck:
 	$(SIM) -f tests/xcheck/files.f --top trg_xcheck_tb
 
-# Benches, coverage and mutants at both levels
-function:
-	@for level in $(LEVELS); do \
-	    $(SIGNOFF) signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-	        --out $(SIGNOFF_OUT)/$$level.function -j $(SIGNOFF_J) || exit 1; \
-	done
+# Benches, coverage and mutants at both levels, each level a target of its
+# own so that make -j runs them side by side
+function: $(addprefix function_,$(LEVELS))
+
+$(addprefix function_,$(LEVELS)): function_%:
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/$*.function -j $(SIGNOFF_J)
 
 # Both levels at full size through detailed routing, the tile first
 flow_all:
@@ -70,27 +72,28 @@ flow_all:
 	$(MAKE) synth floorplan place cts route eco finish LEVEL=trg_top
 
 # Constraints and taps on each placed layout
-early:
-	@for level in $(LEVELS); do \
-	    $(SIGNOFF) signoff/$$level.toml --early build/$$level/place.def \
-	        --out $(SIGNOFF_OUT)/$$level.early -j $(SIGNOFF_J) || exit 1; \
-	done
+early: $(addprefix early_,$(LEVELS))
+
+$(addprefix early_,$(LEVELS)): early_%:
+	$(SIGNOFF) signoff/$*.toml --early build/$*/place.def \
+	    --out $(SIGNOFF_OUT)/$*.early -j $(SIGNOFF_J)
 
 # Unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 # supplies, unrouted nets, router violations and negative slack, on the
 # routed layouts; misses listed in signoff/pending leave the run open.
-layout_checks:
-	@for level in $(LEVELS); do \
-	    $(SIGNOFF) signoff/$$level.toml \
-	        --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
-	        --out $(SIGNOFF_OUT)/$$level.layout -j $(SIGNOFF_J) || exit 1; \
-	done
+layout_checks: $(addprefix layout_checks_,$(LEVELS))
+
+$(addprefix layout_checks_,$(LEVELS)): layout_checks_%:
+	$(SIGNOFF) signoff/$*.toml \
+	    --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
+	    --out $(SIGNOFF_OUT)/$*.layout -j $(SIGNOFF_J)
 
 # The landing check, as .ci/run calls it
-# The benches and the flow run side by side, on 4 and 8 threads.
+# The benches of both levels and the flow run side by side (4, 4 and 8
+# threads), and then the early and layout checks of both levels.
 ci: test
-	$(MAKE) --no-print-directory -j 2 function flow_all
-	$(MAKE) --no-print-directory early layout_checks
+	$(MAKE) --no-print-directory -j 3 function_trg_tile function_trg_top flow_all
+	$(MAKE) --no-print-directory -j 4 $(addprefix early_,$(LEVELS)) $(addprefix layout_checks_,$(LEVELS))
 	@for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory check_floorplan LEVEL=$$level || exit 1; \
 	    $(MAKE) --no-print-directory equiv LEVEL=$$level || exit 1; \
