@@ -40,7 +40,7 @@ LEVELS      = trg_tile trg_top
 
 .PHONY: test ci model_test cases cases_check xcheck function flow_all \
         early layout_checks signoff release \
-        $(foreach check,function early layout_checks,$(addprefix $(check)_,$(LEVELS)))
+        $(foreach check,function early layout_checks release,$(addprefix $(check)_,$(LEVELS)))
 
 # Model unit tests, the committed cases, the four-state reset check
 test: model_test cases_check xcheck
@@ -115,13 +115,13 @@ signoff: flow_all
 	 $(MAKE) --no-print-directory xcheck || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
 
-# The release bars on the layouts that make signoff built and signed off,
-# the tile first, since the top's levels check reads the tile's run
-release:
-	@status=0; \
-	 $(SIGNOFF) signoff/trg_tile.toml --release --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	 $(SIGNOFF) signoff/trg_top.toml --release --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	 exit $$status
+# The release bars on the layouts that make signoff built and signed off.
+# Each level's release run has a folder of its own, so that the top's levels
+# check still finds the tile's whole run of make signoff.
+release: $(addprefix release_,$(LEVELS))
+
+$(addprefix release_,$(LEVELS)): release_%:
+	$(SIGNOFF) signoff/$*.toml --release --out $(SIGNOFF_OUT)/$*.release -j $(SIGNOFF_J) $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Flow
