@@ -185,7 +185,7 @@ compared against the values applied in the interval's own cycle.
 A sample x is above threshold T when x > T, so the crossing level is T + 1/2
 and a crossing always lies strictly inside its interval. A live interval from
 x(k) to x(k+1) crosses T upward when x(k) <= T < x(k+1) and downward when
-x(k) > T >= x(k+1). Its fraction is
+x(k) > T >= x(k+1). Its fraction is::
 
     f = floor(16 a / d),  a = |2T + 1 - 2 x(k)|,  d = |x(k+1) - x(k)|
 
@@ -536,6 +536,6 @@ Scatter and qualify          4         fractions to lanes, scans, durations
 Tile output                  1         north registers
 Merge transport              2         above each tile, at the merge band
 Merge                        5         order, pattern, last rise, duration, select
-Output                       1         trig_ registers
+Output                       1         ``trig_`` registers
 Total                        20        limit 21
 ============================ ========= ==========================================

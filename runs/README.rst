@@ -24,10 +24,12 @@ r05    trg_top  8     route        +0.504  0      +0.043     8 edges       0    
 r06    trg_tile 8     sign-off     +0.048  0      +0.070     1 gcell       0     452,945        SIGNOFF PASS, 28 checks
 r06    trg_top  8     sign-off     +0.370  0      +0.044     8 edges       0     819,280        SIGNOFF PASS, 30 checks
 r07    both     8     RTL          n/a     n/a    n/a        n/a           n/a   n/a            coverage and mutants at the bars
-r08    both     6,7   place        see record                   0             n/a   399,444 (tile) N = 6, tile 67.12%, top 61.59%
+r08    both     6, 7  place        n/a     n/a    n/a        0             n/a   399,444        N = 6: tile 67.12%, top 61.59%
 r09    trg_top  6     route        +0.223  0      +0.092     1 to 20 edges 0     824,365        2 um straps, 140 um west column
 r10    both     6     sign-off     +0.860  0      +0.039     1 edge        0     824,365        layout checks pass; models 106 ps
 r11    both     6     RTL          n/a     n/a    n/a        n/a           n/a   n/a            bars met on three draws, two RTL faults
+r12    trg_tile 6     sign-off     +0.076  0      +0.046     0             0     412,453        SIGNOFF PASS, 28 checks, release
+r12    trg_top  6     sign-off     +0.594  0      +0.064     2 edges       0     821,241        SIGNOFF PASS, 30 checks, release
 ====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
 
 The r06 rows give the sign-off command's own slack after its extraction.

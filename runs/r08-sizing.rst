@@ -2,9 +2,9 @@
 .. r08-sizing.rst : N = 6 and the outlines at the utilization targets
 .. ===========================================================================
 
-==========================================
+===========================================
 r08 Sizing at N = 6 and the outline targets
-==========================================
+===========================================
 
 At N = 8 both levels passed sign-off (r06), but the tile placed at 69.9%
 against 68% and the top at 63.6% against 62%. With the measured areas the

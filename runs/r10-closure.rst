@@ -2,9 +2,9 @@
 .. r10-closure.rst : violations at N = 6 worked by class
 .. ===========================================================================
 
-==================================
+====================================
 r10 Closure at N = 6, class by class
-==================================
+====================================
 
 With the outlines of run r08 and the routing of run r09, both levels were
 judged by sign-off runs of every layout check (``signoff run ... --only``
