@@ -66,7 +66,7 @@ release run compares its figures with the record.
    SIGNOFF PASS trg_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
    SIGNOFF PASS trg_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The tile's release run took 755 s and the top's 2,810 s. Both compared their
+The tile's release run took 755 s and the top's 2,984 s. Both compared their
 figures with the record (``record`` passed 19 of 19 at the top). At a release
 of over 10,000 cells the sign-off command leaves out the kit's extra DRC
 rules, and it does not check density.
