@@ -112,11 +112,10 @@ proc remove_unloaded {net} {
     }
 }
 
-# Joins the flops into a chain from the scan input port to the scan output
-# port, in the order given.
-proc scan_stitch {input output flops} {
+# Joins the flops one after another from a net, in the order given, and
+# returns the net of the last flop's output.
+proc scan_thread {previous flops} {
     set block [ord::get_db_block]
-    set previous [port_net $input]
     foreach inst $flops {
         set data [$inst findITerm SCD]
         if {[$data getNet] ne "NULL"} {
@@ -130,6 +129,14 @@ proc scan_stitch {input output flops} {
             $out connect $previous
         }
     }
+    return $previous
+}
+
+# Joins the flops into a chain from the scan input port to the scan output
+# port, in the order given.
+proc scan_stitch {input output flops} {
+    set block [ord::get_db_block]
+    set previous [scan_thread [port_net $input] $flops]
     set port [$block findBTerm $output]
     set old [$port getNet]
     if {$old ne "NULL"} {

@@ -34,17 +34,7 @@ set tiles [tiles_in_broadcast_order $tile_master]
 set tile_lengths [tile_chain_lengths $tile_views/trg_tile.chains]
 
 set acq_flops [chain_flops clk_acq $scan_masters]
-set upper {}
-set lower {}
-foreach flop $acq_flops {
-    if {[to_um [lindex [inst_centre $flop] 1]] >= $tile_bottom} {
-        lappend upper $flop
-    } else {
-        lappend lower $flop
-    }
-}
-set upper [scan_order $upper $scan_column]
-set lower [scan_rows $lower $scan_row]
+lassign [scan_halves $acq_flops $tile_bottom] upper lower
 
 set total [llength $acq_flops]
 foreach chain $tile_chains {

@@ -251,9 +251,9 @@ proc scan_rows {flops height} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
-# Orders a chain's flops so that it crosses the tile row once: the flops
-# above the feeders by columns from west to east, then those below by rows.
-proc scan_chain_order {flops tile_bottom} {
+# A chain's flops above the feeders by columns from west to east, and those
+# below by rows, as two lists
+proc scan_halves {flops tile_bottom} {
     set upper {}
     set lower {}
     foreach inst $flops {
@@ -263,31 +263,22 @@ proc scan_chain_order {flops tile_bottom} {
             lappend lower $inst
         }
     }
-    concat [scan_order $upper $::scan_column] [scan_rows $lower $::scan_row]
+    list [scan_order $upper $::scan_column] [scan_rows $lower $::scan_row]
+}
+
+# Orders a chain's flops so that it crosses the tile row once: the upper
+# half, then the lower.
+proc scan_chain_order {flops tile_bottom} {
+    concat {*}[scan_halves $flops $tile_bottom]
 }
 
 # Threads flops between the last tile's scan output and the chain's output
 # port, once the chain has been joined through the tiles.
 proc stitch_tail {chain tile flops} {
     if {![llength $flops]} return
-    set block [ord::get_db_block]
-    set previous [[$tile findITerm "scan_out\[$chain\]"] getNet]
-    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
     $port disconnect
-    foreach inst $flops {
-        set data [$inst findITerm SCD]
-        if {[$data getNet] ne "NULL"} {
-            $data disconnect
-        }
-        $data connect $previous
-        set out [$inst findITerm Q]
-        set previous [$out getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block [$inst getName]_scan_q]
-            $out connect $previous
-        }
-    }
-    $port connect $previous
+    $port connect [scan_thread [[$tile findITerm "scan_out\[$chain\]"] getNet] $flops]
     puts "scan: chain $chain takes [llength $flops] top flops after [$tile getName]"
 }
 
