@@ -271,7 +271,7 @@ abstract: $(ABSTRACT_FROM)
 	@for corner in $(VIEW_CORNERS); do \
 	    lef=; [ $$corner = slow ] && lef="$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).chains"; \
 	    $(STAMP) $(BUILD)/stamps/abstract_$$corner.stamp \
-	        --inputs $(FLOW_COMMON) $(FLOW_LEVEL) flow/$(LEVEL)/abstract.tcl \
+	        --inputs $(FLOW_COMMON) $(FLOW_LEVEL) flow/$(LEVEL)/abstract.tcl tools/timing.tcl \
 	                 $(FUNC_SDC) $(BUILD)/$(ABSTRACT_FROM).odb \
 	        --values $(ABSTRACT_FROM) \
 	        --outputs $(BUILD)/views/$(LEVEL)_$$corner.lib $$lef \

@@ -99,6 +99,7 @@ proc open_hierarchy {view corner {mode func} {sdc ""}} {
     } else {
         link_design trg_top
     }
+    source tools/timing.tcl
 
     read_spef $top_spef
     if {$view eq "flat"} {

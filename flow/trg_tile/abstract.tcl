@@ -12,6 +12,7 @@ source flow/trg_tile/config.tcl
 set corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 open_stage $::env(VIEW_SOURCE)
+source tools/timing.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
