@@ -539,3 +539,32 @@ Merge                        5         order, pattern, last rise, duration, sele
 Output                       1         ``trig_`` registers
 Total                        20        limit 21
 ============================ ========= ==========================================
+
+10 Scan mode
+============
+
+Both levels have full scan. The ports ``scan_en`` and ``scan_mode`` select the
+mode as listed below. Every function of sections 4 to 8 is specified for
+``scan_mode`` at 0.
+
+========= ========== ============================================================
+scan_mode scan_en    Function
+========= ========== ============================================================
+0         0          functional mode
+1         1          shift: every flip-flop loads from its chain predecessor
+1         0          capture: every flip-flop loads its functional input
+0         1          not used, with no specified outcome
+========= ========== ============================================================
+
+With ``scan_mode`` at 1, every clock gate passes its clock whatever its
+enable, so every register behind a clock gate takes every edge of its clock,
+in shift and in capture alike. In capture such a register therefore loads
+its functional input at every edge, where in functional mode it holds its
+value until its enable is asserted. This holds in the tile and at the top,
+on ``clk_acq`` and on ``clk_reg``. The reset synchronizers pass
+``rst_acq_n`` and ``rst_reg_n`` straight through while ``scan_mode`` is 1,
+so that a value shifted into a synchronizer never resets the domain.
+
+With ``scan_mode`` back at 0 the clock gates follow their enables again from
+the next edge. The state left by scan mode is not specified, so a reset of
+both domains must follow before functional operation.
