@@ -14,9 +14,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# On-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# On-chip variation on cell and net delays, clock and data paths alike.
+# Library setup and hold checks are not derated, as at the top.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
 
 # ----------------------------------------------------------------------------
 # Mode
