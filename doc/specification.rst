@@ -555,7 +555,33 @@ repaired inside the tile, which leaves the short tile-to-tile wires free of
 delay cells. The top is timed with the tile's Liberty models, and flat
 timing of the boundary paths must agree with the models to within 100 ps.
 
-8.4 SRAM clock taps
+8.4 Tile timing views
+---------------------
+
+Each corner's view is written in a session of its own, from the routed tile
+with its own extraction and from the functional constraints without a
+driving cell, because the writer would count that cell into every arc. The
+contents of a view are listed below.
+
+=============================== ==============================================
+Arc                             Content
+=============================== ==============================================
+Clock to every output           two groups a pin, for the shortest and the
+                                longest path from ``clk_acq``, not derated
+Setup and hold at every input   the tile's clock and data paths, with the
+                                tile's 5% derates applied
+=============================== ==============================================
+
+The top derates a view's delay arcs as it derates any cell, early for hold
+and late for setup, and leaves its setup and hold arcs as they are. Both
+ends of a path between tiles are then derated once, as in flat timing. Gate
+inputs are timed one at a time in the views, in the flat and model timing
+of the top and at sign-off alike. A timer that takes two inputs of one gate
+as switching together speeds up that gate in flat timing alone, where two
+registers of tile 0 load one constant (its hop index), and no view of the
+tile can follow that (run r13).
+
+8.5 SRAM clock taps
 -------------------
 
 The clock pins of the feeder and log macros are driven from a branch about
@@ -602,7 +628,9 @@ Constraints are written per level and per mode. The names used are the levels
 ``trg_tile`` and ``trg_top``, the clocks ``clk_acq`` and ``clk_reg`` and the
 modes ``func`` and ``shift``. The clocks of each mode are below. Uncertainty is
 0.2 ns for setup and 0.05 ns for hold, and 5% OCV is applied at the slow
-(1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners. The OCV derate is 0.95 on
+early and 1.05 on late cell and net delays, on clock and data paths, at both
+levels. Library setup and hold checks are not derated.
 
 ====== ================================ =================================================
 Mode   Clocks                           Case settings
