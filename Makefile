@@ -39,8 +39,8 @@ SIGNOFF_ARGS ?=
 LEVELS      = trg_tile trg_top
 
 .PHONY: test ci model_test cases cases_check xcheck function flow_all \
-        early layout_checks signoff release \
-        $(foreach check,function early layout_checks release,$(addprefix $(check)_,$(LEVELS)))
+        early layout_checks signoff release ci_layout ci_flow_trg_top \
+        $(foreach check,function early layout_checks release ci_checks,$(addprefix $(check)_,$(LEVELS)))
 
 # Model unit tests, the committed cases, the four-state reset check
 test: model_test cases_check xcheck
@@ -88,17 +88,25 @@ $(addprefix layout_checks_,$(LEVELS)): layout_checks_%:
 	    --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
 	    --out $(SIGNOFF_OUT)/$*.layout -j $(SIGNOFF_J)
 
-# The landing check, as .ci/run calls it
-# The benches of both levels and the flow run side by side (4, 4 and 8
-# threads), and then the early and layout checks of both levels.
+# The landing check, as .ci/run calls it. The benches of both levels run
+# beside the layout flow. Each level's checks start as soon as its layout is
+# routed, so the tile's run beside the top's flow.
 ci: test
-	$(MAKE) --no-print-directory -j 3 function_trg_tile function_trg_top flow_all
-	$(MAKE) --no-print-directory -j 4 $(addprefix early_,$(LEVELS)) $(addprefix layout_checks_,$(LEVELS))
-	@for level in $(LEVELS); do \
-	    $(MAKE) --no-print-directory check_floorplan LEVEL=$$level || exit 1; \
-	    $(MAKE) --no-print-directory equiv LEVEL=$$level || exit 1; \
-	    $(MAKE) --no-print-directory scan_sim LEVEL=$$level || exit 1; \
-	done
+	$(MAKE) --no-print-directory -j 3 function_trg_tile function_trg_top ci_layout
+
+ci_layout:
+	$(MAKE) --no-print-directory synth floorplan place cts route finish abstract LEVEL=trg_tile
+	$(MAKE) --no-print-directory -j 2 ci_checks_trg_tile ci_flow_trg_top
+
+ci_flow_trg_top:
+	$(MAKE) --no-print-directory synth floorplan place cts route eco finish LEVEL=trg_top
+	$(MAKE) --no-print-directory ci_checks_trg_top
+
+$(addprefix ci_checks_,$(LEVELS)): ci_checks_%:
+	$(MAKE) --no-print-directory -j 2 early_$* layout_checks_$*
+	$(MAKE) --no-print-directory check_floorplan LEVEL=$*
+	$(MAKE) --no-print-directory equiv LEVEL=$*
+	$(MAKE) --no-print-directory scan_sim LEVEL=$*
 
 # Every level from a clean build to GDS, the whole sign-off run of each,
 # one at a time, then the project's own checks on the same layouts
