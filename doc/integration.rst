@@ -79,6 +79,15 @@ in a session with its corner alone, since a session with several corners
 gives every view the slow corner's clock-to-output, and the target checks
 that clock-to-output falls from the slow to the fast view.
 
+A view's clock-to-output arcs are not derated, and it holds two of them a
+pin, for the shortest and the longest path. Its setup and hold arcs carry
+the tile's 5% derates. The chip must derate the tiles' cell delays as it
+derates its own (0.95 early, 1.05 late) and must not derate their library
+checks, so that both ends of a path between tiles are derated once. With
+these settings the views agree with flat timing of the top within 10 ps at
+every corner (run r13), when gate inputs are timed one at a time, as the
+sign-off timer does.
+
 The committed constraints place the port budgets with a procedure file of the
 sign-off installation, which the chip does not have. The hand-off SDC is
 written for each mode and corner from the committed constraints on the routed
