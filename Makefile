@@ -38,12 +38,13 @@ SIGNOFF_J  ?= 4
 SIGNOFF_ARGS ?=
 LEVELS      = trg_tile trg_top
 
-.PHONY: test ci model_test cases cases_check xcheck function flow_all \
+.PHONY: test ci model_test cases cases_check xcheck scan_mode function flow_all \
         early layout_checks signoff release ci_layout ci_flow_trg_top \
         $(foreach check,function early layout_checks release ci_checks,$(addprefix $(check)_,$(LEVELS)))
 
-# Model unit tests, the committed cases, the four-state reset check
-test: model_test cases_check xcheck
+# Model unit tests, the committed cases, the four-state reset check, the
+# clock gates in scan mode
+test: model_test cases_check xcheck scan_mode
 
 model_test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -57,6 +58,22 @@ cases_check: cases
 
 xcheck:
 	$(SIM) -f tests/xcheck/files.f --top trg_xcheck_tb
+
+# The scan mode test of each testbench, with tb/trg_gate_check.sv bound into
+# every clock gate cell. The sign-off benches take no bind and at most twelve
+# runs, so sign-off runs these as extra benches, in coverage and mutants.
+SCAN_MODE_RUNS = trg_tile_tb:tile_scan_mode trg_tb:scan_mode
+
+scan_mode:
+	@mkdir -p build/scan_mode
+	@status=0; \
+	 for run in $(SCAN_MODE_RUNS); do \
+	     bench=$${run%%:*}; name=$${run#*:}; \
+	     $(SIM) -f tests/scan_mode/$$bench.f --top $$bench +test=$$name > build/scan_mode/$$name.log 2>&1; \
+	     grep -h -e "^$$name:" -e "gated clock held" -e "^BENCH" build/scan_mode/$$name.log; \
+	     tail -1 build/scan_mode/$$name.log | grep -qx "BENCH PASS" || status=1; \
+	 done; \
+	 if [ $$status -ne 0 ]; then echo "scan_mode: FAIL"; exit 1; fi; echo "scan_mode: PASS"
 
 # Benches, coverage and mutants at both levels, each level a target of its
 # own so that make -j runs them side by side
@@ -121,6 +138,7 @@ signoff: flow_all
 	     $(MAKE) --no-print-directory scan_sim LEVEL=$$level || status=1; \
 	 done; \
 	 $(MAKE) --no-print-directory xcheck || status=1; \
+	 $(MAKE) --no-print-directory scan_mode || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
 
 # The release bars on the layouts that make signoff built and signed off.

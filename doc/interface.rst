@@ -568,3 +568,10 @@ so that a value shifted into a synchronizer never resets the domain.
 With ``scan_mode`` back at 0 the clock gates follow their enables again from
 the next edge. The state left by scan mode is not specified, so a reset of
 both domains must follow before functional operation.
+
+The scan mode tests (test=tile_scan_mode and test=scan_mode) run a case,
+then hold ``scan_mode`` at 1 and ``scan_en`` at 0 with no write, mark or
+access in flight, for 64 ``clk_acq`` edges in the tile and 48 ``clk_reg``
+edges at the top. A checker in every clock gate cell requires its gated
+clock to rise at each of those edges. Both domains are then reset and the
+case runs again with every output checked.

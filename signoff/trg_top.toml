@@ -50,6 +50,18 @@ stage  = "layout"
 reason = "flip-flops are swapped for scan flops and stitched by location in the layout flow"
 
 # ----------------------------------------------------------------------------
+# Scan mode test
+# ----------------------------------------------------------------------------
+
+# With scan_mode at 1 every clock gate must pass its clock. The test binds a
+# checker into every clock gate cell, which the benches of the design may
+# not do, so it stands as a bench of its own.
+[[extra_bench]]
+top      = "trg_tb"
+files    = ["tb/trg_gate_check.sv", "tb/trg_tb.sv"]
+plusargs = ["+test=scan_mode"]
+
+# ----------------------------------------------------------------------------
 # Port budgets beside the locked ones
 # ----------------------------------------------------------------------------
 

@@ -28,6 +28,11 @@ module trg_tb;
   localparam int P_HOLD         = 192;
   localparam int MAX_HOLDS      = 32;
 
+  // scan mode test, which runs the workload case before and after scan mode
+  localparam string SCAN_TEST      = "scan_mode";
+  localparam string SCAN_CASE      = "workload";
+  localparam int    SCAN_REG_EDGES = 48;
+
   // script operations
   localparam int OP_END       = 0;
   localparam int OP_WRITE     = 1;
@@ -197,6 +202,20 @@ module trg_tb;
   bit  trace;
 
   // ==========================================================================
+  // Clock gate tally
+  // ==========================================================================
+
+  // Filled in by trg_gate_check when tb/trg_gate_check.sv is compiled with
+  // the testbench. Without it gates stays 0.
+  if (1) begin : gate_tally
+    wire  stimulus = scan_mode;
+    int   gates;
+    int   misses;
+    int   fewest;
+    event close;
+  end
+
+  // ==========================================================================
   // Failure report
   // ==========================================================================
 
@@ -241,7 +260,7 @@ module trg_tb;
     void'($value$plusargs("period_ns=%f", acq_period));
     reg_period = 20.0;
     trace = $test$plusargs("trace");
-    folder = {"tests/cases/trg_tb/", test};
+    folder = {"tests/cases/trg_tb/", (test == SCAN_TEST) ? SCAN_CASE : test};
 
     for (int i = 0; i < MAX_PARAMS; i++)
       params[i] = 32'd0;
@@ -949,6 +968,83 @@ module trg_tb;
     endcase
   endtask
 
+  task automatic run_script();
+    int ops;
+
+    ops = int'(params[P_OPS]);
+    for (int i = 0; i < ops && errors == 0; i++)
+      run_op(script[i]);
+
+    // drain the last segment
+    while (acq_cycle < sample_count)
+      @(negedge clk_acq);
+    repeat (4) @(negedge clk_acq);
+    if (trigger_index != trigger_count)
+      fail($sformatf("%0d triggers seen, %0d expected", trigger_index, trigger_count));
+  endtask
+
+  // ==========================================================================
+  // Scan mode
+  // ==========================================================================
+
+  // Capture mode with the script over and no access in flight. Every clock
+  // gate's enable then stays low, apart from the two gates of each feeder,
+  // which open on alternate edges. Outputs are not judged meanwhile.
+  task automatic scan_window();
+    finishing = 1'b1;
+    @(negedge clk_reg);
+    #1;
+    scan_en   = 1'b0;
+    scan_mode = 1'b1;
+    repeat (SCAN_REG_EDGES) @(negedge clk_reg);
+    #1;
+    scan_mode = 1'b0;
+
+    // every gate counts the edges after the first full low phase of its clock
+    gate_tally.fewest = 32'h7FFF_FFFF;
+    -> gate_tally.close;
+    #0.1;
+    if (gate_tally.gates == 0)
+      fail("no clock gate checker bound, compile tb/trg_gate_check.sv with the testbench");
+    else if (gate_tally.misses != 0)
+      fail($sformatf("clock gates held %0d rising edges with scan_mode 1", gate_tally.misses));
+    else if (gate_tally.fewest < SCAN_REG_EDGES - 1)
+      fail($sformatf("a clock gate saw %0d edges in scan mode, expected %0d or more", gate_tally.fewest,
+                     SCAN_REG_EDGES - 1));
+    else
+      $display("%0s: %0d clock gates passed every edge of clk_acq and clk_reg in scan mode, at least %0d each",
+               test, gate_tally.gates, gate_tally.fewest);
+  endtask
+
+  // Scan mode leaves no defined state, so both domains are reset before the
+  // case runs again from its first segment. The latency of the first run
+  // stands.
+  task automatic restart();
+    rst_acq_n       = 1'b0;
+    rst_reg_n       = 1'b0;
+    segment_active  = 1'b0;
+    segment         = 0;
+    acq_edges       = 0;
+    ack_before      = 1'b0;
+    clear_req_cycle = 0;
+    clear_ack_cycle = 0;
+    for (int i = 0; i < MAX_TRIGGERS; i++) begin
+      seen_ok[i] = 1'b0;
+      logged[i] = 1'b0;
+      seen_record[i] = 64'd0;
+      seen_edge[i] = 0;
+    end
+
+    // monitors back on with both domains in reset
+    repeat (2) @(negedge clk_reg);
+    finishing = 1'b0;
+    repeat (4) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    @(negedge clk_acq);
+    rst_acq_n = 1'b1;
+    segment_open();
+  endtask
+
   // ==========================================================================
   // Figures
   // ==========================================================================
@@ -1000,8 +1096,6 @@ module trg_tb;
   // ==========================================================================
 
   initial begin
-    int ops;
-
     rst_acq_n = 1'b0;
     rst_reg_n = 1'b0;
     reg_req   = 1'b0;
@@ -1061,17 +1155,14 @@ module trg_tb;
     @(negedge clk_acq);
     rst_acq_n = 1'b1;
     segment_open();
+    run_script();
 
-    ops = int'(params[P_OPS]);
-    for (int i = 0; i < ops && errors == 0; i++)
-      run_op(script[i]);
-
-    // drain the last segment
-    while (acq_cycle < sample_count)
-      @(negedge clk_acq);
-    repeat (4) @(negedge clk_acq);
-    if (trigger_index != trigger_count)
-      fail($sformatf("%0d triggers seen, %0d expected", trigger_index, trigger_count));
+    if (test == SCAN_TEST && errors == 0) begin
+      $display("%0s: %0d triggers before scan mode, latency %0d", test, trigger_index, latency);
+      scan_window();
+      restart();
+      run_script();
+    end
 
     finishing = 1'b1;
     if (params[P_FIGURES] != 0)

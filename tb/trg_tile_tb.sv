@@ -28,6 +28,11 @@ module trg_tile_tb;
   localparam int P_HOLD         = 16;
   localparam int MAX_HOLDS      = 40;
 
+  // scan mode test, which runs the tile_basic case before and after scan mode
+  localparam string SCAN_TEST  = "tile_scan_mode";
+  localparam string SCAN_CASE  = "tile_basic";
+  localparam int    SCAN_EDGES = 64;
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -125,6 +130,7 @@ module trg_tile_tb;
   int           compared;
   int           window_events;
   int           deepest;
+  bit           replayed;
 
   // broadcast sampled at the last edge
   logic [47:0]  sent_timebase;
@@ -160,6 +166,20 @@ module trg_tile_tb;
   endtask
 
   // ==========================================================================
+  // Clock gate tally
+  // ==========================================================================
+
+  // Filled in by trg_gate_check when tb/trg_gate_check.sv is compiled with
+  // the testbench. Without it gates stays 0.
+  if (1) begin : gate_tally
+    wire  stimulus = scan_mode;
+    int   gates;
+    int   misses;
+    int   fewest;
+    event close;
+  end
+
+  // ==========================================================================
   // Loading
   // ==========================================================================
 
@@ -168,7 +188,7 @@ module trg_tile_tb;
     void'($value$plusargs("test=%s", test));
     period = 6.666;
     void'($value$plusargs("period_ns=%f", period));
-    folder = {"tests/cases/trg_tile_tb/", test};
+    folder = {"tests/cases/trg_tile_tb/", (test == SCAN_TEST) ? SCAN_CASE : test};
 
     for (int i = 0; i < MAX_PARAMS; i++)
       params[i] = 32'd0;
@@ -224,6 +244,7 @@ module trg_tile_tb;
     compared    = 0;
     window_events = 0;
     deepest     = 0;
+    replayed    = 1'b0;
 
     // release after a rising edge, so that the driver sees it on the next fall
     repeat (4) @(posedge clk_acq);
@@ -241,6 +262,25 @@ module trg_tile_tb;
       repeat (params[P_RESET_LENGTH]) @(posedge clk_acq);
       #1;
       rst_acq_n = 1'b1;
+    end
+
+    if (test == SCAN_TEST) begin
+      wait (done);
+      scan_window();
+
+      // the case again after a reset, from edge 0
+      rst_acq_n     = 1'b0;
+      released      = 1'b0;
+      replayed      = 1'b1;
+      edge_count    = 0;
+      compared      = 0;
+      window_events = 0;
+      deepest       = 0;
+      done          = 1'b0;
+      repeat (4) @(posedge clk_acq);
+      #1;
+      rst_acq_n = 1'b1;
+      released  = 1'b1;
     end
   end
 
@@ -369,6 +409,10 @@ module trg_tile_tb;
     int span;
 
     done = 1'b1;
+    if (test == SCAN_TEST && !replayed) begin
+      $display("%0s: %0d bundles compared before scan mode", test, compared);
+      return;
+    end
     if (params[P_FIGURES] != 0) begin
       span = int'(params[P_WINDOW_LAST]) - int'(params[P_WINDOW_FIRST]) + 1;
       if (window_events == span)
@@ -381,6 +425,37 @@ module trg_tile_tb;
     if (errors == 0)
       $display("BENCH PASS");
     $finish;
+  endtask
+
+  // ==========================================================================
+  // Scan mode
+  // ==========================================================================
+
+  // Capture mode with the case over. The broadcast then carries no write and
+  // no mark, so every clock gate's enable is low, and only the test enable
+  // can pass the clock. Outputs are not judged while scan_mode is 1.
+  task automatic scan_window();
+    @(negedge clk_acq);
+    #1;
+    scan_en   = 1'b0;
+    scan_mode = 1'b1;
+    repeat (SCAN_EDGES) @(negedge clk_acq);
+    #1;
+    scan_mode = 1'b0;
+
+    // every gate counts the edges after the first full low phase
+    gate_tally.fewest = 32'h7FFF_FFFF;
+    -> gate_tally.close;
+    #0.1;
+    if (gate_tally.gates == 0)
+      fail("no clock gate checker bound, compile tb/trg_gate_check.sv with the testbench");
+    else if (gate_tally.misses != 0)
+      fail($sformatf("clock gates held %0d rising edges of clk_acq with scan_mode 1", gate_tally.misses));
+    else if (gate_tally.fewest < SCAN_EDGES - 1)
+      fail($sformatf("a clock gate saw %0d edges in scan mode, expected %0d", gate_tally.fewest, SCAN_EDGES - 1));
+    else
+      $display("%0s: %0d clock gates passed all %0d clk_acq edges in scan mode", test, gate_tally.gates,
+               gate_tally.fewest);
   endtask
 
 endmodule
