@@ -57,19 +57,20 @@ cases_check: cases
 	git diff --exit-code --stat -- tests/cases
 
 xcheck:
-	$(SIM) -f tests/xcheck/files.f --top trg_xcheck_tb
+	$(SIM) -f tb/trg_top_rtl.f tb/trg_xcheck_tb.sv --top trg_xcheck_tb
 
 # The scan mode test of each testbench, with tb/trg_gate_check.sv bound into
 # every clock gate cell. The sign-off benches take no bind and at most twelve
 # runs, so sign-off runs these as extra benches, in coverage and mutants.
-SCAN_MODE_RUNS = trg_tile_tb:tile_scan_mode trg_tb:scan_mode
+SCAN_MODE_RUNS = trg_tile:trg_tile_tb:tile_scan_mode trg_top:trg_tb:scan_mode
 
 scan_mode:
 	@mkdir -p build/scan_mode
 	@status=0; \
 	 for run in $(SCAN_MODE_RUNS); do \
-	     bench=$${run%%:*}; name=$${run#*:}; \
-	     $(SIM) -f tests/scan_mode/$$bench.f --top $$bench +test=$$name > build/scan_mode/$$name.log 2>&1; \
+	     level=$${run%%:*}; bench=$${run#*:}; bench=$${bench%%:*}; name=$${run##*:}; \
+	     $(SIM) -f tb/$${level}_rtl.f tb/trg_tb_pkg.sv tb/trg_gate_check.sv tb/$$bench.sv --top $$bench +test=$$name \
+	         > build/scan_mode/$$name.log 2>&1; \
 	     grep -h -e "^$$name:" -e "gated clock held" -e "^BENCH" build/scan_mode/$$name.log; \
 	     tail -1 build/scan_mode/$$name.log | grep -qx "BENCH PASS" || status=1; \
 	 done; \

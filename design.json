@@ -31,6 +31,7 @@
   "bench": {
     "top": "trg_tb",
     "files": [
+      "tb/trg_tb_pkg.sv",
       "tb/trg_tb.sv"
     ],
     "inc": [],

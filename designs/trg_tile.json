@@ -20,6 +20,7 @@
   "bench": {
     "top": "trg_tile_tb",
     "files": [
+      "tb/trg_tb_pkg.sv",
       "tb/trg_tile_tb.sv"
     ],
     "inc": [],

@@ -58,7 +58,7 @@ reason = "flip-flops are swapped for scan flops and stitched by location in the 
 # not do, so it stands as a bench of its own.
 [[extra_bench]]
 top      = "trg_tb"
-files    = ["tb/trg_gate_check.sv", "tb/trg_tb.sv"]
+files    = ["tb/trg_tb_pkg.sv", "tb/trg_gate_check.sv", "tb/trg_tb.sv"]
 plusargs = ["+test=scan_mode"]
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,8 @@
 
 module trg_tb;
 
+  import trg_tb_pkg::*;
+
   // ==========================================================================
   // Case files
   // ==========================================================================
@@ -155,6 +157,7 @@ module trg_tb;
   real          reg_period;
 
   logic [31:0]  params   [0:MAX_PARAMS-1];
+  int           holds    [$];
   logic [527:0] samples  [0:MAX_SAMPLES-1];
   logic [127:0] expected [0:MAX_TRIGGERS-1];
   logic [191:0] script   [0:MAX_OPS-1];
@@ -228,22 +231,6 @@ module trg_tb;
     $finish;
   endtask
 
-  // A held line of samples.mem stands for itself and a number of edges
-  // after it that carry the same word.
-  function automatic int sample_line(input int index);
-    int skipped;
-
-    skipped = 0;
-    for (int i = 0; i < int'(params[P_HOLDS]) && i < MAX_HOLDS; i++) begin
-      if (index <= int'(params[P_HOLD + 2 * i]))
-        break;
-      if (index <= int'(params[P_HOLD + 2 * i]) + int'(params[P_HOLD + 2 * i + 1]))
-        return int'(params[P_HOLD + 2 * i]) - skipped;
-      skipped += int'(params[P_HOLD + 2 * i + 1]);
-    end
-    return index - skipped;
-  endfunction
-
   function automatic string record_text(input logic [63:0] record);
     return $sformatf("cycle %0d lane %0d frac %0d kind %0d channel %0d overrun %0d",
                      record[47:0], record[51:48], record[56:52], record[58:57], record[60:59], record[61]);
@@ -268,6 +255,10 @@ module trg_tb;
     $readmemh({folder, "/samples.mem"}, samples);
     $readmemh({folder, "/triggers.mem"}, expected);
     $readmemh({folder, "/script.mem"}, script);
+    for (int i = 0; i < int'(params[P_HOLDS]) && i < MAX_HOLDS; i++) begin
+      holds.push_back(int'(params[P_HOLD + 2 * i]));
+      holds.push_back(int'(params[P_HOLD + 2 * i + 1]));
+    end
 
     if (params[P_SEGMENTS] == 32'd0) begin
       $display("no case files under %0s", folder);
@@ -326,7 +317,7 @@ module trg_tb;
     next_edge = acq_high - 2;
     word = '0;
     if (segment_active && next_edge >= 0 && next_edge < sample_count) begin
-      word = samples[sample_line(sample_offset + next_edge)];
+      word = samples[held_line(sample_offset + next_edge, holds)];
     end else if (next_edge < 0) begin
       for (int k = 0; k < 4; k++)
         word[132 * k +: 129] = {1'b1, $urandom, $urandom, $urandom, $urandom};
@@ -991,6 +982,8 @@ module trg_tb;
   // gate's enable then stays low, apart from the two gates of each feeder,
   // which open on alternate edges. Outputs are not judged meanwhile.
   task automatic scan_window();
+    string verdict;
+
     finishing = 1'b1;
     @(negedge clk_reg);
     #1;
@@ -1004,16 +997,21 @@ module trg_tb;
     gate_tally.fewest = 32'h7FFF_FFFF;
     -> gate_tally.close;
     #0.1;
-    if (gate_tally.gates == 0)
-      fail("no clock gate checker bound, compile tb/trg_gate_check.sv with the testbench");
-    else if (gate_tally.misses != 0)
-      fail($sformatf("clock gates held %0d rising edges with scan_mode 1", gate_tally.misses));
-    else if (gate_tally.fewest < SCAN_REG_EDGES - 1)
-      fail($sformatf("a clock gate saw %0d edges in scan mode, expected %0d or more", gate_tally.fewest,
-                     SCAN_REG_EDGES - 1));
+    verdict = gate_verdict(gate_tally.gates, gate_tally.misses, gate_tally.fewest, SCAN_REG_EDGES - 1);
+    if (verdict != "")
+      fail(verdict);
     else
       $display("%0s: %0d clock gates passed every edge of clk_acq and clk_reg in scan mode, at least %0d each",
                test, gate_tally.gates, gate_tally.fewest);
+  endtask
+
+  task automatic forget_triggers();
+    for (int i = 0; i < MAX_TRIGGERS; i++) begin
+      seen_ok[i] = 1'b0;
+      logged[i] = 1'b0;
+      seen_record[i] = 64'd0;
+      seen_edge[i] = 0;
+    end
   endtask
 
   // Scan mode leaves no defined state, so both domains are reset before the
@@ -1028,12 +1026,7 @@ module trg_tb;
     ack_before      = 1'b0;
     clear_req_cycle = 0;
     clear_ack_cycle = 0;
-    for (int i = 0; i < MAX_TRIGGERS; i++) begin
-      seen_ok[i] = 1'b0;
-      logged[i] = 1'b0;
-      seen_record[i] = 64'd0;
-      seen_edge[i] = 0;
-    end
+    forget_triggers();
 
     // monitors back on with both domains in reset
     repeat (2) @(negedge clk_reg);
@@ -1139,12 +1132,7 @@ module trg_tb;
     clear_ack_cycle = 0;
     errors = 0;
     finishing = 1'b0;
-    for (int i = 0; i < MAX_TRIGGERS; i++) begin
-      seen_ok[i] = 1'b0;
-      logged[i] = 1'b0;
-      seen_record[i] = 64'd0;
-      seen_edge[i] = 0;
-    end
+    forget_triggers();
     for (int k = 0; k < 4; k++)
       for (int c = 0; c < MAX_WINDOW; c++)
         covered[k][c] = 1'b0;

@@ -6,6 +6,8 @@
 
 module trg_tile_tb;
 
+  import trg_tb_pkg::*;
+
   // ==========================================================================
   // Case files
   // ==========================================================================
@@ -114,6 +116,7 @@ module trg_tile_tb;
   real          period;
 
   logic [31:0]  params   [0:MAX_PARAMS-1];
+  int           holds    [$];
   logic [175:0] inputs   [0:MAX_CYCLES-1];
   logic [175:0] expected [0:MAX_CYCLES-1];
 
@@ -139,22 +142,6 @@ module trg_tile_tb;
   logic         sent_cfg_valid;
   logic [7:0]   sent_cfg_addr;
   logic [31:0]  sent_cfg_data;
-
-  // The first line of a held run in both files stands for itself and the
-  // edges after it, whose bundles differ from it only in the cycle.
-  function automatic int line(input int index);
-    int skipped;
-
-    skipped = 0;
-    for (int i = 0; i < int'(params[P_HOLDS]) && i < MAX_HOLDS; i++) begin
-      if (index <= int'(params[P_HOLD + 2 * i]))
-        break;
-      if (index <= int'(params[P_HOLD + 2 * i]) + int'(params[P_HOLD + 2 * i + 1]))
-        return int'(params[P_HOLD + 2 * i]) - skipped;
-      skipped += int'(params[P_HOLD + 2 * i + 1]);
-    end
-    return index - skipped;
-  endfunction
 
   task automatic fail(input string message);
     if (errors == 0) begin
@@ -195,6 +182,10 @@ module trg_tile_tb;
     $readmemh({folder, "/params.mem"}, params);
     $readmemh({folder, "/inputs.mem"}, inputs);
     $readmemh({folder, "/expected.mem"}, expected);
+    for (int i = 0; i < int'(params[P_HOLDS]) && i < MAX_HOLDS; i++) begin
+      holds.push_back(int'(params[P_HOLD + 2 * i]));
+      holds.push_back(int'(params[P_HOLD + 2 * i + 1]));
+    end
 
     cycles = int'(params[P_CYCLES]);
     hop = params[P_HOP][1:0];
@@ -316,7 +307,7 @@ module trg_tile_tb;
     next_edge = released ? edge_count : -1;
     word = '0;
     if (next_edge >= 0 && next_edge < cycles)
-      word = inputs[line(next_edge)];
+      word = inputs[held_line(next_edge, holds)];
     smp_data           = word[127:0];
     smp_valid          = word[128];
     bcast_in_cmd       = word[131:129];
@@ -343,7 +334,7 @@ module trg_tile_tb;
     int index;
 
     index = edge_count - LATENCY;
-    if (check_on && !done && (in_reset || index < 0 || (index < cycles && expected[line(index)][167])))
+    if (check_on && !done && (in_reset || index < 0 || (index < cycles && expected[held_line(index, holds)][167])))
       if (xing_valid !== 1'b0 || qual_valid !== 1'b0)
         fail($sformatf("edge %0d: xing_valid %b and qual_valid %b with no word taken since the reset",
                        edge_count - 1, xing_valid, qual_valid));
@@ -372,7 +363,7 @@ module trg_tile_tb;
 
       // north registers hold the bundle of the cycle that entered LATENCY - 1 edges ago
       index = edge_index - (LATENCY - 1);
-      if (index >= 0 && index < cycles && !expected[line(index)][167]) begin
+      if (index >= 0 && index < cycles && !expected[held_line(index, holds)][167]) begin
         got = '0;
         got[0]       = xing_valid;
         got[48:1]    = xing_cycle;
@@ -386,7 +377,7 @@ module trg_tile_tb;
         got[155:152] = qual_lane;
         got[160:156] = qual_frac;
         got[162:161] = qual_kind;
-        want = expected[line(index)];
+        want = expected[held_line(index, holds)];
         want[48:1] = first_cycle + 48'(index);
         want[175:163] = '0;
         if (got !== want)
@@ -395,9 +386,9 @@ module trg_tile_tb;
         compared++;
         if (index >= int'(params[P_WINDOW_FIRST]) && index <= int'(params[P_WINDOW_LAST]) && want[0] && want[151])
           window_events++;
-        if (expected[line(index)][166:163] != 0 && want[160:156] != 0 &&
-            int'(expected[line(index)][166:163]) > deepest)
-          deepest = int'(expected[line(index)][166:163]);
+        if (expected[held_line(index, holds)][166:163] != 0 && want[160:156] != 0 &&
+            int'(expected[held_line(index, holds)][166:163]) > deepest)
+          deepest = int'(expected[held_line(index, holds)][166:163]);
       end
 
       if (index >= cycles)
@@ -435,6 +426,8 @@ module trg_tile_tb;
   // no mark, so every clock gate's enable is low, and only the test enable
   // can pass the clock. Outputs are not judged while scan_mode is 1.
   task automatic scan_window();
+    string verdict;
+
     @(negedge clk_acq);
     #1;
     scan_en   = 1'b0;
@@ -447,12 +440,9 @@ module trg_tile_tb;
     gate_tally.fewest = 32'h7FFF_FFFF;
     -> gate_tally.close;
     #0.1;
-    if (gate_tally.gates == 0)
-      fail("no clock gate checker bound, compile tb/trg_gate_check.sv with the testbench");
-    else if (gate_tally.misses != 0)
-      fail($sformatf("clock gates held %0d rising edges of clk_acq with scan_mode 1", gate_tally.misses));
-    else if (gate_tally.fewest < SCAN_EDGES - 1)
-      fail($sformatf("a clock gate saw %0d edges in scan mode, expected %0d", gate_tally.fewest, SCAN_EDGES - 1));
+    verdict = gate_verdict(gate_tally.gates, gate_tally.misses, gate_tally.fewest, SCAN_EDGES - 1);
+    if (verdict != "")
+      fail(verdict);
     else
       $display("%0s: %0d clock gates passed all %0d clk_acq edges in scan mode", test, gate_tally.gates,
                gate_tally.fewest);

@@ -10,5 +10,3 @@ rtl/trg_tile_scatter.sv
 rtl/trg_tile_qualify.sv
 rtl/trg_tile.sv
 tb/models/sg13g2_slgcp_1.v
-tb/trg_gate_check.sv
-tb/trg_tile_tb.sv
