@@ -39,8 +39,8 @@ SIGNOFF_ARGS ?=
 LEVELS      = trg_tile trg_top
 
 .PHONY: test ci model_test cases cases_check xcheck scan_mode function flow_all \
-        early layout_checks signoff release ci_layout ci_flow_trg_top \
-        $(foreach check,function early layout_checks release ci_checks,$(addprefix $(check)_,$(LEVELS)))
+        early layout_checks signoff release ci_layout ci_flow_trg_top ci_route_trg_top ci_checks_trg_tile \
+        $(foreach check,function early layout_checks release ci_own,$(addprefix $(check)_,$(LEVELS)))
 
 # Model unit tests, the committed cases, the four-state reset check, the
 # clock gates in scan mode
@@ -52,9 +52,13 @@ model_test:
 cases:
 	$(PYTHON) model/gen_cases.py > /dev/null
 
-# The committed cases must be exactly what the generator writes.
-cases_check: cases
-	git diff --exit-code --stat -- tests/cases
+# The committed cases must be exactly what the generator writes. They are
+# written to a folder of their own and compared, so that the benches can read
+# the committed ones meanwhile.
+cases_check:
+	@rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
+	diff -r --brief build/cases tests/cases
 
 xcheck:
 	$(SIM) -f tb/trg_top_rtl.f tb/trg_xcheck_tb.sv --top trg_xcheck_tb
@@ -106,22 +110,30 @@ $(addprefix layout_checks_,$(LEVELS)): layout_checks_%:
 	    --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
 	    --out $(SIGNOFF_OUT)/$*.layout -j $(SIGNOFF_J)
 
-# The landing check, as .ci/run calls it. The benches of both levels run
-# beside the layout flow. Each level's checks start as soon as its layout is
-# routed, so the tile's run beside the top's flow.
-ci: test
-	$(MAKE) --no-print-directory -j 3 function_trg_tile function_trg_top ci_layout
+# The landing check, as .ci/run calls it. The tests and the benches of both
+# levels run beside the layout flow. Each level's checks start as soon as the
+# layout that they read is written: the tile's beside the top's flow, the
+# top's early checks beside its clock tree and routing, and its own checks
+# beside its layout checks.
+ci:
+	$(MAKE) --no-print-directory -j 4 test function_trg_tile function_trg_top ci_layout
 
 ci_layout:
 	$(MAKE) --no-print-directory synth floorplan place cts route finish abstract LEVEL=trg_tile
 	$(MAKE) --no-print-directory -j 2 ci_checks_trg_tile ci_flow_trg_top
 
 ci_flow_trg_top:
-	$(MAKE) --no-print-directory synth floorplan place cts route eco finish LEVEL=trg_top
-	$(MAKE) --no-print-directory ci_checks_trg_top
+	$(MAKE) --no-print-directory synth floorplan place LEVEL=trg_top
+	$(MAKE) --no-print-directory -j 2 early_trg_top ci_route_trg_top
 
-$(addprefix ci_checks_,$(LEVELS)): ci_checks_%:
-	$(MAKE) --no-print-directory -j 2 early_$* layout_checks_$*
+ci_route_trg_top:
+	$(MAKE) --no-print-directory cts route eco finish LEVEL=trg_top
+	$(MAKE) --no-print-directory -j 2 layout_checks_trg_top ci_own_trg_top
+
+ci_checks_trg_tile:
+	$(MAKE) --no-print-directory -j 3 early_trg_tile layout_checks_trg_tile ci_own_trg_tile
+
+$(addprefix ci_own_,$(LEVELS)): ci_own_%:
 	$(MAKE) --no-print-directory check_floorplan LEVEL=$*
 	$(MAKE) --no-print-directory equiv LEVEL=$*
 	$(MAKE) --no-print-directory scan_sim LEVEL=$*
