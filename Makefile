@@ -57,7 +57,7 @@ cases:
 # the committed ones meanwhile.
 cases_check:
 	@rm -rf build/cases
-	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
+	$(PYTHON) model/gen_cases.py --out $(CURDIR)/build/cases > /dev/null
 	diff -r --brief build/cases tests/cases
 
 xcheck:
