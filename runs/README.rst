@@ -32,6 +32,8 @@ r12    trg_tile 6     sign-off     +0.076  0      +0.046     0             0    
 r12    trg_top  6     sign-off     +0.594  0      +0.064     2 edges       0     821,241        SIGNOFF PASS, 30 checks, release
 r13    trg_top  6     finish       +0.784  0      +0.096     2 edges       0     821,241        tile models within 10 ps of flat
 r14    both     6     RTL          n/a     n/a    n/a        n/a           n/a   n/a            scan mode tests; CI 22.3 min alone
+r15    trg_tile 6     sign-off     +0.076  0      +0.046     0             0     412,453        SIGNOFF PASS, 28 checks, release 1.1
+r15    trg_top  6     sign-off     +0.594  0      +0.064     2 edges       0     821,241        SIGNOFF PASS, 30 checks, signed off
 ====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
 
 The r06 rows give the sign-off command's own slack after its extraction.

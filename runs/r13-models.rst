@@ -76,14 +76,14 @@ a time (``tools/timing.tcl``), as the sign-off timer does. The same four
 paths were timed in the open timer as well, flat and on the views, at the
 slow corner:
 
-========================================= ========= ========= ========= =========
-Path through                              Flat hold View hold Flat setup View setup
-========================================= ========= ========= ========= =========
-``u_tile0/bcast_out_hop[1]``              3.4956    3.4953    2.0597    2.0580
-``u_tile0/bcast_out_cfg_data[0]``         3.6650    3.6744    2.0138    2.0045
-``u_tile0/bcast_out_timebase[2]``         3.8548    3.8567    1.3688    1.3636
-``u_tile2/bcast_out_cfg_data[0]``         3.6629    3.6724    2.0176    2.0083
-========================================= ========= ========= ========= =========
+================================= ========== ========== =========== ===========
+Path through                      Flat hold  View hold  Flat setup  View setup
+================================= ========== ========== =========== ===========
+``u_tile0/bcast_out_hop[1]``      3.4956     3.4953     2.0597      2.0580
+``u_tile0/bcast_out_cfg_data[0]`` 3.6650     3.6744     2.0138      2.0045
+``u_tile0/bcast_out_timebase[2]`` 3.8548     3.8567     1.3688      1.3636
+``u_tile2/bcast_out_cfg_data[0]`` 3.6629     3.6724     2.0176      2.0083
+================================= ========== ========== =========== ===========
 
 Slacks are in ns. With views written under the old method the timebase row
 read 3.8087 on the views, 46 ps pessimistic, since the writer had sped up a
