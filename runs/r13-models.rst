@@ -29,8 +29,9 @@ tile 1 and the clock pin of tile 0, in flat timing and on the views:
 
 The capturing side agrees within 1 ps, although it holds 2.27 ns of hold
 delay cells. The whole gap lies in tile 0's clock-to-output arc. The view
-gives 2.012 ns underated for the shortest path at the path's slew and load,
-and the tile timed alone gives 1.990 ns. Flat timing gave 1.900 ns underated.
+gives 2.012 ns, not derated, for the shortest path at the path's slew and
+load, and the tile timed alone gives 1.990 ns. Flat timing gave 1.900 ns
+before its derate.
 Stage by stage, one gate differs:
 
 .. code-block:: text
@@ -63,7 +64,7 @@ Form                                 Cell delays  Net delays  Library checks
 
 So the tile's form and the top's already covered the same delays. The tile's
 constraints now use the top's form, which left both layouts unchanged. The
-view holds its clock-to-output arcs underated, as a shortest and a longest
+view holds its clock-to-output arcs not derated, as a shortest and a longest
 group a pin, and its setup and hold arcs with the tile's derates applied, as
 the hold constraint above shows. The top derates the arcs once and leaves
 the checks, so no delay is derated twice.
