@@ -112,6 +112,11 @@ running, on commit ``df87139``:
    Elapsed (wall clock) time (h:mm:ss or m:ss): 22:16.95
    EXIT 0
 
+A second rehearsal alone, on commit ``986d563`` (release 1.1), passed in
+27 minutes 44 seconds. Its top layout finished at the same point (10
+minutes in), and the top's layout checks took 17.7 minutes instead of 13.6,
+so the time of those checks varies by some 4 minutes from run to run.
+
 The run before the change took 35.7 minutes, with a release run beside it.
 A first timing of the change, with a short sign-off run beside it, took
 30.1 minutes. The second rehearsal on the change first failed in the cases
