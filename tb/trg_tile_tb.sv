@@ -225,23 +225,12 @@ module trg_tile_tb;
     sent_cfg_valid = 1'b0;
     sent_cfg_addr  = '0;
     sent_cfg_data  = '0;
-    edge_count  = 0;
     reset_edges = 0;
-    released    = 1'b0;
     in_reset    = 1'b1;
     check_on    = 1'b0;
-    done        = 1'b0;
     errors      = 0;
-    compared    = 0;
-    window_events = 0;
-    deepest     = 0;
     replayed    = 1'b0;
-
-    // release after a rising edge, so that the driver sees it on the next fall
-    repeat (4) @(posedge clk_acq);
-    #1;
-    rst_acq_n = 1'b1;
-    released = 1'b1;
+    start_case();
 
     // A reset in mid-traffic, asserted after the monitor has taken the
     // outputs of the edge given. Edges go on counting through it.
@@ -260,20 +249,26 @@ module trg_tile_tb;
       scan_window();
 
       // the case again after a reset, from edge 0
-      rst_acq_n     = 1'b0;
-      released      = 1'b0;
-      replayed      = 1'b1;
-      edge_count    = 0;
-      compared      = 0;
-      window_events = 0;
-      deepest       = 0;
-      done          = 1'b0;
-      repeat (4) @(posedge clk_acq);
-      #1;
-      rst_acq_n = 1'b1;
-      released  = 1'b1;
+      rst_acq_n = 1'b0;
+      replayed  = 1'b1;
+      start_case();
     end
   end
+
+  // Counts from edge 0, then the release after a rising edge, so that the
+  // driver sees it on the next fall
+  task automatic start_case();
+    edge_count    = 0;
+    released      = 1'b0;
+    done          = 1'b0;
+    compared      = 0;
+    window_events = 0;
+    deepest       = 0;
+    repeat (4) @(posedge clk_acq);
+    #1;
+    rst_acq_n = 1'b1;
+    released  = 1'b1;
+  endtask
 
   // Edge 0 is the first rising edge with rst_acq_n high. Inputs change on
   // falling edges and outputs are checked there too.
@@ -346,6 +341,7 @@ module trg_tile_tb;
   always @(negedge clk_acq) begin
     int           edge_index;
     int           index;
+    logic [175:0] entry;
     logic [175:0] got;
     logic [175:0] want;
 
@@ -363,7 +359,8 @@ module trg_tile_tb;
 
       // north registers hold the bundle of the cycle that entered LATENCY - 1 edges ago
       index = edge_index - (LATENCY - 1);
-      if (index >= 0 && index < cycles && !expected[held_line(index, holds)][167]) begin
+      entry = (index >= 0 && index < cycles) ? expected[held_line(index, holds)] : '0;
+      if (index >= 0 && index < cycles && !entry[167]) begin
         got = '0;
         got[0]       = xing_valid;
         got[48:1]    = xing_cycle;
@@ -377,7 +374,7 @@ module trg_tile_tb;
         got[155:152] = qual_lane;
         got[160:156] = qual_frac;
         got[162:161] = qual_kind;
-        want = expected[held_line(index, holds)];
+        want = entry;
         want[48:1] = first_cycle + 48'(index);
         want[175:163] = '0;
         if (got !== want)
@@ -386,9 +383,8 @@ module trg_tile_tb;
         compared++;
         if (index >= int'(params[P_WINDOW_FIRST]) && index <= int'(params[P_WINDOW_LAST]) && want[0] && want[151])
           window_events++;
-        if (expected[held_line(index, holds)][166:163] != 0 && want[160:156] != 0 &&
-            int'(expected[held_line(index, holds)][166:163]) > deepest)
-          deepest = int'(expected[held_line(index, holds)][166:163]);
+        if (entry[166:163] != 0 && want[160:156] != 0 && int'(entry[166:163]) > deepest)
+          deepest = int'(entry[166:163]);
       end
 
       if (index >= cycles)

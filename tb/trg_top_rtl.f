@@ -1,19 +1,9 @@
 -DFUNCTIONAL
 rtl/trg_sync.sv
 rtl/trg_reset_sync.sv
-rtl/trg_clock_gate.sv
 rtl/trg_sram_sp64x64.sv
 rtl/trg_sram_tp256x32.sv
-rtl/trg_tile_delay.sv
-rtl/trg_tile_divstep.sv
-rtl/trg_tile_scan.sv
-rtl/trg_tile_bcast.sv
-rtl/trg_tile_compare.sv
-rtl/trg_tile_select.sv
-rtl/trg_tile_interp.sv
-rtl/trg_tile_scatter.sv
-rtl/trg_tile_qualify.sv
-rtl/trg_tile.sv
+-f tb/trg_tile_rtl.f
 rtl/trg_merge_transport.sv
 rtl/trg_merge_lane.sv
 rtl/trg_merge_scan.sv
@@ -27,7 +17,6 @@ rtl/trg_control.sv
 rtl/trg_feeder.sv
 rtl/trg_log.sv
 rtl/trg_top.sv
-tb/models/sg13g2_slgcp_1.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
