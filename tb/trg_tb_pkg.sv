@@ -1,5 +1,5 @@
 // ============================================================================
-// trg_tb_pkg.sv : helpers shared by the testbenches
+// trg_tb_pkg.sv : functions shared by the testbenches
 // ============================================================================
 
 package trg_tb_pkg;
