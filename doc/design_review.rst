@@ -23,7 +23,8 @@ The findings are listed below. Rows 1 to 14 are faults in the plan. Rows 15
 to 18 were found in the design after it and are fixed in the interface
 specification. Rows 19 to 25 come from the review of the target-cycle command
 scheme, and row 26 came up while the clock budgets were derived for the block
-specification. Severity is high (H) or medium (M), as judged when each fault
+specification. Rows 27 to 30 come from the review of the memory test of
+release 1.2 (block specification, section 12). Severity is high (H) or medium (M), as judged when each fault
 was found. Where a fault needs a change to the interface specification, the
 fix says so and stays open. The tests and runs named in the last column
 exist and pass on the frozen RTL and the routed layouts (runs r02 to r06),
@@ -225,4 +226,39 @@ was corrected for them (run r11), and pass on the RTL as it stands.
 |     | with the pin at 2.4 ns, 5.3 ns from the      |      |                                      |                                        |
 |     | root, over 2.7 ns and 5.1 ns.                |      |                                      |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
-
+| 27  | BIST_EN changed while the memories ran. The  | H    | One quiet cycle on each side of      | test=mbist (SRAM models that fail an   |
+|     | feeders read or write in every cycle, and    |      | every BIST_EN change, with the BIST  | operation next to a BIST_EN change,    |
+|     | the first w0 followed the rise of BIST_EN by |      | and the functional memory enables at | and a test on good memories that       |
+|     | one cycle, against the macros' rule of no    |      | 0 (one gate in each wrapper), and a  | passes)                                |
+|     | operation in the cycle before or after a     |      | maximum delay of one period on the   |                                        |
+|     | change. The write of word 0 could be lost,   |      | BIST_EN paths, with its reason.      |                                        |
+|     | so a good macro failed, and the same at the  |      |                                      |                                        |
+|     | end on all 16 feeder macros. Timing analysis |      |                                      |                                        |
+|     | cannot see it, because BIST_EN has no timing |      |                                      |                                        |
+|     | arc.                                         |      |                                      |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 28  | The read-port pass could not find port B     | H    | Port A writes every word with its    | test=mbist (an aliasing fault on port  |
+|     | address faults. With B_ADDR[3] of a log      |      | own address (four times in 32 bits), | B of each log macro sets exactly its   |
+|     | macro stuck at 0, a read of word 0x08        |      | and the pass reads those words and   | fail bit)                              |
+|     | returns word 0x00. Both backgrounds give the |      | then their inverse through port B.   |                                        |
+|     | two words the same value, so the fail bit    |      |                                      |                                        |
+|     | stays 0.                                     |      |                                      |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 29  | A deskew increase after the test delivered   | M    | The valid register file is written   | test=mbist_reset (a test followed at   |
+|     | test data as valid samples. The test ends at |      | with 0 in every cycle of the test,   | once by deskew increases on every      |
+|     | E with deskew 100 and software writes 127,   |      | so every overwritten word is not     | channel, then a sustained workload)    |
+|     | which takes effect about E + 50. From E + L  |      | valid, and no blanking counter is    |                                        |
+|     | + 100 to E + L + 126 the feeder delivers     |      | needed.                              |                                        |
+|     | cycles E - 27 to E - 1, which hold the last  |      |                                      |                                        |
+|     | pattern of the test with their valid bits    |      |                                      |                                        |
+|     | still 1, so false crossings follow.          |      |                                      |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 30  | A reset of clk_reg alone stalled the test    | M    | rst_reg_n sets a flag in clk_acq at  | test=mbist_reset (rst_reg_n held and   |
+|     | and the trigger. With the pass running,      |      | once, released through a             | pulsed at each hand-over phase and in  |
+|     | rst_reg_n held low cleared only the clk_acq  |      | synchronizer, and the log engine     | mid-pass, with an access in the first  |
+|     | copy of the acknowledge, which was already   |      | aborts on it while it waits for or   | cycle after each reset)                |
+|     | 0, so the test stayed running and no trigger |      | runs a pass. The clk_reg side takes  |                                        |
+|     | could be issued until rst_acq_n. A pulse     |      | no request after its reset until it  |                                        |
+|     | restarted the pass from word 0 and ended the |      | has seen the request withdrawn.      |                                        |
+|     | test as done.                                |      |                                      |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+

@@ -294,6 +294,10 @@ unrelated samples and no sample is delivered twice. The samples of a word made
 not valid are of no consequence. After reset the feeders deliver D_K = 0 and no
 valid word until the word sampled at edge 0 arrives.
 
+A memory test (section 11) that begins on cycle c makes the word of every
+cycle from c on not valid if it was sampled at an edge before c + 1,410, in
+every feeder. The blanking count R is not changed by the test.
+
 Through the blanked cycles the channel keeps its state S from the old
 alignment, and that held S takes part in the pattern (section 8.1). Software
 that raises a deskew therefore sets ``STOP`` in the ``APPLY`` and arms the
@@ -384,6 +388,10 @@ Address  Name          Access Domain Fields
 0x0008   PATTERN_MAX   shadow acq    [31:0] maximum pattern-true duration
 0x0009   LOG_COUNT     RO     acq    [8:0] records in the log, 0 to 256
 0x000A   LOG_CLEAR     WO     acq    any write empties the log; reads 0
+0x000B   MBIST_CTRL    WO     acq    [15:0] target T (bit 0 ignored),
+                                     [16] START; reads 0 (section 11)
+0x000C   MBIST_STATUS  RO     acq    [0] running, [1] done, [2] aborted,
+                                     [21:4] fail bits (section 11)
 +0x0     THRESHOLD     shadow acq    [7:0] lower, [15:8] upper, signed
 +0x1     QUALIFY       shadow acq    [0] positive runt, [1] negative runt,
                                      [2] positive width, [3] negative width
@@ -427,6 +435,8 @@ made in the first ``clk_reg`` cycle after the reset ends and is served normally.
 Each domain sees the other's reset through a reset synchronizer in its own
 clock followed by a two-stage synchronizer, and uses it only as a synchronous
 clear of its side of the handshake.
+What a reset of each domain does during a memory test is given in section
+11.5.
 
 The testbench of ``trg_top`` runs each of these cases as listed below.
 
@@ -575,3 +585,174 @@ access in flight, for 64 ``clk_acq`` edges in the tile and 48 ``clk_reg``
 edges at the top. A checker in every clock gate cell requires its gated
 clock to rise at each of those edges. Both domains are then reset and the
 case runs again with every output checked.
+
+11 Memory test
+==============
+
+The block tests its 18 SRAMs with a built-in self-test (MBIST), started and
+read over the register port in functional mode. Each macro is tested through
+its own BIST pins, by March C- with a solid and a checkerboard background,
+and the two log macros also through port B with address words. Every section
+above holds with no test running.
+
+11.1 Start and status
+---------------------
+
+A write to ``MBIST_CTRL`` with ``START`` set requests a test. It is accepted
+only when no test runs, ``STATUS.armed`` is 0 and ``STATUS.pending`` is 0, as
+seen when the write reaches ``clk_acq``. Otherwise it is ignored and nothing
+changes. A write with ``START`` clear does nothing.
+
+When a start is accepted, ``MBIST_STATUS`` becomes running with every other
+bit 0, and the log is emptied as by ``LOG_CLEAR``. The test begins on the
+first cycle c that lies at least 32 cycles after the write reaches
+``clk_acq`` with c mod 2^16 = T, where bit 0 of T is taken as 0. The host
+chooses T as for ``CMD`` (section 7.2), and c is always even. The test ends
+with ``done`` or ``aborted`` set and ``running`` clear.
+
+``MBIST_STATUS`` is listed below. It is 0 after a reset of ``clk_acq`` and
+holds its value after a test until the next accepted start or a reset of
+``clk_acq``.
+
+========= ======== ================================================================
+Bits      Field    Meaning
+========= ======== ================================================================
+[0]       running  1 from the accepted start until the test ends
+[1]       done     the test ran to its end
+[2]       aborted  the test was ended by a reset of ``clk_reg`` (section 11.5)
+[19:4]    fail     bit 4 + 4K + M: macro M of feeder K failed
+[20]      fail     the log macro of the low record words failed
+[21]      fail     the log macro of the high record words failed
+========= ======== ================================================================
+
+Feeder K's macro M holds lanes 8(M mod 2) to 8(M mod 2) + 7 of the older word
+of each stored pair for M = 0 and 1, and of the newer word for M = 2 and 3. A
+fail bit is set when any read of its macro returns a value other than the one
+expected, and stays set until the next accepted start. The fail bits can be
+read while the test runs and show what has been found so far. A test that
+ends with ``done`` and every fail bit 0 reads 0x00000002.
+
+11.2 Sequence and duration
+--------------------------
+
+Every macro gets March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0;
+r0), first on the solid background (0 is all zeros) and then on the
+checkerboard (bit j of 0 is the parity of j plus bit 0 of the address).
+Writing 1 writes the inverse of 0. A read is followed by a cycle without a
+read, so the final r0 of each background takes two cycles a word.
+
+The steps and their lengths are listed below, with c as edge 0.
+
+====================================== ======== ====================================
+Step                                   Clock    Edges or length
+====================================== ======== ====================================
+Feeder macros, all 16 in step          clk_acq  c to c + 1,411
+Log macros, port A, March C-           clk_acq  c to c + 5,633
+Log macros, port A, address words      clk_acq  c + 5,634 to c + 5,889
+Log macros, port B, first pass         clk_reg  262 edges after the hand-over
+Log macros, port A, inverse words      clk_acq  256 edges
+Log macros, port B, second pass        clk_reg  262 edges after the hand-over
+Port A close                           clk_acq  2 edges
+====================================== ======== ====================================
+
+The address word of address a is a repeated four times (a, a, a, a in bytes
+3 to 0), and the inverse word is its complement. Each pass reads all 256
+words of both log macros through port B in ascending order, one a
+``clk_reg`` cycle, and compares them with the words that port A wrote. The
+passes are handed over between the clocks by a four-phase handshake with
+two-stage synchronizers. With the clocks at 150 MHz and 50 MHz a test takes
+about 7,800 ``clk_acq`` cycles (52 us) from c.
+
+11.3 Effect on the data path
+----------------------------
+
+The test overwrites every SRAM word. From cycle c on, the word of any cycle
+is not valid if it was sampled at an edge before c + 1,410 (section 6). The
+words of cycles c to c + 1,409 + L + D_K are therefore not valid, and each
+delay line then refills. The blanking count, the deskew and the alignment are
+kept.
+
+No trigger is issued while a test runs, because a start is accepted only
+while the engine is disarmed with no command pending, and ``CMD`` writes are
+ignored until the test ends. The log is empty at the end of the test, and
+``trig_valid`` stays 0 until an ``ARM`` written after the end takes effect.
+
+11.4 Requests during a test
+---------------------------
+
+The outcome of every register request made while a test runs, from the
+accepted start until the end, is listed below.
+
+========================================== ======================================================
+Request                                    Outcome
+========================================== ======================================================
+``MBIST_CTRL`` with ``START``              ignored
+``CMD`` (``APPLY``, ``ARM``, ``STOP`` or   ignored, and no command is waiting or in flight
+a cancel)
+Shadow writes, ``DESKEW`` included         written to the shadow and read back as usual, applied
+                                           by the first ``APPLY`` after the test
+``LOG_CLEAR``                              no effect
+``LOG`` reads                              0, without enabling port B
+``LOG_COUNT``                              0
+``STATUS``                                 armed 0, pending 0, log full 0
+``MBIST_STATUS``                           running, with the fail bits found so far
+``ID``, ``TIMEBASE_LO``, ``TIMEBASE_HI``   as usual
+========================================== ======================================================
+
+A write to ``MBIST_CTRL``, accepted or not, sets the register port's copy of
+the record count to 0 in the same way as ``LOG_CLEAR`` (section 8.5). ``LOG``
+reads then return 0 until a later ``clk_acq`` access brings the count back.
+
+11.5 Resets during a test
+-------------------------
+
+A reset of ``clk_acq`` ends the test at once, at any point. Every BIST enable
+falls with the reset, port B's as well, and ``MBIST_STATUS`` reads 0 once the
+domain runs again. The words that the test was writing are left undefined,
+which has no effect, because the reset clears every valid bit and the log.
+
+A reset of ``clk_reg`` alone, held or pulsed at any point from the accepted
+start to the end, makes the test end as aborted. The feeder macros and the
+port A March C- are not affected and run to their end. If the reset comes
+before the first hand-over, the test ends with ``aborted`` when the address
+words are written. If it comes during a hand-over or a pass, port B's BIST
+enable falls with the reset, the ``clk_acq`` side withdraws its request
+within a few cycles, closes port A and ends the test with ``aborted``. The
+fail bits keep what was found. The ``clk_reg`` side starts no pass after a
+reset until it has seen the request withdrawn, so a pass never starts again
+by itself. The effect on the data path (section 11.3) is the same as for a
+test that ends with ``done``.
+
+11.6 Pins and modes
+-------------------
+
+The macros forbid any operation in the cycle before and the cycle after a
+change of a port's BIST enable. Each change therefore has one cycle on each
+side in which neither the BIST nor the functional memory enable of that port
+is asserted. A reset that drops a BIST enable at once is the only exception.
+
+With ``scan_mode`` at 1 every BIST enable is 0, so the macros keep their
+functional pins in shift and capture.
+
+11.7 Test runs
+--------------
+
+The testbench of ``trg_top`` checks the memory test with SRAM models that
+take injected faults and fail on any operation next to a change of a BIST
+enable. The cases and their runs are listed below.
+
+========================================================= ================
+Case                                                      Bench run
+========================================================= ================
+A test on good memories, status and empty log             test=mbist
+Each fault in each macro type, every fail bit set once    test=mbist
+A start while armed, pending or running                   test=mbist
+Each register request of section 11.4 during a test       test=mbist
+``rst_acq_n`` alone in each step of the test              test=mbist_reset
+``rst_reg_n`` held and pulsed at each hand-over phase     test=mbist_reset
+and in mid-pass
+Access in the first cycle after each reset ends           test=mbist_reset
+A test followed at once by deskew increases on every      test=mbist_reset
+channel, then a sustained workload
+Every BIST enable 0 while ``scan_mode`` is 1              test=scan_mode
+========================================================= ================

@@ -55,6 +55,12 @@ trg_log             top   256 records of 64 bits in two two-port SRAMs          
 trg_regs            top   register port, handshake to clk_acq, register           3,000
                           file, log count copy
 trg_control         top   timebase, command scheduler, broadcast source           1,200
+trg_mbist_feeder    top   March C- on one feeder's four macros, compare     450 each
+  (4)
+trg_mbist_log       top   March C- and address words on the log macros'             250
+                          port A
+trg_mbist_pass      top   read pass of the log macros' port B (clk_reg)             150
+trg_regs_mbist      top   memory test start, status and reset flag                  100
 =================== ===== ================================================= ===========
 
 The tile's units come to about 19,000 cells. With about 3,000 scan flip-flops
@@ -175,8 +181,9 @@ RM_IHPSG13_2P_256x32_c2_bm_bist  2     702.83 x 136.97 0.0963    event log, port
                                                                  on clk_reg
 ================================ ===== =============== ========= ==========================
 
-BIST inputs are tied inactive, the bit masks are all ones, and A_DLY and B_DLY
-are tied to 1.
+The bit masks are all ones, and A_DLY and B_DLY are tied to 1. Each macro's
+BIST pins are driven by the memory test of section 12, and each wrapper gates
+the functional memory enable for the test's quiet cycles.
 
 5.1 Feeder
 ----------
@@ -275,6 +282,15 @@ clk_acq reset                     acq to reg reset synchronizer and two-stage sy
 clk_reg reset                     reg to acq reset synchronizer and two-stage synchronizer,
                                              synchronous clear of the clk_acq side
 log records                       acq to reg two-port macro, read only below the count copy
+memory test pass request          acq to reg two-stage synchronizer
+memory test pass acknowledge      reg to acq two-stage synchronizer
+memory test pass fail bits        reg to acq held while the acknowledge is up, copied in
+                                             clk_acq where the synchronized acknowledge
+                                             is seen
+clk_reg reset flag (memory test)  reg to acq the clk_reg reset view above, sampled by the
+                                             log engine as an abort
+memory test words on the log      acq to reg two-port macro, port B read only while the
+                                             clk_acq side waits for the pass
 ================================= ========== ==============================================
 
 The register file lives in ``clk_acq`` and sends each write on the
@@ -656,7 +672,14 @@ with its reason, are these:
 
 - The feeder's SRAM read data has a multicycle path of 2 for setup and 1 for
   hold, from the macro clock to the capture register, because that register is
-  enabled only on the second edge after the read (section 5.1).
+  enabled only on the second edge after the read (section 5.1). The memory
+  test's reads of the feeder macros use the same register, and its reads of
+  the log macros' port A have a capture register of the same kind, with the
+  same exception. The RTL assertion covers both.
+- The BIST enable pins have no timing arc in the macros' Liberty, so their
+  paths are bounded by a maximum delay of one period of the port's clock. The
+  quiet cycle on each side of a change (section 12.2) leaves that period for
+  the enable to settle before the first operation.
 - Paths between ``clk_acq`` and ``clk_reg`` are bounded by a maximum delay of
   one ``clk_acq`` period (6.666 ns), counted without clock latency, and are not
   cut. The held address, data and read data are stable for at least two edges
@@ -693,15 +716,160 @@ Each tile has two chains, entering on its west edge and leaving on its east
 edge. The clock gates are sg13g2_slgcp_1 with their test enable on
 ``scan_mode``, so they stay open in both shift and capture. In scan mode the
 reset synchronizers pass their reset ports through, and the shift constraints
-hold both reset ports inactive. The SRAMs are not on the chains, and their BIST
-ports are tied inactive.
+hold both reset ports inactive. The SRAMs are not on the chains. Their BIST
+enables are held at 0 while ``scan_mode`` is 1, and they are tested by the
+memory test of section 12.
 
 The top-level testbench prints ``FIGURE channel_samples_per_cycle``,
 ``FIGURE interpolated_per_threshold_cycle`` and
 ``FIGURE trigger_latency_cycles`` from its sustained workload run
 (``test=workload``).
 
-12 RTL freeze
+12 Memory test
+==============
+
+Release 1.2 adds a memory built-in self-test (MBIST) of the 18 SRAMs. A chip
+cannot add test logic inside a hardened partition, so the test is part of the
+top. It runs in functional mode, is started and read over the register port,
+and adds no port, clock or mode. The tile is unchanged. Its registers and what
+is seen at the ports are defined in the interface specification (section 11).
+
+12.1 Engines
+------------
+
+Every macro is tested through its own BIST pins. The macro selects them while
+its BIST enable is 1, so no functional path gains a multiplexer. Each BIST
+clock pin is driven by the same early clock tap as the port's functional clock
+pin, so the input hold budget of section 5.3 holds for the BIST inputs too.
+The BIST data input is the background or its inverse by bit parity, and the
+bit mask selects every bit. Every BIST enable is gated with ``scan_mode``.
+
+The engines are listed below.
+
+=================== ======== ================================= ========================= ============
+Engine              Clock    Memories and result               Placement                 Length
+=================== ======== ================================= ========================= ============
+trg_mbist_feeder    clk_acq  the four macros of one feeder in  the feeder's logic strip  1,412 cycles
+(one per feeder)             step, 4 fail bits
+trg_mbist_log       clk_acq  both log macros through port A,   beside the log macros     about 6,150
+                             then the address words, 2 fail                              cycles
+                             bits
+trg_mbist_pass      clk_reg  both log macros through port B,   beside the log macros     2 x 262
+                             read only, fail bits to the log                             cycles
+                             engine
+trg_regs_mbist      clk_acq  start, status, reset flag         register block
+=================== ======== ================================= ========================= ============
+
+Each port of a log macro is tested on its own functional clock, so no data
+path crosses between the clocks inside the test. A read through port B cannot
+find a fault in port B's address decoder on a background, because many words
+hold the same value. Port A therefore writes every word with its own address
+after the March, the pass reads all 256 words through port B against those
+values, port A writes the inverse, and the pass reads again.
+
+12.2 Pace and quiet cycles
+--------------------------
+
+The test keeps the rhythm of the feeder: one operation a cycle, the read
+enable low on write cycles, and at most one read every second cycle. Read data
+of a ``clk_acq`` port is captured on the second edge after the read, by the
+feeder's capture register or the log engine's own, under the multicycle path
+of section 10, and compared one stage later. Port B reads once a ``clk_reg``
+cycle, captures on the next edge and compares one stage later. A sticky fail
+bit is kept for each macro.
+
+The macros forbid any operation in the cycle before and the cycle after their
+BIST enable changes. So every change has one quiet cycle on each side, in
+which the engine holds the BIST memory enable at 0 and forces the functional
+memory enable to 0 through one gate in the wrapper. The feeder's edges are
+below, with the test's first cycle c (always even) as edge c.
+
+=========================== ============ ====================================
+Edges                       BIST enable  Operation
+=========================== ============ ====================================
+up to c - 1                 0            functional
+c                           0            none (functional enable forced 0)
+c + 1                       1            none
+c + 2 to c + 1,409          1            March C-, solid then checkerboard
+c + 1,410                   1            none
+c + 1,411                   0            none (functional enable forced 0)
+c + 1,412 on                0            functional, starting with a write
+=========================== ============ ====================================
+
+The valid register file is written with 0 at every edge from c to c + 1,411,
+since the test overwrites every word whose valid bit it holds. The first
+functional write, at edge c + 1,412, stores the words sampled at edges
+c + 1,410 and c + 1,411. The words already read for cycles from c on are made
+not valid at the output. After the test each delay line delivers words that
+are not valid until it has refilled, whatever deskew is applied then, and no
+blanking count is needed.
+
+The log engine opens port A in the same way at edges c and c + 1, runs March
+C- from c + 2 to c + 5,633 and writes the address words from c + 5,634 to
+c + 5,889. It keeps port A's BIST enable at 1 through both passes and the
+inverse words, and closes the port with one quiet edge at 1 and one at 0. The
+pass opens and closes port B with the same quiet edges in ``clk_reg``, and
+forces port B's functional memory enable to 0 from its first quiet edge to
+its last.
+
+12.3 Control and hand-over
+--------------------------
+
+``trg_regs_mbist`` takes ``MBIST_CTRL`` from the register file. An accepted
+start waits, like a command, for the timebase to reach T - 32, and a start
+strobe then reaches the five engines at a fixed lead before edge c. While a
+start waits or a test runs, the register file drops ``CMD`` writes. The status
+collects the engines' fail bits and ends the test when the log engine
+finishes, since the feeder engines end well before it.
+
+The hand-over to the pass is a four-phase handshake. The log engine raises a
+request, the ``clk_reg`` side sees it through a two-stage synchronizer and runs
+the pass, and then raises its acknowledge with the pass's two fail bits held
+stable. The log engine sees the acknowledge through a two-stage synchronizer,
+takes the fail bits and lowers the request, and the ``clk_reg`` side lowers
+the acknowledge. The pass side is cleared by its own reset and by the
+``clk_acq`` reset view that already clears the register port's acknowledge,
+so a reset of either domain drops port B's BIST enable at once. After a reset
+the pass side takes no request until it has seen the request low, so a pass
+never starts again by itself.
+
+A reset of ``clk_reg`` alone is seen in ``clk_acq`` through the existing
+reset synchronizer and two-stage synchronizer (section 6), whose output is 0
+from the moment ``rst_reg_n`` falls until two ``clk_acq`` edges after it rises,
+so a pulse of any length is seen. The log engine keeps a sticky abort from it
+while a start waits or a test runs. It aborts at once while it waits for or
+runs a pass, and at the first hand-over if the abort came earlier.
+
+Each engine's registers are clock gated while it is idle, with the gate's test
+enable on ``scan_mode``. Every new flip-flop is a scan flip-flop on a chain of
+its own clock: the ``clk_acq`` engines on chains 0 to 2, the pass on chain 3.
+
+12.4 Duration and size
+----------------------
+
+With the clocks at 150 MHz and 50 MHz the test takes about 7,800 ``clk_acq``
+cycles (52 us) from c: 1,412 for the feeders, which run beside the log
+engine, 6,148 for port A and two hand-overs of about 270 ``clk_reg`` cycles
+each. The estimate is 2,300 cells: 450 for each feeder engine, mostly the
+256-bit compare, 250 for the log engine, 150 for the pass and 100 in the
+register block. At the top's placed factor of 1.35 this adds about 0.045 mm2,
+and the core grows by about 0.07 mm2 to stay at 62%, which keeps the L under
+7 mm2 and the bounding box within the top's limit.
+
+12.5 Coverage
+-------------
+
+March C- with these backgrounds detects stuck-at, transition and address
+decoder faults and coupling faults between words, through each macro's port
+A, and the checkerboard covers coupling between adjacent bits of one word.
+The address words find faults in the log macros' port B decoders and read
+paths. The wires from the feeder and log registers to the macros' functional
+input pins are covered by neither scan nor the test, because the macro selects
+its BIST pins in test and is a black box to scan. Neither are the A_DLY and
+B_DLY ties, the functional clock and enable gates of the wrappers, nor the
+log macros' port B write path, which the design never uses.
+
+13 RTL freeze
 =============
 
 The RTL was first frozen at commit ``b9812e2`` with N = 8, and again at commit
