@@ -51,19 +51,20 @@ foreach pin $tile_pins x $tile_xs index {0 1 2 3} {
 
 # Each feeder's SRAMs hang on a buffer of their own at the middle of the
 # stack, and the log's write ports on one between them. Where the buffers
-# take their clock is settled once the register tree stands.
+# take their clock is settled once the register tree stands. A port's BIST
+# clock shares its tap, so the BIST inputs get the same hold budget.
 set sram_buffers {}
 set index 0
 foreach tile $tiles {
     set srams [feeder_srams $tile $feeder_master]
-    set pins [lmap sram $srams {get_pins [$sram getName]/A_CLK}]
+    set pins [concat {*}[lmap sram $srams {get_pins [$sram getName]/A*CLK}]]
     set x [expr {([bbox_um [lindex $srams 0] xMin] + [bbox_um [lindex $srams 0] xMax]) / 2.0}]
     set y [expr {([bbox_um [lindex $srams 0] yMin] + [bbox_um [lindex $srams end] yMax]) / 2.0}]
     lappend sram_buffers [clock_buffer $clock_tap_cell {} $pins [list $x $y] clk_acq_feeder$index]
     incr index
 }
 set srams [sort_by_name [instances_of $log_master]]
-set pins [lmap sram $srams {get_pins [$sram getName]/A_CLK}]
+set pins [concat {*}[lmap sram $srams {get_pins [$sram getName]/A*CLK}]]
 set x [expr {[bbox_um [lindex $srams 0] xMax] + $log_gap / 2.0}]
 set y [bbox_um [lindex $srams 0] yMax]
 lappend sram_buffers [clock_buffer $clock_tap_cell {} $pins [list $x $y] clk_acq_log]
