@@ -11,7 +11,9 @@ module trg_feeder (
   input  logic         apply,
   input  logic [6:0]   apply_deskew,
   output logic [127:0] word_data,
-  output logic         word_valid
+  output logic         word_valid,
+  input  logic         mbist_start,
+  output logic [3:0]   mbist_fail
 );
 
   // --------------------------------------------------------------------------
@@ -127,30 +129,55 @@ module trg_feeder (
 
   logic [127:0] lo_read_data;
   logic [127:0] hi_read_data;
+  logic         test_blank;
+  logic         test_quiet;
+  logic         bist_enable;
+  logic         bist_memory_enable;
+  logic         bist_write;
+  logic         bist_read;
+  logic [5:0]   bist_addr;
+  logic [63:0]  bist_data;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     trg_sram_sp64x64 u_lo_sram (
-      .clk    (clk_acq),
-      .enable (1'b1),
-      .write  (!odd_edge),
-      .read   (odd_edge),
-      .addr   (lo_address),
-      .wdata  (held_data[64 * bank +: 64]),
-      .rdata  (lo_read_data[64 * bank +: 64])
+      .clk                (clk_acq),
+      .scan_mode          (scan_mode),
+      .enable             (1'b1),
+      .write              (!odd_edge),
+      .read               (odd_edge),
+      .addr               (lo_address),
+      .wdata              (held_data[64 * bank +: 64]),
+      .rdata              (lo_read_data[64 * bank +: 64]),
+      .quiet              (test_quiet),
+      .bist_enable        (bist_enable),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write),
+      .bist_read          (bist_read),
+      .bist_addr          (bist_addr),
+      .bist_wdata         (bist_data)
     );
 
     trg_sram_sp64x64 u_hi_sram (
-      .clk    (clk_acq),
-      .enable (1'b1),
-      .write  (!odd_edge),
-      .read   (odd_edge),
-      .addr   (hi_address),
-      .wdata  (sample_data[64 * bank +: 64]),
-      .rdata  (hi_read_data[64 * bank +: 64])
+      .clk                (clk_acq),
+      .scan_mode          (scan_mode),
+      .enable             (1'b1),
+      .write              (!odd_edge),
+      .read               (odd_edge),
+      .addr               (hi_address),
+      .wdata              (sample_data[64 * bank +: 64]),
+      .rdata              (hi_read_data[64 * bank +: 64]),
+      .quiet              (test_quiet),
+      .bist_enable        (bist_enable),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write),
+      .bist_read          (bist_read),
+      .bist_addr          (bist_addr),
+      .bist_wdata         (bist_data)
     );
   end
 
-  // valid bits beside the SRAMs, read like them
+  // Valid bits beside the SRAMs, read like them. The memory test overwrites
+  // every word, so its quiet span writes and reads them as 0.
   logic [1:0] valid_file [0:63];
   logic       lo_read_valid;
   logic       hi_read_valid;
@@ -163,10 +190,10 @@ module trg_feeder (
       lo_read_valid <= 1'b0;
       hi_read_valid <= 1'b0;
     end else if (odd_edge) begin
-      lo_read_valid <= valid_file[lo_address][0];
-      hi_read_valid <= valid_file[hi_address][1];
+      lo_read_valid <= valid_file[lo_address][0] && !test_quiet;
+      hi_read_valid <= valid_file[hi_address][1] && !test_quiet;
     end else begin
-      valid_file[write_address] <= {sample_valid, held_valid};
+      valid_file[write_address] <= {sample_valid, held_valid} & {2{!test_quiet}};
     end
   end
 
@@ -174,6 +201,7 @@ module trg_feeder (
   // Read capture
   // --------------------------------------------------------------------------
 
+  logic         macro_read;
   logic         read_one_before;
   logic         read_two_before;
   logic         capture_clk;
@@ -183,12 +211,16 @@ module trg_feeder (
   logic [127:0] late_hi;
   logic         late_valid;
 
+  // functional reads stop through the memory test, whose reads fall on even
+  // edges
+  assign macro_read = (odd_edge && !test_quiet) || bist_read;
+
   always_ff @(posedge clk_acq or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       read_one_before <= 1'b0;
       read_two_before <= 1'b0;
     end else begin
-      read_one_before <= odd_edge;
+      read_one_before <= macro_read;
       read_two_before <= read_one_before;
     end
   end
@@ -222,9 +254,31 @@ module trg_feeder (
   // multicycle check: a capture follows a read by two edges, none between
   always_ff @(posedge clk_acq) begin
     if (rst_acq_n && read_two_before) begin
-      capture_after_read: assert (!read_one_before && odd_edge);
+      capture_after_read: assert (!read_one_before && (odd_edge || bist_enable));
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Memory test
+  // --------------------------------------------------------------------------
+
+  trg_mbist_feeder u_mbist (
+    .clk_acq            (clk_acq),
+    .rst_acq_n          (rst_acq_n),
+    .scan_mode          (scan_mode),
+    .start              (mbist_start),
+    .pair_lo            (pair_lo),
+    .pair_hi            (pair_hi),
+    .blank              (test_blank),
+    .quiet              (test_quiet),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_addr          (bist_addr),
+    .bist_data          (bist_data),
+    .fail               (mbist_fail)
+  );
 
   // --------------------------------------------------------------------------
   // Output select and seam blanking
@@ -277,10 +331,13 @@ module trg_feeder (
   logic         live;
   logic [127:0] chosen_data;
 
+  // A memory test from cycle c blanks cycles c to c + 1,416, whose words were
+  // all sampled before edge c + 1,410. Later words come through the valid
+  // bits, which the test has cleared.
   assign chosen_valid = (select_lo && pair_valid[0])
                       | (select_hi && pair_valid[1])
                       | (select_late && late_valid);
-  assign live         = chosen_valid && blank_count == 7'd0;
+  assign live         = chosen_valid && blank_count == 7'd0 && !test_blank;
 
   assign chosen_data = ({128{select_lo}} & pair_lo)
                      | ({128{select_hi}} & pair_hi)

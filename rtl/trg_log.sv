@@ -17,9 +17,16 @@ module trg_log (
   output logic [8:0]  count,
   output logic        full,
   input  logic        clk_reg,
+  input  logic        pass_reset_n,
   input  logic [1:0]  read_enable,
   input  logic [7:0]  read_index,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  input  logic        mbist_start,
+  input  logic        mbist_running,
+  input  logic        reg_running,
+  output logic [1:0]  mbist_fail,
+  output logic        mbist_finished,
+  output logic        mbist_aborted
 );
 
   // --------------------------------------------------------------------------
@@ -82,26 +89,113 @@ module trg_log (
   // Record memory
   // --------------------------------------------------------------------------
 
+  logic        write_quiet;
+  logic        write_bist_enable;
+  logic        write_bist_memory_enable;
+  logic        write_bist_write;
+  logic        write_bist_read;
+  logic [7:0]  write_bist_addr;
+  logic [31:0] write_bist_data;
+  logic [31:0] low_bist_rdata;
+  logic [31:0] high_bist_rdata;
+  logic        read_quiet;
+  logic        read_bist_enable;
+  logic        read_bist_read;
+  logic [7:0]  read_bist_addr;
+
   trg_sram_tp256x32 u_low_sram (
-    .write_clk    (clk_acq),
-    .write_enable (write_valid),
-    .write_addr   (write_index),
-    .write_data   (write_record[31:0]),
-    .read_clk     (clk_reg),
-    .read_enable  (read_enable[0]),
-    .read_addr    (read_index),
-    .read_data    (read_data[31:0])
+    .scan_mode                (scan_mode),
+    .write_clk                (clk_acq),
+    .write_enable             (write_valid),
+    .write_addr               (write_index),
+    .write_data               (write_record[31:0]),
+    .write_quiet              (write_quiet),
+    .write_bist_enable        (write_bist_enable),
+    .write_bist_memory_enable (write_bist_memory_enable),
+    .write_bist_write         (write_bist_write),
+    .write_bist_read          (write_bist_read),
+    .write_bist_addr          (write_bist_addr),
+    .write_bist_data          (write_bist_data),
+    .write_bist_rdata         (low_bist_rdata),
+    .read_clk                 (clk_reg),
+    .read_enable              (read_enable[0]),
+    .read_addr                (read_index),
+    .read_data                (read_data[31:0]),
+    .read_quiet               (read_quiet),
+    .read_bist_enable         (read_bist_enable),
+    .read_bist_read           (read_bist_read),
+    .read_bist_addr           (read_bist_addr)
   );
 
   trg_sram_tp256x32 u_high_sram (
-    .write_clk    (clk_acq),
-    .write_enable (write_valid),
-    .write_addr   (write_index),
-    .write_data   ({2'b00, write_record[61:32]}),
-    .read_clk     (clk_reg),
-    .read_enable  (read_enable[1]),
-    .read_addr    (read_index),
-    .read_data    (read_data[63:32])
+    .scan_mode                (scan_mode),
+    .write_clk                (clk_acq),
+    .write_enable             (write_valid),
+    .write_addr               (write_index),
+    .write_data               ({2'b00, write_record[61:32]}),
+    .write_quiet              (write_quiet),
+    .write_bist_enable        (write_bist_enable),
+    .write_bist_memory_enable (write_bist_memory_enable),
+    .write_bist_write         (write_bist_write),
+    .write_bist_read          (write_bist_read),
+    .write_bist_addr          (write_bist_addr),
+    .write_bist_data          (write_bist_data),
+    .write_bist_rdata         (high_bist_rdata),
+    .read_clk                 (clk_reg),
+    .read_enable              (read_enable[1]),
+    .read_addr                (read_index),
+    .read_data                (read_data[63:32]),
+    .read_quiet               (read_quiet),
+    .read_bist_enable         (read_bist_enable),
+    .read_bist_read           (read_bist_read),
+    .read_bist_addr           (read_bist_addr)
+  );
+
+  // --------------------------------------------------------------------------
+  // Memory test
+  // --------------------------------------------------------------------------
+
+  logic       pass_request;
+  logic       pass_acknowledge;
+  logic [1:0] pass_fail;
+
+  trg_mbist_log u_mbist (
+    .clk_acq            (clk_acq),
+    .rst_acq_n          (rst_acq_n),
+    .scan_mode          (scan_mode),
+    .start              (mbist_start),
+    .running            (mbist_running),
+    .reg_running        (reg_running),
+    .quiet              (write_quiet),
+    .bist_enable        (write_bist_enable),
+    .bist_memory_enable (write_bist_memory_enable),
+    .bist_write         (write_bist_write),
+    .bist_read          (write_bist_read),
+    .bist_addr          (write_bist_addr),
+    .bist_data          (write_bist_data),
+    .low_read_data      (low_bist_rdata),
+    .high_read_data     (high_bist_rdata),
+    .pass_request       (pass_request),
+    .pass_acknowledge   (pass_acknowledge),
+    .pass_fail          (pass_fail),
+    .fail               (mbist_fail),
+    .finished           (mbist_finished),
+    .aborted            (mbist_aborted)
+  );
+
+  trg_mbist_pass u_pass (
+    .clk_reg        (clk_reg),
+    .rst_reg_n      (pass_reset_n),
+    .scan_mode      (scan_mode),
+    .request        (pass_request),
+    .acknowledge    (pass_acknowledge),
+    .fail           (pass_fail),
+    .quiet          (read_quiet),
+    .bist_enable    (read_bist_enable),
+    .bist_read      (read_bist_read),
+    .bist_addr      (read_bist_addr),
+    .low_read_data  (read_data[31:0]),
+    .high_read_data (read_data[63:32])
   );
 
 endmodule

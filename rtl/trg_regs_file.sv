@@ -16,6 +16,8 @@ module trg_regs_file (
   output logic [8:0]      access_count,
   input  logic            armed,
   input  logic            pending,
+  input  logic            arm_mark,
+  input  logic            trigger,
   input  logic [31:0]     timebase_low,
   input  logic [15:0]     timebase_high,
   input  logic [8:0]      log_count,
@@ -27,7 +29,14 @@ module trg_regs_file (
   output logic            cfg_write,
   output logic [7:0]      cfg_addr,
   output logic [31:0]     cfg_data,
-  output logic [3:0][6:0] deskew_shadow
+  output logic [3:0][6:0] deskew_shadow,
+  output logic            reg_running,
+  input  logic [15:0]     mbist_feeder_fail,
+  input  logic [1:0]      mbist_log_fail,
+  input  logic            mbist_finished,
+  input  logic            mbist_aborted,
+  output logic            mbist_start,
+  output logic            mbist_running
 );
 
   // --------------------------------------------------------------------------
@@ -35,7 +44,6 @@ module trg_regs_file (
   // --------------------------------------------------------------------------
 
   logic reg_released;
-  logic reg_running;
   logic request_seen;
 
   trg_reset_sync u_reg_reset_view (
@@ -121,13 +129,45 @@ module trg_regs_file (
   assign is_common_shadow = copy_addr[7:4] == 4'h0 && copy_addr[3:0] >= 4'h5 && copy_addr[3:0] <= 4'h8;
   assign is_channel       = copy_addr[7:4] >= 4'h1 && copy_addr[7:4] <= 4'h4 && copy_addr[3:0] <= 4'h6;
 
+  logic mbist_accept;
+
+  // CMD writes are dropped while a memory test waits or runs. An accepted
+  // start empties the log as LOG_CLEAR does.
   assign cfg_write     = write_strobe && (is_common_shadow || is_channel);
   assign cfg_addr      = copy_addr;
   assign cfg_data      = copy_wdata;
-  assign cmd_write     = write_strobe && copy_addr == 8'h02;
+  assign cmd_write     = write_strobe && copy_addr == 8'h02 && !mbist_running;
   assign cmd_data      = copy_wdata[18:0];
-  assign log_clear     = write_strobe && copy_addr == 8'h0A;
+  assign log_clear     = (write_strobe && copy_addr == 8'h0A) || mbist_accept;
   assign timebase_read = read_strobe && copy_addr == 8'h03;
+
+  // --------------------------------------------------------------------------
+  // Memory test
+  // --------------------------------------------------------------------------
+
+  logic [31:0] mbist_status;
+
+  trg_regs_mbist u_mbist (
+    .clk_acq      (clk_acq),
+    .rst_acq_n    (rst_acq_n),
+    .scan_mode    (scan_mode),
+    .write        (write_strobe && copy_addr == 8'h0B),
+    .write_start  (copy_wdata[16]),
+    .write_target (copy_wdata[15:1]),
+    .armed        (armed),
+    .pending      (pending),
+    .arm_mark     (arm_mark),
+    .trigger      (trigger),
+    .timebase     (timebase_low[15:0]),
+    .feeder_fail  (mbist_feeder_fail),
+    .log_fail     (mbist_log_fail),
+    .log_finished (mbist_finished),
+    .log_aborted  (mbist_aborted),
+    .accept       (mbist_accept),
+    .running      (mbist_running),
+    .start        (mbist_start),
+    .status       (mbist_status)
+  );
 
   // --------------------------------------------------------------------------
   // Common shadow registers
@@ -220,6 +260,7 @@ module trg_regs_file (
       4'h7:    common_value = pattern_min;
       4'h8:    common_value = pattern_max;
       4'h9:    common_value = {23'd0, log_count};
+      4'hC:    common_value = mbist_status;
       default: common_value = '0;
     endcase
   end

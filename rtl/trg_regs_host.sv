@@ -22,7 +22,8 @@ module trg_regs_host (
   input  logic [8:0]  access_count,
   output logic [1:0]  log_read_enable,
   output logic [7:0]  log_read_index,
-  input  logic [63:0] log_read_data
+  input  logic [63:0] log_read_data,
+  output logic        ack_reset_n
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4257_5447;
@@ -33,7 +34,6 @@ module trg_regs_host (
 
   logic acq_released;
   logic acq_running;
-  logic ack_reset_n;
   logic ack_seen;
   logic ack_copy;
   logic ack_valid;
@@ -57,7 +57,7 @@ module trg_regs_host (
   // the synchronizer when clk_acq enters reset is then never taken, even
   // while the running view still lags. The request stays raised, and the
   // access is carried out again on the reset state once clk_acq leaves
-  // reset.
+  // reset. The memory test's pass is cleared by the same reset.
   trg_reset_sync u_ack_reset (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n & rst_acq_pin_n),
@@ -122,14 +122,14 @@ module trg_regs_host (
   logic is_common;
   logic is_channel;
   logic is_acq;
-  logic is_log_clear;
+  logic is_count_clear;
 
-  assign is_id        = host_addr == 16'h0000;
-  assign is_log       = host_addr[15:9] == 7'b0001_000;
-  assign is_common    = host_addr[15:4] == 12'h000 && host_addr[3:0] != 4'h0 && host_addr[3:0] <= 4'hA;
-  assign is_channel   = host_addr[15:8] == 8'h00 && host_addr[7:4] >= 4'h1 && host_addr[7:4] <= 4'h4 && host_addr[3:0] <= 4'h6;
-  assign is_acq       = is_common || is_channel;
-  assign is_log_clear = host_addr == 16'h000A && host_we;
+  assign is_id          = host_addr == 16'h0000;
+  assign is_log         = host_addr[15:9] == 7'b0001_000;
+  assign is_common      = host_addr[15:4] == 12'h000 && host_addr[3:0] != 4'h0 && host_addr[3:0] <= 4'hC;
+  assign is_channel     = host_addr[15:8] == 8'h00 && host_addr[7:4] >= 4'h1 && host_addr[7:4] <= 4'h4 && host_addr[3:0] <= 4'h6;
+  assign is_acq         = is_common || is_channel;
+  assign is_count_clear = (host_addr == 16'h000A || host_addr == 16'h000B) && host_we;
 
   // --------------------------------------------------------------------------
   // Transfer sequence
@@ -207,16 +207,16 @@ module trg_regs_host (
   // --------------------------------------------------------------------------
 
   // The copy may lag the record count but never leads it. The count that
-  // a LOG_CLEAR access brings back was sampled at the edge that clears it,
-  // so that access leaves the copy at 0.
+  // a LOG_CLEAR or MBIST_CTRL access brings back was sampled at the edge
+  // that may clear it, so that access leaves the copy at 0.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       count_copy <= '0;
     end else if (!acq_running) begin
       count_copy <= '0;
     end else if (complete_acq) begin
-      count_copy <= is_log_clear ? '0 : access_count;
-    end else if (launch && is_log_clear) begin
+      count_copy <= is_count_clear ? '0 : access_count;
+    end else if (launch && is_count_clear) begin
       count_copy <= '0;
     end
   end

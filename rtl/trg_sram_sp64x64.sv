@@ -4,18 +4,33 @@
 
 module trg_sram_sp64x64 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
   input  logic [5:0]  addr,
   input  logic [63:0] wdata,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  input  logic        quiet,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [5:0]  bist_addr,
+  input  logic [63:0] bist_wdata
 );
 
-  // BIST port held inactive, full write mask, A_DLY tied high
+  // the memory test's quiet edges hold the functional enable off
+  logic memory_enable;
+  logic test_enable;
+
+  assign memory_enable = enable && !quiet;
+  assign test_enable   = bist_enable && !scan_mode;
+
+  // full write masks, A_DLY tied high
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (memory_enable),
     .A_WEN       (write),
     .A_REN       (read),
     .A_ADDR      (addr),
@@ -23,14 +38,14 @@ module trg_sram_sp64x64 (
     .A_DLY       (1'b1),
     .A_DOUT      (rdata),
     .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (6'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (test_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_BM   ({64{1'b1}})
   );
 
 endmodule

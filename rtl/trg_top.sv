@@ -78,6 +78,16 @@ module trg_top (
   logic [1:0]      log_read_enable;
   logic [7:0]      log_read_index;
   logic [63:0]     log_read_data;
+  logic            reg_running;
+  logic            pass_reset_n;
+
+  // memory test
+  logic            mbist_start;
+  logic            mbist_running;
+  logic [3:0][3:0] mbist_feeder_fail;
+  logic [1:0]      mbist_log_fail;
+  logic            mbist_finished;
+  logic            mbist_aborted;
 
   // broadcast into tile k, index 0 from the control
   logic [3:0][47:0] bcast_timebase;
@@ -113,36 +123,46 @@ module trg_top (
   );
 
   trg_regs u_regs (
-    .clk_reg         (clk_reg),
-    .rst_reg_n       (reg_reset_n),
-    .rst_reg_pin_n   (rst_reg_n),
-    .clk_acq         (clk_acq),
-    .rst_acq_n       (acq_reset_n),
-    .rst_acq_pin_n   (rst_acq_n),
-    .scan_mode       (scan_mode),
-    .reg_req         (reg_req),
-    .reg_we          (reg_we),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata),
-    .log_read_enable (log_read_enable),
-    .log_read_index  (log_read_index),
-    .log_read_data   (log_read_data),
-    .armed           (armed),
-    .pending         (pending),
-    .timebase_low    (timebase[31:0]),
-    .timebase_high   (timebase_high),
-    .log_count       (log_count),
-    .log_full        (log_full),
-    .timebase_read   (timebase_read),
-    .cmd_write       (cmd_write),
-    .cmd_data        (cmd_data),
-    .log_clear       (log_clear),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
-    .deskew_shadow   (deskew_shadow)
+    .clk_reg           (clk_reg),
+    .rst_reg_n         (reg_reset_n),
+    .rst_reg_pin_n     (rst_reg_n),
+    .clk_acq           (clk_acq),
+    .rst_acq_n         (acq_reset_n),
+    .rst_acq_pin_n     (rst_acq_n),
+    .scan_mode         (scan_mode),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .log_read_enable   (log_read_enable),
+    .log_read_index    (log_read_index),
+    .log_read_data     (log_read_data),
+    .armed             (armed),
+    .pending           (pending),
+    .arm_mark          (bcast_cmd[0][1]),
+    .trigger           (trig_valid),
+    .timebase_low      (timebase[31:0]),
+    .timebase_high     (timebase_high),
+    .log_count         (log_count),
+    .log_full          (log_full),
+    .timebase_read     (timebase_read),
+    .cmd_write         (cmd_write),
+    .cmd_data          (cmd_data),
+    .log_clear         (log_clear),
+    .cfg_write         (cfg_write),
+    .cfg_addr          (cfg_addr),
+    .cfg_data          (cfg_data),
+    .deskew_shadow     (deskew_shadow),
+    .reg_running       (reg_running),
+    .pass_reset_n      (pass_reset_n),
+    .mbist_feeder_fail (mbist_feeder_fail),
+    .mbist_log_fail    (mbist_log_fail),
+    .mbist_finished    (mbist_finished),
+    .mbist_aborted     (mbist_aborted),
+    .mbist_start       (mbist_start),
+    .mbist_running     (mbist_running)
   );
 
   // --------------------------------------------------------------------------
@@ -161,7 +181,9 @@ module trg_top (
     .apply        (feeder_apply),
     .apply_deskew (feeder_deskew[0]),
     .word_data    (feed_data[0]),
-    .word_valid   (feed_valid[0])
+    .word_valid   (feed_valid[0]),
+    .mbist_start  (mbist_start),
+    .mbist_fail   (mbist_feeder_fail[0])
   );
 
   trg_feeder u_feeder1 (
@@ -173,7 +195,9 @@ module trg_top (
     .apply        (feeder_apply),
     .apply_deskew (feeder_deskew[1]),
     .word_data    (feed_data[1]),
-    .word_valid   (feed_valid[1])
+    .word_valid   (feed_valid[1]),
+    .mbist_start  (mbist_start),
+    .mbist_fail   (mbist_feeder_fail[1])
   );
 
   trg_feeder u_feeder2 (
@@ -185,7 +209,9 @@ module trg_top (
     .apply        (feeder_apply),
     .apply_deskew (feeder_deskew[2]),
     .word_data    (feed_data[2]),
-    .word_valid   (feed_valid[2])
+    .word_valid   (feed_valid[2]),
+    .mbist_start  (mbist_start),
+    .mbist_fail   (mbist_feeder_fail[2])
   );
 
   trg_feeder u_feeder3 (
@@ -197,7 +223,9 @@ module trg_top (
     .apply        (feeder_apply),
     .apply_deskew (feeder_deskew[3]),
     .word_data    (feed_data[3]),
-    .word_valid   (feed_valid[3])
+    .word_valid   (feed_valid[3]),
+    .mbist_start  (mbist_start),
+    .mbist_fail   (mbist_feeder_fail[3])
   );
 
   // --------------------------------------------------------------------------
@@ -398,23 +426,30 @@ module trg_top (
   );
 
   trg_log u_log (
-    .clk_acq      (clk_acq),
-    .rst_acq_n    (acq_reset_n),
-    .scan_mode    (scan_mode),
-    .trig_valid   (trig_valid),
-    .trig_cycle   (trig_cycle),
-    .trig_lane    (trig_lane),
-    .trig_frac    (trig_frac),
-    .trig_kind    (trig_kind),
-    .trig_channel (trig_channel),
-    .trig_overrun (trig_overrun),
-    .clear        (log_clear),
-    .count        (log_count),
-    .full         (log_full),
-    .clk_reg      (clk_reg),
-    .read_enable  (log_read_enable),
-    .read_index   (log_read_index),
-    .read_data    (log_read_data)
+    .clk_acq        (clk_acq),
+    .rst_acq_n      (acq_reset_n),
+    .scan_mode      (scan_mode),
+    .trig_valid     (trig_valid),
+    .trig_cycle     (trig_cycle),
+    .trig_lane      (trig_lane),
+    .trig_frac      (trig_frac),
+    .trig_kind      (trig_kind),
+    .trig_channel   (trig_channel),
+    .trig_overrun   (trig_overrun),
+    .clear          (log_clear),
+    .count          (log_count),
+    .full           (log_full),
+    .clk_reg        (clk_reg),
+    .pass_reset_n   (pass_reset_n),
+    .read_enable    (log_read_enable),
+    .read_index     (log_read_index),
+    .read_data      (log_read_data),
+    .mbist_start    (mbist_start),
+    .mbist_running  (mbist_running),
+    .reg_running    (reg_running),
+    .mbist_fail     (mbist_log_fail),
+    .mbist_finished (mbist_finished),
+    .mbist_aborted  (mbist_aborted)
   );
 
 endmodule

@@ -9,6 +9,10 @@ rtl/trg_merge_lane.sv
 rtl/trg_merge_scan.sv
 rtl/trg_merge_config.sv
 rtl/trg_merge.sv
+rtl/trg_mbist_feeder.sv
+rtl/trg_mbist_log.sv
+rtl/trg_mbist_pass.sv
+rtl/trg_regs_mbist.sv
 rtl/trg_regs_channel.sv
 rtl/trg_regs_file.sv
 rtl/trg_regs_host.sv
