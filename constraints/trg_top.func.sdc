@@ -119,15 +119,37 @@ set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_acq] -to [get_cl
 set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_reg]
 
 # -----------------------------------------------------------------------------
-# Feeder SRAM read data
+# SRAM port A read data
 # -----------------------------------------------------------------------------
 
 # The deskew SRAMs give read data 5.2 to 5.5 ns after A_CLK at the slow corner.
 # trg_feeder reads on odd cycles and captures A_DOUT on the second edge after
 # the read, into a register enabled only on that edge; the RTL assertion
 # capture_after_read in trg_feeder holds the two-cycle path in every bench run.
+# The memory test reads the log SRAMs' port A into a register of the same kind
+# in trg_mbist_log, under an assertion of the same name.
 set feeder_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist"]
 set feeder_clock [get_pins -of_objects $feeder_srams -filter "lib_pin_name == A_CLK"]
 set feeder_data  [get_pins -of_objects $feeder_srams -filter "direction == output"]
 set_multicycle_path -setup 2 -from $feeder_clock -through $feeder_data
 set_multicycle_path -hold  1 -from $feeder_clock -through $feeder_data
+
+set log_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"]
+set log_clock [get_pins -of_objects $log_srams -filter "lib_pin_name == A_CLK"]
+set log_data  [get_pins -of_objects $log_srams -filter "lib_pin_name =~ A_DOUT*"]
+set_multicycle_path -setup 2 -from $log_clock -through $log_data
+set_multicycle_path -hold  1 -from $log_clock -through $log_data
+
+# -----------------------------------------------------------------------------
+# SRAM BIST enables
+# -----------------------------------------------------------------------------
+
+# BIST_EN has no timing arc in the macros' Liberty. The memory test keeps a
+# quiet cycle on each side of a change, which leaves one period of the port's
+# clock for the enable to settle.
+set feeder_bist [get_pins -of_objects $feeder_srams -filter "lib_pin_name == A_BIST_EN"]
+set log_bist_a  [get_pins -of_objects $log_srams -filter "lib_pin_name == A_BIST_EN"]
+set log_bist_b  [get_pins -of_objects $log_srams -filter "lib_pin_name == B_BIST_EN"]
+set_max_delay 6.666 -to $feeder_bist
+set_max_delay 6.666 -to $log_bist_a
+set_max_delay 20.0  -to $log_bist_b

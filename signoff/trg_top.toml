@@ -136,6 +136,16 @@ from   = ["u_regs.u_host.host_addr", "u_regs.u_host.host_we", "u_regs.u_host.hos
 reason = "held from before the request or acknowledge rises until it falls, and copied on the synchronized edge"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_log*pass_request", "u_log*u_pass.acknowledge"]
+reason = "request and acknowledge levels of the memory test's four-phase hand-over to the port B pass"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_log*u_pass.fail"]
+reason = "pass fail bits, held from before the acknowledge rises until the request falls, and taken on the synchronized acknowledge"
+
+[[crossing]]
 scheme = "static"
 from   = ["scan_in"]
 modes  = ["func"]
