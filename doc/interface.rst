@@ -599,9 +599,13 @@ above holds with no test running.
 ---------------------
 
 A write to ``MBIST_CTRL`` with ``START`` set requests a test. It is accepted
-only when no test runs, ``STATUS.armed`` is 0 and ``STATUS.pending`` is 0, as
-seen when the write reaches ``clk_acq``. Otherwise it is ignored and nothing
-changes. A write with ``START`` clear does nothing.
+only when no test runs, ``STATUS.armed`` is 0, ``STATUS.pending`` is 0, and
+no ``ARM`` has reached its cycle and no trigger has been issued in the 32
+cycles before, as seen when the write reaches ``clk_acq``. Otherwise it is
+ignored and nothing changes. A write with ``START`` clear does nothing. The
+32 cycles cover the time that an ``ARM`` takes to reach the merge, which sets
+``STATUS.armed`` about 20 cycles after ``pending`` falls, and the time that a
+trigger takes to reach the log.
 
 When a start is accepted, ``MBIST_STATUS`` becomes running with every other
 bit 0, and the log is emptied as by ``LOG_CLEAR``. The test begins on the
