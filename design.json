@@ -31,6 +31,7 @@
   "bench": {
     "top": "trg_tb",
     "files": [
+      "tb/trg_sram_pkg.sv",
       "tb/trg_tb_pkg.sv",
       "tb/trg_tb.sv"
     ],
@@ -41,17 +42,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=overrun",
-      "+test=runt_width",
+      "+test=runt_width+config_flight",
       "+test=pattern",
       "+test=gaps",
       "+test=deskew",
-      "+test=config_flight",
       "+test=log",
       "+test=arm",
       "+test=reset_acq",
       "+test=reset_reg",
-      "+test=random"
+      "+test=overrun+random",
+      "+test=mbist",
+      "+test=mbist_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,8 +40,29 @@ OP_REG_RESET = 7
 OP_ACQ_RESET = 8
 OP_LOG_LIVE = 9
 OP_MARGIN = 10
+OP_FAULT = 11
+OP_MBIST_START = 12
+OP_MBIST_END = 13
+OP_EVENT = 14
+OP_REG_PULSE = 15
+OP_MBIST_SEEN = 16
 
 WRITE_DEADLINE = 1
+READ_NO_PORT_B = 1
+END_COMPLETE = 1
+FAULTS_CLEAR = 0xFFFF
+
+# Events of OP_EVENT, seen through the SRAM models: BIST operations of
+# feeder 0's macro 0, port A writes and port B reads of the low log macro,
+# and closes of its port B, each counted from the start of the test.
+# EVENT_RESUME lands a number of clk_acq edges before port A goes on after
+# a hand-over (the first inverse word, or the close of port A), as far after
+# the close of port B as in the last whole test.
+EVENT_FEEDER_OPS = 1
+EVENT_PORT_A_WRITES = 2
+EVENT_PORT_B_READS = 3
+EVENT_PORT_B_CLOSES = 4
+EVENT_RESUME = 5
 
 ACQ_RESET_WAITING = 1
 ACQ_RESET_DURING = 2
@@ -64,6 +85,9 @@ PATTERN_MIN = 0x0007
 PATTERN_MAX = 0x0008
 LOG_COUNT = 0x0009
 LOG_CLEAR = 0x000A
+MBIST_CTRL = 0x000B
+MBIST_STATUS = 0x000C
+LOG = 0x1000
 ID_VALUE = 0x42575447
 
 THRESHOLD = 0x0
@@ -100,6 +124,14 @@ COMMAND_SLACK = 24
 # the commit lead of a command
 COMMAND_MARGIN = 256
 COMMIT_LEAD = 32
+
+# End of a memory test in clk_acq cycles from its first cycle, as the first
+# MBIST_STATUS poll that finds it ended. Port A takes 6,148 cycles and each
+# pass 262 clk_reg cycles (interface specification, section 11.2), which
+# gives 7,720 at the least. The upper bound allows the four synchronizer
+# crossings of each hand-over and the polls.
+MBIST_END_EARLIEST = 7700
+MBIST_END_LATEST = 7950
 
 # =============================================================================
 # Crossings
@@ -502,6 +534,10 @@ class Script:
         self.last_command = -10 ** 6
         self.quiet_after = 0
         self.commands = []
+        self.tests = []
+        self.ends = {}
+        self.faults = []
+        self.test_window = None
 
     def _op(self, code, wait=0, addr=0, data=0, expect=0, aux=0, flags=0, cost=ACQ_ACCESS, latest=0):
         start = max(self.time, wait)
@@ -529,9 +565,9 @@ class Script:
         self.shadow[addr] = data
         return self._op(OP_WRITE, cycle - 1, addr, data, latest=cycle + 2)
 
-    def read(self, addr, expect, mask=0xFFFFFFFF, wait=0):
+    def read(self, addr, expect, mask=0xFFFFFFFF, wait=0, flags=0):
         cost = REG_ACCESS if addr >= 0x1000 or addr == ID else ACQ_ACCESS
-        return self._op(OP_READ, wait, addr, expect=expect, aux=mask, cost=cost)
+        return self._op(OP_READ, wait, addr, expect=expect, aux=mask, cost=cost, flags=flags)
 
     def timebase(self, wait=0):
         return self._op(OP_TIMEBASE, wait, cost=2 * ACQ_ACCESS)
@@ -572,7 +608,92 @@ class Script:
         """A CMD write whose effect the caller gives the model. With a
         deadline the bench fails the write unless it is acknowledged by that
         cycle, and so has reached clk_acq before it."""
-        return self._op(OP_WRITE, wait, CMD, value, aux=deadline, flags=WRITE_DEADLINE if deadline else 0)
+        start = self._op(OP_WRITE, wait, CMD, value, aux=deadline, flags=WRITE_DEADLINE if deadline else 0)
+        self._outside_tests(start, start + ACQ_ACCESS)
+        return start
+
+    # -------------------------------------------------------------------------
+    # Memory test
+    # -------------------------------------------------------------------------
+
+    def _outside_tests(self, start, cycle):
+        """A command write must reach clk_acq clear of every memory test, from
+        its start request to the latest end."""
+        if self.test_window is not None and start + ACQ_ACCESS >= self.test_window[0] and \
+                start <= self.test_window[1]:
+            raise ValueError(f"command at {cycle} written during a memory test")
+
+    def ignored_command(self, target, apply=False, arm=False, stop=False, wait=0):
+        """A CMD write during a memory test, which the block ignores."""
+        value = (target & 0xFFFF) | int(apply) << 16 | int(arm) << 17 | int(stop) << 18
+        start = self._op(OP_WRITE, wait, CMD, value)
+        test = self.tests[-1]
+        if self.test_window is None or start < self.test_window[0] + ACQ_ACCESS or \
+                start + ACQ_ACCESS > test.first + MBIST_END_EARLIEST - ACQ_ACCESS:
+            raise ValueError(f"ignored command at {start} outside the memory test")
+        return start
+
+    def mbist_start(self, cycle, odd=False, early=0):
+        """An accepted MBIST_CTRL start of a test from cycle, written early
+        cycles sooner than a command would be. The write comes after the
+        last command has taken effect, with the engine disarmed, which the
+        case must see to. Bit 0 of the target may be set, which the block
+        ignores."""
+        if cycle % 2:
+            raise ValueError("a memory test begins on an even cycle")
+        wait = max(self.time, self.last_command + SETTLE,
+                   cycle - COMMAND_LEAD - COMMAND_SLACK - ACQ_ACCESS - early)
+        value = model.MBIST_START | (cycle & 0xFFFF) | int(odd)
+        start = self._op(OP_MBIST_START, wait, MBIST_CTRL, value, aux=cycle)
+        if start > cycle - COMMAND_LEAD - COMMAND_SLACK:
+            raise ValueError(f"memory test at {cycle} cannot be started in time")
+        test = model.MemoryTest(reached=start, first=cycle, faults=list(self.faults))
+        if model.mbist_first_cycle(start + ACQ_ACCESS, value) != cycle:
+            raise ValueError(f"memory test at {cycle} would begin at another cycle")
+        self.tests.append(test)
+        self.test_window = (start, cycle + MBIST_END_LATEST)
+        return test
+
+    def mbist_write(self, value, wait=0):
+        """An MBIST_CTRL write that starts no test."""
+        return self._op(OP_WRITE, wait, MBIST_CTRL, value)
+
+    def mbist_end(self, status, earliest=None, latest=None, complete=False):
+        """Polls MBIST_STATUS until the test has ended, between the cycles
+        given, and compares the final status. A whole test also has its
+        operations and edges checked."""
+        test = self.tests[-1]
+        earliest = test.first + MBIST_END_EARLIEST if earliest is None else earliest
+        latest = test.first + MBIST_END_LATEST if latest is None else latest
+        self._op(OP_MBIST_END, earliest - 3 * ACQ_ACCESS, MBIST_STATUS, earliest, status, latest,
+                 flags=END_COMPLETE if complete else 0, cost=0)
+        self.time = max(self.time, latest + ACQ_ACCESS)
+        self.test_window = (self.test_window[0], latest)
+        self.ends[test.first] = latest
+
+    def fault(self, macro, kind, address, other):
+        self.faults.append(model.Fault(macro, kind, address, other))
+        self._op(OP_FAULT, 0, macro, kind, address, other, cost=0)
+
+    def faults_clear(self):
+        self.faults = []
+        self._op(OP_FAULT, 0, FAULTS_CLEAR, cost=0)
+
+    def event(self, kind, count, extra=0, estimate=0):
+        """Waits for an event of the test, whose cycle is estimated."""
+        self._op(OP_EVENT, 0, kind, count, extra, cost=0)
+        self.time = max(self.time, estimate)
+
+    def reg_pulse(self, length, expect):
+        """rst_reg_n now, for length clk_reg cycles or as a pulse of 2 ns
+        when length is 0, then MBIST_STATUS in the first clk_reg cycle after.
+        It reads the status expected at the end, or running with no more
+        fail bits."""
+        self._op(OP_REG_PULSE, 0, MBIST_STATUS, length, expect, cost=3 * length + ACQ_ACCESS)
+
+    def mbist_seen(self, mask):
+        """Every fail bit of the mask must have been seen set in the run."""
+        self._op(OP_MBIST_SEEN, 0, data=mask, cost=0)
 
     def margin_command(self, cycle, apply=False, arm=False, stop=False, config=None):
         """A command written at once after a TIMEBASE_LO read that returns
@@ -586,6 +707,7 @@ class Script:
             raise ValueError(f"command at {cycle} cannot be issued at the margin")
         value = (cycle & 0xFFFF) | int(apply) << 16 | int(arm) << 17 | int(stop) << 18
         self._op(OP_MARGIN, start, CMD, value, aux=cycle, cost=cycle - COMMAND_MARGIN + 2 * ACQ_ACCESS - start)
+        self._outside_tests(start, cycle)
         self.last_command = cycle
         self.quiet_after = cycle + SETTLE
         self.commands.append(Command(cycle, apply=apply, arm=arm, stop=stop,
@@ -620,8 +742,9 @@ class Script:
         if cycle - (1 << 16) >= self.time:
             raise ValueError("an earlier cycle matches the command's 16-bit target")
         value = (cycle & 0xFFFF) | int(apply) << 16 | int(arm) << 17 | int(stop) << 18
-        self._op(OP_WRITE, max(self.last_command + settle, cycle - COMMAND_LEAD - COMMAND_SLACK - ACQ_ACCESS),
-                 CMD, value, aux=cycle - COMMAND_LEAD)
+        start = self._op(OP_WRITE, max(self.last_command + settle, cycle - COMMAND_LEAD - COMMAND_SLACK - ACQ_ACCESS),
+                         CMD, value, aux=cycle - COMMAND_LEAD)
+        self._outside_tests(start, cycle)
         self.last_command = cycle
         self.quiet_after = cycle + SETTLE
         self.commands.append(Command(cycle, apply=apply, arm=arm, stop=stop,
@@ -689,7 +812,8 @@ class TopCase:
             # words that are not valid.
             segment.cycles = max(segment.edges, segment.script.time + tail)
             segment.result = model.simulate([stream.words() for stream in segment.streams],
-                                            segment.script.commands, self.n, segment.cycles)
+                                            segment.script.commands, self.n, segment.cycles,
+                                            tests=segment.script.tests)
             for trigger in segment.result.triggers:
                 if trigger.cycle + 24 > segment.edges:
                     raise ValueError(f"{self.name}: trigger at {trigger.cycle} too close to the end")
@@ -703,7 +827,8 @@ def preview(segment, n, cycles):
     streams = [copy.deepcopy(stream) for stream in segment.streams]
     for stream in streams:
         stream.pad(cycles)
-    return model.simulate([stream.words() for stream in streams], segment.script.commands, n, cycles).triggers
+    return model.simulate([stream.words() for stream in streams], segment.script.commands, n, cycles,
+                          tests=segment.script.tests).triggers
 
 
 def preview_armed(case, cycle):
@@ -712,7 +837,7 @@ def preview_armed(case, cycle):
     segment = case.segment
     commands = [command for command in segment.script.commands if command.cycle < cycle]
     return model.simulate([stream.words() for stream in segment.streams], commands + [Command(cycle, arm=True)],
-                          case.n, cycle + 100).triggers
+                          case.n, cycle + 100, tests=segment.script.tests).triggers
 
 
 def expect_trigger(case, cycle, channel=None, kind=None, lane=None, frac=None, segment=0):
@@ -2585,6 +2710,403 @@ def build_reset_reg(n):
 
 
 # -----------------------------------------------------------------------------
+# memory test
+# -----------------------------------------------------------------------------
+
+# Cycles from a start request to the test's first cycle, which leave room
+# for the requests made while the start waits
+MBIST_LEAD = 500
+
+# Port A writes of a log macro after the March C- on both backgrounds, the
+# address words and the inverse words (interface specification, section 11.2)
+MARCH_WRITES = 2560
+ADDRESS_WRITES = 2816
+INVERSE_WRITES = 3072
+
+# Faults of each test of test=mbist as (macro, kind, word, bit or word
+# reached). Every fault kind is placed in each macro type, and every macro
+# is faulty at least once. The port B aliases come alone in the log.
+FAULT_PLAN = (
+    ((0, model.FAULT_STUCK_0, 5, 3), (1, model.FAULT_STUCK_1, 17, 60), (2, model.FAULT_NO_RISE, 33, 0),
+     (3, model.FAULT_NO_FALL, 62, 63), (4, model.FAULT_ALIAS_A, 9, 40), (5, model.FAULT_COUPLING, 21, 10),
+     (16, model.FAULT_STUCK_0, 200, 31), (17, model.FAULT_STUCK_1, 3, 0)),
+    ((6, model.FAULT_STUCK_0, 0, 0), (7, model.FAULT_STUCK_1, 63, 63), (8, model.FAULT_NO_RISE, 12, 45),
+     (9, model.FAULT_NO_FALL, 50, 7), (10, model.FAULT_ALIAS_A, 40, 9), (11, model.FAULT_COUPLING, 63, 62),
+     (16, model.FAULT_NO_RISE, 128, 15), (17, model.FAULT_NO_FALL, 255, 16)),
+    ((12, model.FAULT_STUCK_1, 31, 31), (13, model.FAULT_ALIAS_A, 0, 63), (14, model.FAULT_COUPLING, 1, 0),
+     (15, model.FAULT_NO_RISE, 2, 33), (16, model.FAULT_ALIAS_A, 100, 101), (17, model.FAULT_COUPLING, 77, 30)),
+    ((16, model.FAULT_ALIAS_B, 8, 0), (3, model.FAULT_COUPLING, 40, 31)),
+    ((17, model.FAULT_ALIAS_B, 0xF0, 0x70),),
+)
+
+
+def test_cycle(script, residue=0, lead=MBIST_LEAD):
+    """First cycle of a test started next, with c mod 4 = residue."""
+    cycle = max(script.time, script.last_command + SETTLE) + lead
+    if script.test_window is not None:
+        cycle = max(cycle, script.test_window[1] + lead)
+    return cycle + (residue - cycle) % 4
+
+
+def expected_fails(faults):
+    """The fail bits of a test, which must be exactly the faulty macros."""
+    fails = model.memory_test_fails(faults)
+    if model.memory_test_fails(faults, fill=-1) != fails:
+        raise ValueError("the fail bits depend on the memory's content before the test")
+    macros = sum(1 << macro for macro in {fault.macro for fault in faults})
+    if fails != macros:
+        raise ValueError(f"the test finds fail bits {fails:05x} for faults in macros {macros:05x}")
+    return fails
+
+
+def positive_pulse(painter, cycle, lane, before=LOW, high=HIGH, low=LOW, length=6):
+    """A pulse above the upper threshold of length samples, about 6 x 32
+    units for the thresholds -40 and 40."""
+    painter.put(cycle, lane, [before] + [high] * length + [low])
+
+
+def check_tests(case):
+    """Every accepted start found the engine disarmed, and no trigger came
+    while a test waited or ran."""
+    for segment in case.segments:
+        for test in segment.script.tests:
+            armed = segment.result.armed_after[max(test.reached - 1, 0):test.reached + ACQ_ACCESS + 1]
+            if any(armed):
+                raise ValueError(f"{case.name}: the engine is armed at the start of the test at {test.first}")
+            end = segment.script.ends.get(test.first, segment.cycles)
+            late = [t.cycle for t in segment.result.triggers if test.reached <= t.cycle <= end]
+            if late:
+                raise ValueError(f"{case.name}: trigger at {late[0]} during the test at {test.first}")
+
+
+# Deskew of the channel whose state must restart after the test. Up to
+# c + 1,409 + L + D its words were sampled before the test's edge c + 1,410,
+# and with D above 0 some of them come from the valid bits that the test
+# cleared.
+RESTART_DESKEW = 60
+
+
+def build_mbist(n):
+    rng = random.Random(1616)
+    case = TopCase("mbist", n)
+    script = case.script
+    streams = case.segment.streams
+    painters = [Painter(streams[k]) for k in range(3)] + [Painter(streams[3], RESTART_DESKEW)]
+    lower, upper = -40, 40
+    width = ChannelConfig(lower=lower, upper=upper, qualify=POSITIVE_WIDTH, width_min=100, width_max=300)
+    config = make_config([copy.deepcopy(width) for _ in range(4)], continuous=True)
+    config.channels[3].deskew = RESTART_DESKEW
+    filled = script.command(apply=True, arm=True, config=config)
+    pulses = []
+
+    # twenty triggers in the log
+    for index in range(20):
+        pulses.append((painters[0], filled + 20 + 10 * index, rng.randint(0, 7), {}))
+    script.command(filled + 300, stop=True)
+    script.log_dump(20, 0)
+
+    # A start while armed is ignored, and its write sets the count copy to 0.
+    # A test would make the pulse of its cycle c + 150 not valid.
+    rearmed = script.command(arm=True)
+    script.wait(rearmed + SETTLE)
+    refused = test_cycle(script)
+    script.mbist_write(model.MBIST_START | refused & 0xFFFF)
+    script.read(LOG, 0)
+    script.read(MBIST_STATUS, 0)
+    script.read(LOG_COUNT, 20)
+    pulses.append((painters[0], refused + 150, 3, {}))
+    script.wait(refused + 200)
+    script.log_dump(21, 0, 4)
+    stopped = script.command(stop=True)
+
+    # a start while an ARM is pending, which is then cancelled
+    script.wait(stopped + SETTLE)
+    far = script.time + 3000
+    script.cmd_write(far & 0xFFFF | 1 << 17)
+    script.read(STATUS, 0b010)
+    script.mbist_write(model.MBIST_START | (script.time + MBIST_LEAD) & 0xFFFE)
+    script.read(MBIST_STATUS, 0)
+    script.cmd_write(far & 0xFFFF)
+    script.read(STATUS, 0)
+    script.read(LOG_COUNT, 21)
+
+    # A clean test with a target whose bit 0 is set. Channel 3 rises above
+    # upper before it and rests between the thresholds, so S3 is 1 when the
+    # test begins.
+    first = test_cycle(script, residue=0)
+    pulses.append((painters[3], first - 60, 4, {"before": MIDDLE, "low": MIDDLE, "length": 4}))
+    script.mbist_start(first, odd=True, early=MBIST_LEAD - 2 * COMMAND_LEAD)
+    end = first + MBIST_END_LATEST
+    armed = end + 400
+    rearm_ignored = end + 150
+    stop_ignored = armed + 100
+    apply_ignored = armed + 300
+
+    # requests while the test waits
+    script.read(MBIST_STATUS, 1)
+    script.read(STATUS, 0)
+    script.read(LOG_COUNT, 0)
+    script.read(LOG, 0, flags=READ_NO_PORT_B)
+    script.mbist_write(model.MBIST_START | (first + 1000) & 0xFFFF)
+    script.read(MBIST_STATUS, 1)
+    script.ignored_command(rearm_ignored, arm=True)
+    script.read(STATUS, 0)
+    if script.time > first:
+        raise ValueError("mbist: requests of the waiting test run past its first cycle")
+
+    # requests while it runs, shadows first
+    script.wait(first + 100)
+    shadow = copy.deepcopy(config)
+    shadow.channels[1].lower, shadow.channels[1].upper = -20, 20
+    shadow.channels[2].deskew = 5
+    for addr, value in sorted(config_registers(shadow).items()):
+        if script.shadow.get(addr, 0) != value:
+            script.write(addr, value)
+            script.read(addr, value)
+    script.ignored_command(stop_ignored, stop=True)
+    script.read(STATUS, 0)
+    script.ignored_command(apply_ignored, apply=True)
+    script.read(STATUS, 0)
+    script.ignored_command(apply_ignored + 7)
+    script.read(STATUS, 0)
+    script.write(LOG_CLEAR, 1)
+    script.read(LOG_COUNT, 0)
+    for addr in (LOG, LOG + 1, LOG + 10):
+        script.read(addr, 0, flags=READ_NO_PORT_B)
+    script.read(STATUS, 0)
+    script.read(MBIST_STATUS, 1)
+    script.read(ID, ID_VALUE)
+    script.timebase()
+    script.mbist_write(model.MBIST_START | (first + 9000) & 0xFFFF)
+    script.read(MBIST_STATUS, 1)
+    script.mbist_end(model.mbist_status(done=True), complete=True)
+    script.read(MBIST_STATUS, model.mbist_status(done=True))
+    script.read(LOG_COUNT, 0)
+    script.read(LOG, 0)
+    script.read(STATUS, 0)
+
+    # Channel 3 has restarted low after the test, so its pulse is a
+    # qualified positive width. The ignored ARM, STOP and APPLY would each
+    # change a trigger of channel 0 around their targets.
+    pulses.append((painters[0], rearm_ignored + 60, 2, {}))
+    script.command(armed, arm=True)
+    pulses.append((painters[3], armed + 30, 3, {"before": MIDDLE, "length": 6}))
+    pulses.append((painters[0], armed + 200, 5, {}))
+    pulses.append((painters[0], apply_ignored - 1, 12, {}))
+    pulses.append((painters[1], armed + 400, 4, {"high": 30, "low": -30, "before": -30}))
+    applied = script.command(armed + 600, apply=True, config=shadow)
+    pulses.append((painters[1], applied + 100, 4, {"high": 30, "low": -30, "before": -30}))
+    late = Painter(streams[2], 5)
+    pulses.append((late, applied + 200, 6, {}))
+    stopped = script.command(applied + 400, stop=True)
+
+    # Samples rest flat below lower, and on channel 3 between the
+    # thresholds, so that the long runs of equal words are held in one line.
+    traffic_end = stopped + 40
+    for channel in range(3):
+        painters[channel].hold(L, traffic_end, lambda c, l: LOW)
+    late.hold(applied, traffic_end, lambda c, l: LOW)
+    painters[3].hold(L + RESTART_DESKEW, traffic_end, lambda c, l: MIDDLE)
+    for painter, cycle, lane, shape in pulses:
+        positive_pulse(painter, cycle, lane, **shape)
+
+    # Tests with faults, the samples not valid. The first has a start while
+    # it runs, after the feeder macros are done.
+    for number, faults in enumerate(FAULT_PLAN):
+        for fault in faults:
+            script.fault(*fault)
+        first = test_cycle(script, residue=2 * (number % 2))
+        test = script.mbist_start(first)
+        fails = expected_fails(test.faults)
+        script.read(MBIST_STATUS, 1)
+        if number == 0:
+            script.wait(first + 1600)
+            script.mbist_write(model.MBIST_START | (first + 3000) & 0xFFFF)
+            script.read(MBIST_STATUS, model.mbist_status(running=True, fails=fails & 0xFFFF), 0x7 | 0xFFFF << 4)
+        script.mbist_end(model.mbist_status(done=True, fails=fails), complete=True)
+        script.faults_clear()
+    script.mbist_seen(model.ALL_FAILS)
+    case.finish()
+
+    # intent
+    check_tests(case)
+    expect_trigger(case, refused + 150, channel=0, kind=model.KIND_WIDTH)
+    expect_none(case, rearm_ignored + 60)
+    if not any(t.cycle == rearm_ignored + 60 for t in preview_armed(case, rearm_ignored)):
+        raise ValueError("mbist: the ignored ARM would not show")
+    expect_trigger(case, armed + 30, channel=3, kind=model.KIND_WIDTH)
+    expect_trigger(case, armed + 200, channel=0, kind=model.KIND_WIDTH)
+    expect_trigger(case, apply_ignored, channel=0, kind=model.KIND_WIDTH)
+    expect_none(case, armed + 400)
+    expect_trigger(case, applied + 100, channel=1, kind=model.KIND_WIDTH)
+    expect_trigger(case, applied + 200, channel=2, kind=model.KIND_WIDTH)
+    if len(case.triggers_of()) != 21 + 5:
+        raise ValueError(f"mbist: {len(case.triggers_of())} triggers")
+    return case
+
+
+# rst_reg_n in each phase of each hand-over, as (phase, hand-over, event,
+# count, extra edges, estimate of the cycle from c, earliest and latest
+# end). The request is up from the last address or inverse word, the pass
+# runs while port B reads, and the acknowledge is up from the end of the
+# pass until the log engine takes it, which the reset meets two edges
+# before port A goes on. The request is withdrawn once the inverse words
+# begin, or port A closes. The log engine aborts at once while it waits for
+# or runs a pass, and at the next hand-over when the abort came before it,
+# and where the acknowledge may already have reached clk_acq either end is
+# allowed for.
+REG_PHASES = (
+    ("request up", 1, EVENT_PORT_A_WRITES, ADDRESS_WRITES, 2, 5892, 5800, 6200),
+    ("pass running", 1, EVENT_PORT_B_READS, 8, 0, 5935, 5800, 6250),
+    ("mid-pass", 1, EVENT_PORT_B_READS, 128, 0, 6300, 6200, 6650),
+    ("acknowledge up", 1, EVENT_RESUME, 1, 2, 6700, 6600, 7300),
+    ("request withdrawn", 1, EVENT_PORT_A_WRITES, ADDRESS_WRITES + 1, 0, 6701, 6850, 7300),
+    ("request up", 2, EVENT_PORT_A_WRITES, INVERSE_WRITES, 2, 6960, 6850, 7300),
+    ("pass running", 2, EVENT_PORT_B_READS, 256 + 8, 0, 7000, 6900, 7350),
+    ("mid-pass", 2, EVENT_PORT_B_READS, 256 + 128, 0, 7380, 7280, 7750),
+    ("acknowledge up", 2, EVENT_RESUME, 2, 2, 7760, 7650, 7950),
+    ("request withdrawn", 2, EVENT_RESUME, 2, 0, 7762, 7650, 7950),
+)
+
+# clk_reg cycles of a held reset
+HELD = 40
+
+# rst_acq_n in each step, as (step, event, count, extra edges, estimate of
+# the cycle from c). The first comes a fixed number of cycles before c.
+ACQ_STEPS = (
+    ("waiting for c", None, 0, 0, -30),
+    ("feeder March", EVENT_FEEDER_OPS, 600, 0, 700),
+    ("log March", EVENT_PORT_A_WRITES, 1800, 0, 4000),
+    ("address words", EVENT_PORT_A_WRITES, MARCH_WRITES + 100, 0, 5740),
+    ("hand-over", EVENT_PORT_A_WRITES, ADDRESS_WRITES, 2, 5892),
+    ("pass", EVENT_PORT_B_READS, 128, 0, 6300),
+    ("inverse words", EVENT_PORT_A_WRITES, ADDRESS_WRITES + 128, 0, 6830),
+    ("second pass", EVENT_PORT_B_READS, 256 + 128, 0, 7380),
+    ("close", EVENT_RESUME, 2, 0, 7762),
+)
+
+# Faults found before the resets of some tests, which the aborted status
+# keeps
+REG_FAULTS = {
+    (0, True): ((16, model.FAULT_STUCK_0, 10, 4), (6, model.FAULT_STUCK_1, 7, 7)),
+    (3, False): ((17, model.FAULT_NO_RISE, 99, 1),),
+    (7, True): ((17, model.FAULT_ALIAS_B, 3, 0), (9, model.FAULT_NO_FALL, 20, 5)),
+}
+
+
+def build_mbist_reset(n):
+    rng = random.Random(1717)
+    case = TopCase("mbist_reset", n)
+    script = case.script
+    streams = case.segment.streams
+    lower, upper = -40, 40
+    width = rotation_duration()
+    old = (10, 20, 30, 40)
+    new = (127, 100, 64, 41)
+    settings = [ChannelConfig(lower=lower, upper=upper, qualify=POSITIVE_WIDTH, width_min=width - 2,
+                              width_max=width + 2, deskew=old[k]) for k in range(4)]
+    config = make_config(settings, continuous=True)
+    script.command(apply=True, config=config)
+
+    # A whole test with the DESKEW shadows raised while it runs, then APPLY
+    # with STOP as soon as it has ended, ARM 128 cycles later and the
+    # rotation on every channel.
+    first = test_cycle(script)
+    script.mbist_start(first)
+    script.read(MBIST_STATUS, 1)
+    script.wait(first + 300)
+    raised = copy.deepcopy(config)
+    for channel in range(4):
+        raised.channels[channel].deskew = new[channel]
+        script.write(channel_base(channel) + DESKEW, new[channel])
+        script.read(channel_base(channel) + DESKEW, new[channel])
+    script.mbist_end(model.mbist_status(done=True), complete=True)
+    applied = script.command(apply=True, stop=True, config=raised)
+    workload_armed = script.command(applied + 128, arm=True)
+    workload_end = workload_armed + 1500
+    for channel in range(4):
+        Painter(streams[channel], old[channel]).hold(L + old[channel], applied + 8, lambda c, l: LOW)
+        painter = Painter(streams[channel], new[channel])
+        painter.hold(applied, workload_armed, lambda c, l: LOW)
+        for cycle in range(workload_armed, workload_end):
+            painter.put(cycle, 0, rotation_lanes(rng, channel, cycle, lower, upper))
+        painter.hold(workload_end, workload_end + 40, lambda c, l: LOW)
+
+    # Channel 3 for pulses of 100 to 300 units, and the engine stopped
+    s_config = copy.deepcopy(raised)
+    s_config.channels[3].width_min = 100
+    s_config.channels[3].width_max = 300
+    script.wait(workload_end + 60)
+    script.command(apply=True, stop=True, config=s_config)
+
+    # rst_reg_n held during the port A March C-. Channel 3 restarts high
+    # before the test and rests between the thresholds through it, so S3 is
+    # 1 when the test begins. It restarts low after the test, and its pulse
+    # after the ARM is a qualified positive width.
+    first = test_cycle(script, residue=2)
+    painter = Painter(streams[3], new[3])
+    painter.hold(first - 100, first - 99, lambda c, l: HIGH)
+    script.mbist_start(first)
+    script.read(MBIST_STATUS, 1)
+    script.event(EVENT_PORT_A_WRITES, 1500, 0, first + 3300)
+    script.reg_pulse(HELD, model.mbist_status(aborted=True))
+    script.mbist_end(model.mbist_status(aborted=True), first + 5800, first + 6200)
+    armed = script.command(arm=True)
+    painter.hold(first - 98, armed + 100, lambda c, l: MIDDLE)
+    positive_pulse(painter, armed + 30, 3, before=MIDDLE)
+    s_pulse = armed + 30
+    script.command(armed + 200, stop=True)
+
+    # rst_acq_n alone in each step, each followed by MBIST_STATUS in the
+    # first clk_reg cycle after it
+    for step, event, count, extra, estimate in ACQ_STEPS:
+        script = case.script
+        first = test_cycle(script)
+        script.mbist_start(first)
+        script.read(MBIST_STATUS, 1)
+        if event is not None:
+            script.event(event, count, extra, first + estimate)
+        case.new_segment(ACQ_RESET_AFTER, 6, MBIST_STATUS, 0, 0, wait=0 if event else first + estimate)
+        case.script.read(STATUS, 0)
+        case.script.read(LOG_COUNT, 0)
+
+    # rst_reg_n held and pulsed in each phase of each hand-over, pulsed in
+    # the first mid-pass and held in the second
+    script = case.script
+    for number, (phase, handover, event, count, extra, estimate, earliest, latest) in enumerate(REG_PHASES):
+        for held in (True, False):
+            if phase == "mid-pass" and held != (handover == 2):
+                continue
+            for fault in REG_FAULTS.get((number, held), ()):
+                script.fault(*fault)
+            first = test_cycle(script)
+            test = script.mbist_start(first)
+            fails = expected_fails(test.faults) if test.faults else 0
+            status = model.mbist_status(aborted=True, fails=fails)
+            script.read(MBIST_STATUS, 1)
+            script.event(event, count, extra, first + estimate)
+            script.reg_pulse(HELD if held else 0, status)
+            script.mbist_end(status, first + earliest, first + latest)
+            if test.faults:
+                script.faults_clear()
+
+    # a clean test after them
+    script = case.script
+    first = test_cycle(script)
+    script.mbist_start(first)
+    script.read(MBIST_STATUS, 1)
+    script.mbist_end(model.mbist_status(done=True), complete=True)
+    script.read(MBIST_STATUS, model.mbist_status(done=True))
+    case.finish()
+
+    # intent
+    check_tests(case)
+    some_between(case, workload_armed, workload_end, 1400)
+    expect_trigger(case, s_pulse, channel=3, kind=model.KIND_WIDTH)
+    return case
+
+
+# -----------------------------------------------------------------------------
 # random
 # -----------------------------------------------------------------------------
 
@@ -3550,6 +4072,8 @@ TOP_RUNS = {
     "reset_acq": build_reset_acq,
     "reset_reg": build_reset_reg,
     "random": build_random,
+    "mbist": build_mbist,
+    "mbist_reset": build_mbist_reset,
 }
 
 TILE_RUNS = {

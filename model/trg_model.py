@@ -25,6 +25,9 @@ QUAL_NEGATIVE_WIDTH = 3
 LOG_DEPTH = 256
 DURATION_LIMIT = 1 << 32
 
+COMMIT_LEAD = 32
+TARGET_MODULUS = 1 << 16
+
 
 # -----------------------------------------------------------------------------
 # Configuration and commands
@@ -141,6 +144,8 @@ class Result:
     bundles[k][c] is channel k's bundle of cycle c, words[k][c] the word that
     channel k's feeder delivers on cycle c, and pattern[c] the merge's
     qualified pattern event of cycle c as (lane, frac) or None, armed or not.
+    armed_after[c] is the engine's armed state at the end of cycle c, and
+    log holds the records from the last accepted memory test on.
     """
     bundles: list
     triggers: list
@@ -148,6 +153,7 @@ class Result:
     armed: bool
     words: list = field(default_factory=list)
     pattern: list = field(default_factory=list)
+    armed_after: list = field(default_factory=list)
 
 
 # -----------------------------------------------------------------------------
@@ -398,7 +404,7 @@ def simulate_tile(words, marks, configs, n=N_DEFAULT, first_cycle=0, flush=False
 # Feeder
 # -----------------------------------------------------------------------------
 
-def feeder(samples, commands_for_channel, cycles=None, channel=0):
+def feeder(samples, commands_for_channel, cycles=None, channel=0, tests=()):
     """Words that one channel's feeder delivers to its tile.
 
     samples[n] = (valid, [16 samples]) is the input sampled at edge n.
@@ -415,6 +421,10 @@ def feeder(samples, commands_for_channel, cycles=None, channel=0):
     after len(samples) give words that are not valid, and a blanked word
     keeps its samples with valid 0. By default the list runs to the last
     cycle that can hold a word.
+
+    tests lists the first cycles of memory tests (or MemoryTest). From a
+    test's first cycle c on, a word sampled at an edge before c + 1,410 is
+    not valid. The blanking count is not changed by a test.
     """
     if isinstance(commands_for_channel, dict):
         changes = dict(commands_for_channel)
@@ -429,6 +439,7 @@ def feeder(samples, commands_for_channel, cycles=None, channel=0):
         largest = max([0] + [deskew & 0x7F for deskew in changes.values()])
         cycles = max(len(samples) + L + largest, max(changes, default=-1) + 1)
 
+    firsts = [test.first if isinstance(test, MemoryTest) else test for test in tests]
     empty = [0] * 16
     deskew = 0
     remaining = 0
@@ -447,7 +458,8 @@ def feeder(samples, commands_for_channel, cycles=None, channel=0):
         edge = cycle - L - deskew
         if 0 <= edge < len(samples):
             valid, data = samples[edge]
-            valid = 1 if valid and not blanked else 0
+            stale = any(first <= cycle and edge < first + MBIST_STALE_EDGES for first in firsts)
+            valid = 1 if valid and not blanked and not stale else 0
             words.append((valid, data))
         else:
             words.append((0, empty))
@@ -572,14 +584,15 @@ def schedule(commands):
     return marks, applied
 
 
-def simulate(samples, commands, n=N_DEFAULT, cycles=None):
+def simulate(samples, commands, n=N_DEFAULT, cycles=None, tests=()):
     """Run the feeders, the four tiles, the merge and the log.
 
     samples is a list of four per-channel lists as for feeder(). commands is
-    a list of Command. Cycles run from 0 (edge 0). Without `cycles` the run
-    ends with the last cycle that holds a valid word or a command, whose
-    bundle is complete because the samples after the lists are not valid.
-    Returns a Result.
+    a list of Command, without those that a memory test made the block
+    ignore. tests lists the accepted memory tests (MemoryTest). Cycles run
+    from 0 (edge 0). Without `cycles` the run ends with the last cycle that
+    holds a valid word or a command, whose bundle is complete because the
+    samples after the lists are not valid. Returns a Result.
     """
     if len(samples) != 4:
         raise ValueError("four channels of samples are needed")
@@ -594,7 +607,7 @@ def simulate(samples, commands, n=N_DEFAULT, cycles=None):
     words = []
     for channel in range(4):
         changes = {cycle: config.channels[channel].deskew for cycle, config in applied.items()}
-        words.append(feeder(samples[channel], changes, horizon))
+        words.append(feeder(samples[channel], changes, horizon, tests=tests))
     if cycles is None:
         last_valid = -1
         for channel in range(4):
@@ -611,6 +624,7 @@ def simulate(samples, commands, n=N_DEFAULT, cycles=None):
     bundles = [[], [], [], []]
     triggers = []
     patterns = []
+    armed_after = []
     for cycle in range(cycles):
         if cycle in applied:
             current = applied[cycle]
@@ -624,9 +638,298 @@ def simulate(samples, commands, n=N_DEFAULT, cycles=None):
             of_cycle.append(bundle)
         trigger, pattern_event = merge.step(cycle, of_cycle, cmd, current.merge)
         patterns.append(pattern_event)
+        armed_after.append(merge.armed)
         if trigger is not None:
             triggers.append(trigger)
 
-    log = [trigger.record() for trigger in triggers[:LOG_DEPTH]]
+    # An accepted start empties the log. No trigger comes while a test waits
+    # or runs, so the log holds the triggers after the last start.
+    cleared = max([test.reached for test in tests], default=-1)
+    logged = [trigger for trigger in triggers if trigger.cycle > cleared]
+    log = [trigger.record() for trigger in logged[:LOG_DEPTH]]
     return Result(bundles=bundles, triggers=triggers, log=log, armed=merge.armed,
-                  words=[channel[:cycles] for channel in words], pattern=patterns)
+                  words=[channel[:cycles] for channel in words], pattern=patterns, armed_after=armed_after)
+
+
+# -----------------------------------------------------------------------------
+# Commands and targets
+# -----------------------------------------------------------------------------
+
+def target_cycle(reached, target):
+    """The cycle that a CMD or MBIST_CTRL target names, for a write that
+    reaches clk_acq at edge `reached`: the first cycle at least 32 cycles
+    later whose low 16 bits equal the target."""
+    earliest = reached + COMMIT_LEAD
+    return earliest + (target - earliest) % TARGET_MODULUS
+
+
+# -----------------------------------------------------------------------------
+# Memory test
+# -----------------------------------------------------------------------------
+
+MBIST_START = 1 << 16
+MBIST_RUNNING = 1
+MBIST_DONE = 2
+MBIST_ABORTED = 4
+FAIL_SHIFT = 4
+
+# From the first cycle c on, words sampled before edge c + 1,410 are not valid
+MBIST_STALE_EDGES = 1410
+
+# Macros by fail bit: 4K + M for macro M of feeder K, then the log macros
+FEEDER_MACROS = 16
+LOG_LOW = 16
+LOG_HIGH = 17
+MACROS = 18
+ALL_FAILS = (1 << MACROS) - 1
+
+FEEDER_WORDS = 64
+FEEDER_BITS = 64
+LOG_WORDS = 256
+LOG_BITS = 32
+
+FAULT_STUCK_0 = 1
+FAULT_STUCK_1 = 2
+FAULT_NO_RISE = 3
+FAULT_NO_FALL = 4
+FAULT_ALIAS_A = 5
+FAULT_ALIAS_B = 6
+FAULT_COUPLING = 7
+
+FAULT_NAMES = {
+    FAULT_STUCK_0: "stuck-at-0",
+    FAULT_STUCK_1: "stuck-at-1",
+    FAULT_NO_RISE: "no rise",
+    FAULT_NO_FALL: "no fall",
+    FAULT_ALIAS_A: "port A alias",
+    FAULT_ALIAS_B: "port B alias",
+    FAULT_COUPLING: "bit coupling",
+}
+
+
+def feeder_macro(feeder_index, macro):
+    """Fail bit number of macro M of feeder K."""
+    return 4 * feeder_index + macro
+
+
+def mbist_first_cycle(reached, value):
+    """First cycle c of a test whose MBIST_CTRL write reaches clk_acq at edge
+    `reached`. Bit 0 of the target is taken as 0, so c is even."""
+    return target_cycle(reached, value & 0xFFFE)
+
+
+def mbist_accepts(value, running, armed, pending):
+    """Whether an MBIST_CTRL write starts a test. A write with START clear
+    does nothing, and a start is ignored while a test runs or waits, while
+    the engine is armed or while a command is pending."""
+    return bool(value & MBIST_START) and not (running or armed or pending)
+
+
+def mbist_status(running=False, done=False, aborted=False, fails=0):
+    """MBIST_STATUS: 0 after reset, running with every other bit 0 from an
+    accepted start, and done or aborted with the fail bits at the end."""
+    return int(running) | int(done) << 1 | int(aborted) << 2 | (fails & ALL_FAILS) << FAIL_SHIFT
+
+
+@dataclass(frozen=True)
+class Fault:
+    """A fault of one macro, as the testbench's SRAM models inject it.
+
+    Stuck-at and transition faults hold bit `other` of word `address`. An
+    alias makes port A (or B) reach word `other` for `address`. A coupling
+    fault forces bit other + 1 to 1 when a write raises bit other.
+    """
+    macro: int
+    kind: int
+    address: int
+    other: int
+
+
+class FaultyMemory:
+    """One macro with its faults. A cell fault sets its cell when it is
+    injected, as the models do."""
+
+    def __init__(self, words, bits, faults, fill=0):
+        self.words = words
+        self.bits = bits
+        self.faults = list(faults)
+        self.cells = [fill & ((1 << bits) - 1)] * words
+        for fault in self.faults:
+            if fault.kind in (FAULT_STUCK_0, FAULT_NO_RISE):
+                self.cells[fault.address] &= ~(1 << fault.other)
+            elif fault.kind in (FAULT_STUCK_1, FAULT_NO_FALL):
+                self.cells[fault.address] |= 1 << fault.other
+
+    def _decoded(self, address, kind):
+        for fault in self.faults:
+            if fault.kind == kind and fault.address == address:
+                return fault.other
+        return address
+
+    def write(self, address, data):
+        address = self._decoded(address, FAULT_ALIAS_A)
+        old = self.cells[address]
+        value = data
+        for fault in self.faults:
+            if fault.address != address:
+                continue
+            bit = 1 << fault.other
+            if fault.kind == FAULT_STUCK_0:
+                value &= ~bit
+            elif fault.kind == FAULT_STUCK_1:
+                value |= bit
+            elif fault.kind == FAULT_NO_RISE and not old & bit:
+                value &= ~bit
+            elif fault.kind == FAULT_NO_FALL and old & bit:
+                value |= bit
+            elif fault.kind == FAULT_COUPLING and fault.other + 1 < self.bits and not old & bit and data & bit:
+                value |= bit << 1
+        self.cells[address] = value
+
+    def read(self, address, port="a"):
+        kind = FAULT_ALIAS_A if port == "a" else FAULT_ALIAS_B
+        return self.cells[self._decoded(address, kind)]
+
+
+def march_background(address, bits, checkerboard):
+    """The 0 of March C- at an address: all zeros, or bit j the parity of j
+    plus bit 0 of the address."""
+    if not checkerboard:
+        return 0
+    return sum(((j + address) & 1) << j for j in range(bits))
+
+
+def march_c_minus(memory, checkerboard):
+    """March C- through port A: w0; up r0,w1; up r1,w0; down r0,w1; down
+    r1,w0; r0. Returns whether any read differed."""
+    words, bits = memory.words, memory.bits
+    mask = (1 << bits) - 1
+    up = range(words)
+    down = range(words - 1, -1, -1)
+
+    def zero(address):
+        return march_background(address, bits, checkerboard)
+
+    failed = False
+    for address in up:
+        memory.write(address, zero(address))
+    for order, expected, written in ((up, 0, 1), (up, 1, 0), (down, 0, 1), (down, 1, 0)):
+        for address in order:
+            failed |= memory.read(address) != zero(address) ^ (mask if expected else 0)
+            memory.write(address, zero(address) ^ (mask if written else 0))
+    for address in up:
+        failed |= memory.read(address) != zero(address)
+    return failed
+
+
+def address_word(address):
+    return address * 0x01010101
+
+
+def log_passes(memory):
+    """Port A writes each word with its address four times, port B reads
+    all words, port A writes the inverse and port B reads again."""
+    mask = (1 << memory.bits) - 1
+    failed = False
+    for inverse in (0, mask):
+        for address in range(memory.words):
+            memory.write(address, address_word(address) ^ inverse)
+        for address in range(memory.words):
+            failed |= memory.read(address, "b") != address_word(address) ^ inverse
+    return failed
+
+
+def memory_test_fails(faults, fill=0):
+    """Fail bits that a whole test sets with the given faults, as a mask of
+    macro numbers. Every macro runs March C- on both backgrounds, and the log
+    macros then the address words through port B."""
+    fails = 0
+    for macro in sorted({fault.macro for fault in faults}):
+        own = [fault for fault in faults if fault.macro == macro]
+        log = macro >= FEEDER_MACROS
+        memory = FaultyMemory(LOG_WORDS if log else FEEDER_WORDS, LOG_BITS if log else FEEDER_BITS, own, fill)
+        failed = march_c_minus(memory, False)
+        failed |= march_c_minus(memory, True)
+        if log:
+            failed |= log_passes(memory)
+        if failed:
+            fails |= 1 << macro
+    return fails
+
+
+@dataclass
+class MemoryTest:
+    """An accepted memory test. reached is the edge at which the start
+    reached clk_acq, first the test's first cycle c. The end depends on the
+    clk_reg hand-overs and is not modelled."""
+    reached: int
+    first: int
+    faults: list = field(default_factory=list)
+
+    def stale(self, cycle, edge):
+        """Whether the word of a cycle, sampled at edge, is made not valid."""
+        return cycle >= self.first and edge < self.first + MBIST_STALE_EDGES
+
+    def fails(self):
+        return memory_test_fails(self.faults)
+
+    def status(self, running=False, aborted=False, fails=None):
+        """MBIST_STATUS while the test runs, or at its end."""
+        if running:
+            return mbist_status(running=True, fails=0 if fails is None else fails)
+        return mbist_status(done=not aborted, aborted=aborted, fails=self.fails() if fails is None else fails)
+
+
+class RegisterPort:
+    """What the register port returns for the log around memory tests: the
+    clk_reg copy of the record count and the clk_acq count."""
+
+    def __init__(self):
+        self.copy = 0
+        self.count = 0
+        self.testing = False
+
+    def start(self, accepted):
+        """An MBIST_CTRL write, accepted or not, sets the copy to 0. An
+        accepted one empties the log."""
+        self.copy = 0
+        if accepted:
+            self.count = 0
+            self.testing = True
+
+    def end(self):
+        self.testing = False
+
+    def clear(self):
+        """LOG_CLEAR, which has no effect on the log while a test runs."""
+        self.copy = 0
+        if not self.testing:
+            self.count = 0
+
+    def logged(self, records):
+        """Triggers logged, which never come during a test."""
+        if self.testing and records:
+            raise ValueError("no trigger is logged while a test runs")
+        self.count = min(LOG_DEPTH, self.count + records)
+
+    def access(self):
+        """Any other clk_acq access, which loads the copy."""
+        self.copy = self.count
+
+    def read_count(self):
+        """LOG_COUNT, which loads the copy like every clk_acq access."""
+        self.access()
+        return self.count
+
+    def read_log(self, address, records):
+        """A LOG read: 0 at or above the copy, without a read of the macro."""
+        index, high = divmod(address - 0x1000, 2)
+        if index >= self.copy:
+            return 0
+        return records[index] >> 32 if high else records[index] & 0xFFFFFFFF
+
+
+def command_ignored(reached, tests, ends):
+    """Whether a CMD write that reaches clk_acq at edge `reached` is ignored:
+    from a test's accepted start to its end, given per test."""
+    return any(test.reached <= reached < end for test, end in zip(tests, ends))

@@ -27,11 +27,15 @@ sdc  = ["constraints/trg_top.shift.sdc"]
 # Macros and the hardened tile
 # ----------------------------------------------------------------------------
 
+# The testbench's SRAM models take injected faults and check the quiet
+# cycles around each change of a BIST enable.
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
 
 [[macro]]
 name = "trg_tile"
@@ -58,7 +62,7 @@ reason = "flip-flops are swapped for scan flops and stitched by location in the 
 # not do, so it stands as a bench of its own.
 [[extra_bench]]
 top      = "trg_tb"
-files    = ["tb/trg_tb_pkg.sv", "tb/trg_gate_check.sv", "tb/trg_tb.sv"]
+files    = ["tb/trg_sram_pkg.sv", "tb/trg_tb_pkg.sv", "tb/trg_gate_check.sv", "tb/trg_tb.sv"]
 plusargs = ["+test=scan_mode"]
 
 # ----------------------------------------------------------------------------

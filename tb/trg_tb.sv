@@ -36,20 +36,38 @@ module trg_tb;
   localparam int    SCAN_REG_EDGES = 48;
 
   // script operations
-  localparam int OP_END       = 0;
-  localparam int OP_WRITE     = 1;
-  localparam int OP_READ      = 2;
-  localparam int OP_TIMEBASE  = 3;
-  localparam int OP_LOG_DUMP  = 4;
-  localparam int OP_LOG_RUN   = 5;
-  localparam int OP_WAIT      = 6;
-  localparam int OP_REG_RESET = 7;
-  localparam int OP_ACQ_RESET = 8;
-  localparam int OP_LOG_LIVE  = 9;
-  localparam int OP_MARGIN    = 10;
+  localparam int OP_END         = 0;
+  localparam int OP_WRITE       = 1;
+  localparam int OP_READ        = 2;
+  localparam int OP_TIMEBASE    = 3;
+  localparam int OP_LOG_DUMP    = 4;
+  localparam int OP_LOG_RUN     = 5;
+  localparam int OP_WAIT        = 6;
+  localparam int OP_REG_RESET   = 7;
+  localparam int OP_ACQ_RESET   = 8;
+  localparam int OP_LOG_LIVE    = 9;
+  localparam int OP_MARGIN      = 10;
+  localparam int OP_FAULT       = 11;
+  localparam int OP_MBIST_START = 12;
+  localparam int OP_MBIST_END   = 13;
+  localparam int OP_EVENT       = 14;
+  localparam int OP_REG_PULSE   = 15;
+  localparam int OP_MBIST_SEEN  = 16;
 
-  // flags of OP_WRITE
+  // flags of OP_WRITE, OP_READ and OP_MBIST_END
   localparam int WRITE_DEADLINE = 1;
+  localparam int READ_NO_PORT_B = 1;
+  localparam int END_COMPLETE   = 1;
+
+  // address of OP_FAULT that clears every fault
+  localparam int FAULTS_CLEAR = 16'hFFFF;
+
+  // events of OP_EVENT
+  localparam int EVENT_FEEDER_OPS    = 1;
+  localparam int EVENT_PORT_A_WRITES = 2;
+  localparam int EVENT_PORT_B_READS  = 3;
+  localparam int EVENT_PORT_B_CLOSES = 4;
+  localparam int EVENT_RESUME        = 5;
 
   // flags of OP_ACQ_RESET
   localparam int ACQ_RESET_WAITING = 1;
@@ -65,21 +83,46 @@ module trg_tb;
   localparam int PHASE_CYCLES = 7;
 
   // registers
-  localparam logic [15:0] ADDR_ID          = 16'h0000;
-  localparam logic [15:0] ADDR_STATUS      = 16'h0001;
-  localparam logic [15:0] ADDR_CMD         = 16'h0002;
-  localparam logic [15:0] ADDR_TIMEBASE_LO = 16'h0003;
-  localparam logic [15:0] ADDR_TIMEBASE_HI = 16'h0004;
-  localparam logic [15:0] ADDR_LOG_COUNT   = 16'h0009;
-  localparam logic [15:0] ADDR_LOG_CLEAR   = 16'h000A;
-  localparam logic [15:0] ADDR_LOG         = 16'h1000;
-  localparam logic [15:0] ADDR_UNUSED      = 16'h7FFF;
-  localparam logic [31:0] ID_VALUE         = 32'h42575447;
+  localparam logic [15:0] ADDR_ID           = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS       = 16'h0001;
+  localparam logic [15:0] ADDR_CMD          = 16'h0002;
+  localparam logic [15:0] ADDR_TIMEBASE_LO  = 16'h0003;
+  localparam logic [15:0] ADDR_TIMEBASE_HI  = 16'h0004;
+  localparam logic [15:0] ADDR_LOG_COUNT    = 16'h0009;
+  localparam logic [15:0] ADDR_LOG_CLEAR    = 16'h000A;
+  localparam logic [15:0] ADDR_MBIST_CTRL   = 16'h000B;
+  localparam logic [15:0] ADDR_MBIST_STATUS = 16'h000C;
+  localparam logic [15:0] ADDR_LOG          = 16'h1000;
+  localparam logic [15:0] ADDR_UNUSED       = 16'h7FFF;
+  localparam logic [31:0] ID_VALUE          = 32'h42575447;
 
   localparam int ACK_LIMIT = 64;
 
   // host rule for a command's target, from the TIMEBASE_LO read
   localparam int COMMAND_MARGIN = 256;
+  localparam int COMMAND_LEAD   = 64;
+
+  // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  localparam logic [31:0] MBIST_START = 32'h0001_0000;
+
+  // Operations of each macro and edges from c in a whole test (interface
+  // specification, section 11.2, and block specification, section 12.2).
+  // The March C- ends with a read at c + 1,408 and its idle edge.
+  localparam int FEEDER_READS   = 640;
+  localparam int FEEDER_WRITES  = 640;
+  localparam int LOG_READS      = 2560;
+  localparam int LOG_WRITES     = 3072;
+  localparam int PASS_READS     = 512;
+  localparam int FEEDER_LAST_OP = 1408;
+  localparam int FEEDER_OFF     = 1411;
+  localparam int WORDS_FIRST    = 5634;
+  localparam int WORDS_LAST     = 5889;
+
+  // limit of an event wait, in clk_acq cycles
+  localparam int EVENT_LIMIT = 12000;
 
   // ==========================================================================
   // Design
@@ -204,6 +247,23 @@ module trg_tb;
   bit  finishing;
   bit  trace;
 
+  // cases of the run, given as test=first+second
+  string cases [$];
+  string root;
+
+  // memory tests
+  int          tests;
+  int          mbist_first;
+  int          fault_list [$];
+  logic [17:0] fails_seen;
+  int          resume_delay [2];
+  int          acq_ticks;
+  real         acq_edge_time;
+  int          closes_seen;
+  int          close_ticks [2];
+  bit          pass_barred;
+  int          opens_barred [2];
+
   // ==========================================================================
   // Clock gate tally
   // ==========================================================================
@@ -217,6 +277,25 @@ module trg_tb;
     int   fewest;
     event close;
   end
+
+  // ==========================================================================
+  // State seen by the SRAM models
+  // ==========================================================================
+
+  always @(rst_acq_n) begin
+    trg_sram_pkg::acq_reset = (rst_acq_n !== 1'b1);
+    if (rst_acq_n !== 1'b1)
+      trg_sram_pkg::acq_resets++;
+  end
+
+  always @(rst_reg_n) begin
+    trg_sram_pkg::reg_reset = (rst_reg_n !== 1'b1);
+    if (rst_reg_n !== 1'b1)
+      trg_sram_pkg::reg_resets++;
+  end
+
+  always @(scan_mode)
+    trg_sram_pkg::scan_mode = (scan_mode === 1'b1);
 
   // ==========================================================================
   // Failure report
@@ -240,21 +319,15 @@ module trg_tb;
   // Loading
   // ==========================================================================
 
-  initial begin
-    test = "workload";
-    void'($value$plusargs("test=%s", test));
-    acq_period = 6.666;
-    void'($value$plusargs("period_ns=%f", acq_period));
-    reg_period = 20.0;
-    trace = $test$plusargs("trace");
-    folder = {"tests/cases/trg_tb/", (test == SCAN_TEST) ? SCAN_CASE : test};
-
+  task automatic load_case(input string name);
+    folder = {root, "/", name};
     for (int i = 0; i < MAX_PARAMS; i++)
       params[i] = 32'd0;
     $readmemh({folder, "/params.mem"}, params);
     $readmemh({folder, "/samples.mem"}, samples);
     $readmemh({folder, "/triggers.mem"}, expected);
     $readmemh({folder, "/script.mem"}, script);
+    holds.delete();
     for (int i = 0; i < int'(params[P_HOLDS]) && i < MAX_HOLDS; i++) begin
       holds.push_back(int'(params[P_HOLD + 2 * i]));
       holds.push_back(int'(params[P_HOLD + 2 * i + 1]));
@@ -264,6 +337,35 @@ module trg_tb;
       $display("no case files under %0s", folder);
       fail("case files missing");
     end
+  endtask
+
+  // A run of several cases names them joined by +, and runs each after a
+  // reset of both domains.
+  initial begin
+    int start;
+
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    root = "tests/cases/trg_tb";
+    void'($value$plusargs("cases=%s", root));
+    acq_period = 6.666;
+    void'($value$plusargs("period_ns=%f", acq_period));
+    reg_period = 20.0;
+    trace = $test$plusargs("trace");
+
+    cases.delete();
+    if (test == SCAN_TEST) begin
+      cases.push_back(SCAN_CASE);
+    end else begin
+      start = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test.getc(i) == "+") begin
+          cases.push_back(test.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
+    load_case(cases[0]);
   end
 
   // ==========================================================================
@@ -290,7 +392,16 @@ module trg_tb;
   // Inputs change and outputs are checked on falling edges, so that no
   // value the design samples changes at its active edge.
 
+  // Port B closes in clk_reg, and the close is taken at the first clk_acq
+  // edge after it. The two clocks never share an edge time.
   always @(posedge clk_acq) begin
+    acq_ticks++;
+    acq_edge_time = $realtime;
+    if (trg_sram_pkg::b_closes[0] != closes_seen) begin
+      closes_seen = trg_sram_pkg::b_closes[0];
+      if (closes_seen == 1 || closes_seen == 2)
+        close_ticks[closes_seen - 1] = acq_ticks;
+    end
     acq_edges++;
     if (rst_acq_n !== 1'b1) begin
       acq_high = 0;
@@ -785,6 +896,9 @@ module trg_tb;
     end
     #1;
     acknowledged = (reg_ack === 1'b1);
+    pass_barred = 1'b1;
+    opens_barred[0] = trg_sram_pkg::b_opens[0];
+    opens_barred[1] = trg_sram_pkg::b_opens[1];
     rst_acq_n = 1'b0;
     segment_close();
     $display("clk_acq reset at edge %0d of segment %0d", acq_cycle, segment - 1);
@@ -880,6 +994,291 @@ module trg_tb;
   endtask
 
   // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  // Clock edge times that the SRAM models give, as cycles of the segment and
+  // as clk_acq edges of the run
+  function automatic int cycle_at(input real moment);
+    if (moment < 0.0)
+      return -1;
+    return acq_cycle - $rtoi((acq_edge_time - moment) / acq_period + 0.5);
+  endfunction
+
+  function automatic int tick_at(input real moment);
+    return acq_ticks - $rtoi((acq_edge_time - moment) / acq_period + 0.5);
+  endfunction
+
+  task automatic models_verdict();
+    if (trg_sram_pkg::quiet_errors != 0)
+      fail($sformatf("%0d SRAM operations next to a change of a BIST enable", trg_sram_pkg::quiet_errors));
+    if (trg_sram_pkg::scan_errors != 0)
+      fail($sformatf("a BIST enable at 1 with scan_mode 1 at %0d clock edges", trg_sram_pkg::scan_errors));
+    if (trg_sram_pkg::pin_errors != 0)
+      fail($sformatf("%0d errors on the SRAM clocks or reads", trg_sram_pkg::pin_errors));
+  endtask
+
+  task automatic fault_op(input int macro, input int kind, input int address, input int other);
+    if (macro == FAULTS_CLEAR) begin
+      trg_sram_pkg::faults_clear();
+      fault_list.delete();
+    end else begin
+      trg_sram_pkg::fault_add(trg_sram_pkg::macro_path(macro), kind, address, other);
+      fault_list.push_back(macro);
+      fault_list.push_back(kind);
+      fault_list.push_back(address);
+      fault_list.push_back(other);
+    end
+  endtask
+
+  // The models' counts and times start again with each start request.
+  task automatic mbist_start(input logic [31:0] value, input int first);
+    logic [31:0] result;
+    int          req_cycle;
+    int          ack_cycle;
+
+    if (acq_cycle > first - COMMAND_LEAD)
+      fail($sformatf("script late: MBIST_CTRL %h requested at cycle %0d for cycle %0d", value, acq_cycle, first));
+    pass_barred = 1'b0;
+    trg_sram_pkg::activity_clear();
+    closes_seen = 0;
+    close_ticks[0] = -1;
+    close_ticks[1] = -1;
+    mbist_first = first;
+    tests++;
+    access(1'b1, ADDR_MBIST_CTRL, value, result, req_cycle, ack_cycle);
+    $display("memory test %0d: MBIST_CTRL %h requested at cycle %0d for cycle %0d, %0d faults", tests, value,
+             req_cycle, first, fault_list.size() / 4);
+  endtask
+
+  task automatic expect_count(input string what, input int got, input int want);
+    if (got != want)
+      fail($sformatf("memory test from cycle %0d: %0s %0d, expected %0d", mbist_first, what, got, want));
+  endtask
+
+  // Operations and edges of a whole test, from c
+  task automatic check_whole_test();
+    string name;
+    int    port;
+
+    for (int index = 0; index < trg_sram_pkg::MACROS; index++) begin
+      name = trg_sram_pkg::macro_path(index);
+      expect_count({name, " BIST enable first 1 at edge c +"},
+                   cycle_at(trg_sram_pkg::a_on_time[index]) - mbist_first, 1);
+      expect_count({name, " first BIST operation at edge c +"},
+                   cycle_at(trg_sram_pkg::a_first_time[index]) - mbist_first, 2);
+      if (index < trg_sram_pkg::LOG_LOW) begin
+        expect_count({name, " last BIST operation at edge c +"},
+                     cycle_at(trg_sram_pkg::a_last_time[index]) - mbist_first, FEEDER_LAST_OP);
+        expect_count({name, " BIST enable first 0 at edge c +"},
+                     cycle_at(trg_sram_pkg::a_off_time[index]) - mbist_first, FEEDER_OFF);
+        expect_count({name, " BIST reads"}, trg_sram_pkg::a_reads[index], FEEDER_READS);
+        expect_count({name, " BIST writes"}, trg_sram_pkg::a_writes[index], FEEDER_WRITES);
+      end else begin
+        port = index - trg_sram_pkg::LOG_LOW;
+        expect_count({name, " first address word at edge c +"},
+                     cycle_at(trg_sram_pkg::a_mark_time[index][0]) - mbist_first, WORDS_FIRST);
+        expect_count({name, " last address word at edge c +"},
+                     cycle_at(trg_sram_pkg::a_mark_time[index][1]) - mbist_first, WORDS_LAST);
+        expect_count({name, " port A BIST reads"}, trg_sram_pkg::a_reads[index], LOG_READS);
+        expect_count({name, " port A BIST writes"}, trg_sram_pkg::a_writes[index], LOG_WRITES);
+        expect_count({name, " port B BIST reads"}, trg_sram_pkg::b_reads[port], PASS_READS);
+        expect_count({name, " port B opens"}, trg_sram_pkg::b_opens[port], 2);
+        expect_count({name, " port B closes"}, trg_sram_pkg::b_closes[port], 2);
+        if (trg_sram_pkg::a_off_time[index] < 0.0)
+          fail($sformatf("memory test from cycle %0d: %0s port A never closed", mbist_first, name));
+      end
+    end
+
+    // clk_acq edges from each close of port B to the edge at which port A
+    // goes on: the first inverse word, and the close of port A
+    resume_delay[0] = tick_at(trg_sram_pkg::a_mark_time[trg_sram_pkg::LOG_LOW][2]) - close_ticks[0];
+    resume_delay[1] = tick_at(trg_sram_pkg::a_off_time[trg_sram_pkg::LOG_LOW]) - close_ticks[1];
+    $display("memory test %0d: port A went on %0d and %0d clk_acq edges after port B closed, closed at edge c + %0d",
+             tests, resume_delay[0], resume_delay[1],
+             cycle_at(trg_sram_pkg::a_off_time[trg_sram_pkg::LOG_LOW]) - mbist_first);
+  endtask
+
+  function automatic string padded(input string text, input int width);
+    string result;
+
+    result = text;
+    while (result.len() < width)
+      result = {result, " "};
+    return result;
+  endfunction
+
+  task automatic report_faults(input logic [31:0] status);
+    int macro;
+    int kind;
+
+    for (int i = 0; i + 3 < fault_list.size(); i += 4) begin
+      macro = fault_list[i];
+      kind = fault_list[i + 1];
+      $display("fault table: test %2d | %0s | %0s | %0s | macro %2d | word %3d %0s %3d | fail bits %05h | own %0d",
+               tests, padded(trg_sram_pkg::fault_name(kind), 12),
+               (macro < trg_sram_pkg::LOG_LOW) ? "1P 64x64 " : "2P 256x32",
+               padded(trg_sram_pkg::macro_path(macro), 30), macro, fault_list[i + 2],
+               (kind == trg_sram_pkg::FAULT_ALIAS_A || kind == trg_sram_pkg::FAULT_ALIAS_B) ? "reaches" : "bit    ",
+               fault_list[i + 3], status[21:4], status[4 + macro]);
+    end
+  endtask
+
+  // Polls MBIST_STATUS until the test has ended. A poll that finds it
+  // running must show no fail bit beyond the expected ones, and the first
+  // that finds it ended must lie between the cycles given.
+  task automatic mbist_end(input logic [31:0] want, input int earliest, input int latest, input bit complete);
+    logic [31:0] result;
+    int          req_cycle;
+    int          ack_cycle;
+
+    forever begin
+      access(1'b0, ADDR_MBIST_STATUS, 32'd0, result, req_cycle, ack_cycle);
+      if (result[2:0] !== 3'b001)
+        break;
+      if (result[31:22] !== 10'd0 || result[3] !== 1'b0 || (result[21:4] & ~want[21:4]) !== 18'd0)
+        fail($sformatf("MBIST_STATUS reads %h while the test runs, expected fail bits within %05h", result,
+                       want[21:4]));
+      if (req_cycle > latest)
+        fail($sformatf("memory test from cycle %0d still running at cycle %0d, limit %0d", mbist_first,
+                       req_cycle, latest));
+    end
+    if (ack_cycle < earliest)
+      fail($sformatf("memory test from cycle %0d ended by cycle %0d, before %0d", mbist_first, ack_cycle, earliest));
+    report_faults(result);
+    if (result !== want)
+      fail($sformatf("memory test from cycle %0d: MBIST_STATUS %h, expected %h", mbist_first, result, want));
+    fails_seen |= result[21:4];
+    models_verdict();
+    if (complete)
+      check_whole_test();
+    $display("memory test %0d from cycle %0d: MBIST_STATUS %h, ended by cycle %0d", tests, mbist_first, result,
+             ack_cycle);
+  endtask
+
+  function automatic int event_count(input int kind);
+    case (kind)
+      EVENT_FEEDER_OPS:    return trg_sram_pkg::a_reads[0] + trg_sram_pkg::a_writes[0];
+      EVENT_PORT_A_WRITES: return trg_sram_pkg::a_writes[trg_sram_pkg::LOG_LOW];
+      EVENT_PORT_B_READS:  return trg_sram_pkg::b_reads[0];
+      EVENT_PORT_B_CLOSES: return closes_seen;
+      default:             return 0;
+    endcase
+  endfunction
+
+  // Waits at falling clk_acq edges for an event of the test, then for extra
+  // edges. EVENT_RESUME instead lands extra edges before the edge at which
+  // port A goes on after hand-over count (the first inverse word, or the
+  // close of port A), as far after the close of port B as in the last whole
+  // test. With extra 0 a reset then comes just before that edge.
+  task automatic event_wait(input int kind, input int count, input int extra);
+    int waited;
+
+    waited = 0;
+    if (kind == EVENT_RESUME) begin
+      if (resume_delay[count - 1] < 4)
+        fail("no whole test has measured the hand-overs");
+      while (close_ticks[count - 1] < 0) begin
+        @(negedge clk_acq);
+        if (++waited > EVENT_LIMIT)
+          fail($sformatf("port B did not close %0d times", count));
+      end
+      while (acq_ticks < close_ticks[count - 1] + resume_delay[count - 1] - 1 - extra)
+        @(negedge clk_acq);
+      return;
+    end else begin
+      while (event_count(kind) < count) begin
+        @(negedge clk_acq);
+        if (++waited > EVENT_LIMIT)
+          fail($sformatf("event %0d of the memory test from cycle %0d: %0d of %0d", kind, mbist_first,
+                         event_count(kind), count));
+      end
+    end
+    repeat (extra) @(negedge clk_acq);
+  endtask
+
+  // rst_reg_n for length clk_reg cycles, or 2 ns when length is 0, then
+  // MBIST_STATUS in the first clk_reg cycle after it. It reads the final
+  // status, or running with no fail bit beyond it. Port B must not open
+  // again until the next start.
+  task automatic reg_pulse(input int length, input logic [31:0] want);
+    logic [31:0] result;
+
+    #1;
+    $display("clk_reg reset %0s at edge c + %0d: port A writes %0d, port B reads %0d and closes %0d, %0s%0s",
+             (length == 0) ? "pulsed" : "held", acq_cycle - mbist_first,
+             trg_sram_pkg::a_writes[trg_sram_pkg::LOG_LOW], trg_sram_pkg::b_reads[0], trg_sram_pkg::b_closes[0],
+             trg_sram_pkg::a_enabled[trg_sram_pkg::LOG_LOW] ? "port A open" : "port A closed",
+             trg_sram_pkg::b_enabled[0] ? ", port B open" : "");
+    pass_barred = 1'b1;
+    opens_barred[0] = trg_sram_pkg::b_opens[0];
+    opens_barred[1] = trg_sram_pkg::b_opens[1];
+    rst_reg_n = 1'b0;
+    if (length == 0)
+      #2;
+    else
+      repeat (length) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    request(1'b0, ADDR_MBIST_STATUS, 32'd0);
+    complete(ACK_LIMIT, result);
+    if (result !== want && !(result[2:0] === 3'b001 && result[31:22] === 10'd0 && result[3] === 1'b0 &&
+                             (result[21:4] & ~want[21:4]) === 18'd0))
+      fail($sformatf("MBIST_STATUS reads %h in the first clk_reg cycle after the reset, expected %h or running",
+                     result, want));
+  endtask
+
+  task automatic mbist_seen(input logic [31:0] mask);
+    $display("%0s: fail bits seen over the run %05h, %0d of 18", test, fails_seen, $countones(fails_seen));
+    if ((fails_seen & mask[17:0]) !== mask[17:0])
+      fail($sformatf("fail bits %05h never seen set", mask[17:0] & ~fails_seen));
+  endtask
+
+  // A log read during a test returns 0 without enabling port B.
+  task automatic quiet_read(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask);
+    int enabled;
+
+    enabled = trg_sram_pkg::b_functional[0] + trg_sram_pkg::b_functional[1];
+    read_check(addr, value, mask, "read during a memory test");
+    if (trg_sram_pkg::b_functional[0] + trg_sram_pkg::b_functional[1] != enabled)
+      fail($sformatf("read of %h during a memory test enabled port B", addr));
+  endtask
+
+  always @(negedge clk_reg) begin
+    if (pass_barred && !finishing &&
+        (trg_sram_pkg::b_opens[0] != opens_barred[0] || trg_sram_pkg::b_opens[1] != opens_barred[1]))
+      fail("port B opened after a reset without a new start");
+  end
+
+  // A memory test with scan mode in its feeder March C- or its first pass.
+  // Every BIST enable must then be 0, which the SRAM models check, and both
+  // domains are reset after it.
+  task automatic scan_memory_test(input bit pass);
+    logic [31:0] result;
+    int          req_cycle;
+    int          ack_cycle;
+    int          target;
+    int          waited;
+    int          enabled;
+
+    access(1'b0, ADDR_TIMEBASE_LO, 32'd0, result, req_cycle, ack_cycle);
+    target = (int'(result) + COMMAND_MARGIN) & 32'hFFFE;
+    mbist_start(MBIST_START | 32'(target), target);
+    waited = 0;
+    while (pass ? trg_sram_pkg::b_reads[0] < 32 : trg_sram_pkg::a_writes[0] < 100) begin
+      @(negedge clk_acq);
+      if (++waited > EVENT_LIMIT)
+        fail("memory test before scan mode did not reach its step");
+    end
+    enabled = trg_sram_pkg::enabled_count();
+    $display("%0s: %0d BIST enables at 1 in the %0s before scan mode", test, enabled,
+             pass ? "first pass" : "feeder March C-");
+    if (enabled != (pass ? 4 : trg_sram_pkg::MACROS))
+      fail($sformatf("%0d BIST enables at 1 before scan mode", enabled));
+    scan_window();
+    restart();
+  endtask
+
+  // ==========================================================================
   // Script
   // ==========================================================================
 
@@ -930,7 +1329,10 @@ module trg_tb;
         end
       end
       OP_READ:
-        read_check(addr, value, aux, "read");
+        if (flags & READ_NO_PORT_B)
+          quiet_read(addr, value, aux);
+        else
+          read_check(addr, value, aux, "read");
       OP_TIMEBASE: begin
         access(1'b0, ADDR_TIMEBASE_LO, 32'd0, result, req_cycle, ack_cycle);
         if (int'(result) < req_cycle - 4 || int'(result) > ack_cycle + 4)
@@ -954,6 +1356,18 @@ module trg_tb;
       end
       OP_MARGIN:
         margin_command(data, int'(aux));
+      OP_FAULT:
+        fault_op(int'(addr), int'(data), int'(value), int'(aux));
+      OP_MBIST_START:
+        mbist_start(data, int'(aux));
+      OP_MBIST_END:
+        mbist_end(value, int'(data), int'(aux), (flags & END_COMPLETE) != 0);
+      OP_EVENT:
+        event_wait(int'(addr), int'(data), int'(value));
+      OP_REG_PULSE:
+        reg_pulse(int'(data), value);
+      OP_MBIST_SEEN:
+        mbist_seen(data);
       default:
         fail($sformatf("unknown script operation %0d", code));
     endcase
@@ -987,6 +1401,7 @@ module trg_tb;
     finishing = 1'b1;
     @(negedge clk_reg);
     #1;
+    trg_sram_pkg::suspended = 1'b1;
     scan_en   = 1'b0;
     scan_mode = 1'b1;
     repeat (SCAN_REG_EDGES) @(negedge clk_reg);
@@ -1020,6 +1435,7 @@ module trg_tb;
   task automatic restart();
     rst_acq_n       = 1'b0;
     rst_reg_n       = 1'b0;
+    trg_sram_pkg::suspended = 1'b0;
     segment_active  = 1'b0;
     segment         = 0;
     acq_edges       = 0;
@@ -1132,6 +1548,19 @@ module trg_tb;
     clear_ack_cycle = 0;
     errors = 0;
     finishing = 1'b0;
+    tests = 0;
+    mbist_first = 0;
+    fails_seen = '0;
+    resume_delay[0] = 0;
+    resume_delay[1] = 0;
+    acq_ticks = 0;
+    acq_edge_time = 0.0;
+    closes_seen = 0;
+    close_ticks[0] = -1;
+    close_ticks[1] = -1;
+    pass_barred = 1'b0;
+    opens_barred[0] = 0;
+    opens_barred[1] = 0;
     forget_triggers();
     for (int k = 0; k < 4; k++)
       for (int c = 0; c < MAX_WINDOW; c++)
@@ -1145,13 +1574,25 @@ module trg_tb;
     segment_open();
     run_script();
 
-    if (test == SCAN_TEST && errors == 0) begin
-      $display("%0s: %0d triggers before scan mode, latency %0d", test, trigger_index, latency);
-      scan_window();
+    for (int index = 1; index < cases.size() && errors == 0; index++) begin
+      $display("%0s: case %0s done, %0d segments, %0d triggers in the last", test, cases[index - 1], segment + 1,
+               trigger_count);
+      finishing = 1'b1;
+      load_case(cases[index]);
       restart();
       run_script();
     end
 
+    if (test == SCAN_TEST && errors == 0) begin
+      $display("%0s: %0d triggers before scan mode, latency %0d", test, trigger_index, latency);
+      scan_window();
+      restart();
+      scan_memory_test(1'b0);
+      scan_memory_test(1'b1);
+      run_script();
+    end
+
+    models_verdict();
     finishing = 1'b1;
     if (params[P_FIGURES] != 0)
       report_figures();

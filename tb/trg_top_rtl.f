@@ -21,7 +21,6 @@ rtl/trg_control.sv
 rtl/trg_feeder.sv
 rtl/trg_log.sv
 rtl/trg_top.sv
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+tb/trg_sram_pkg.sv
+tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
+tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv

@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
+from model import trg_model as model  # noqa: E402
 from model.trg_model import (  # noqa: E402
     CMD_APPLY, CMD_ARM, L, N_DEFAULT, ChannelConfig, Command, Config, MergeConfig,
     TileModel, Trigger, feeder, simulate, simulate_tile)
@@ -634,6 +635,188 @@ def test_cycles_before_first_word():
     assert all(b.valid == 0 for b in result.bundles[0][:L])
     assert (result.bundles[0][L].valid, result.bundles[0][L].restart) == (1, 1)
     assert result.bundles[3][L].valid == 1
+
+
+# -----------------------------------------------------------------------------
+# Memory test
+# -----------------------------------------------------------------------------
+
+def test_target_cycle():
+    # A write that reaches clk_acq at edge 1000 acts on cycle 1032 at the
+    # earliest. A target one cycle short of that waits 65,536 cycles.
+    assert model.target_cycle(1000, 1032) == 1032
+    assert model.target_cycle(1000, 1031) == 1031 + 65536
+    assert model.target_cycle(70000, 5000) == 65536 + 5000
+    assert model.target_cycle(65530, 30) == 65536 + 30
+
+
+def test_first_cycle_clears_bit_0():
+    # Target 2001 is taken as 2000, so the test begins on an even cycle.
+    value = model.MBIST_START | 2001
+    assert model.mbist_first_cycle(1000, value) == 2000
+    assert model.mbist_first_cycle(1000, model.MBIST_START | 2000) == 2000
+    # 1033 becomes 1032, which still lies 32 cycles after edge 1000
+    assert model.mbist_first_cycle(1000, model.MBIST_START | 1033) == 1032
+    assert model.mbist_first_cycle(1001, model.MBIST_START | 1033) == 1032 + 65536
+
+
+def test_start_acceptance():
+    start = model.MBIST_START | 0x1234
+    assert model.mbist_accepts(start, running=False, armed=False, pending=False)
+    assert not model.mbist_accepts(0x1234, running=False, armed=False, pending=False)
+    assert not model.mbist_accepts(start, running=True, armed=False, pending=False)
+    assert not model.mbist_accepts(start, running=False, armed=True, pending=False)
+    assert not model.mbist_accepts(start, running=False, armed=False, pending=True)
+
+
+def test_status_values():
+    assert model.mbist_status() == 0
+    assert model.mbist_status(running=True) == 0x00000001
+    assert model.MemoryTest(100, 400).status() == 0x00000002
+    assert model.MemoryTest(100, 400).status(running=True) == 0x00000001
+    faults = [model.Fault(model.feeder_macro(2, 3), model.FAULT_STUCK_1, 4, 5)]
+    # macro 3 of feeder 2 is bit 4 + 11
+    assert model.MemoryTest(100, 400, faults).status() == 0x2 | 1 << 15
+    assert model.MemoryTest(100, 400, faults).status(aborted=True) == 0x4 | 1 << 15
+
+
+def test_words_before_the_test_edge_not_valid():
+    # From c = 2000 on, words sampled before edge 3410 are not valid. At
+    # deskew 0 the word of cycle 1999 (edge 1992) is still valid, cycles 2000
+    # to 3416 are not, and cycle 3417 (edge 3410) is valid again.
+    samples = [flat(5)] * 4000
+    words = feeder(samples, {}, 4100, tests=[2000])
+    assert words[1999][0] == 1
+    assert all(words[cycle][0] == 0 for cycle in range(2000, 2000 + 1409 + L + 1))
+    assert words[2000 + 1410 + L][0] == 1
+    assert words[2000 + 1410 + L] == (1, samples[3410][1])
+
+
+def test_stale_words_follow_the_deskew():
+    # At deskew 20 cycles c to c + 1,409 + L + 20 are not valid.
+    samples = [flat(5)] * 4000
+    words = feeder(samples, {0: 20}, 4100, tests=[model.MemoryTest(1500, 2000)])
+    assert words[1999][0] == 1
+    assert all(words[cycle][0] == 0 for cycle in range(2000, 2000 + 1409 + L + 20 + 1))
+    assert words[2000 + 1410 + L + 20][0] == 1
+
+
+def test_test_keeps_the_blanking_count():
+    # A deskew increase by 10 after the test blanks the same ten cycles as
+    # without a test.
+    samples = [flat(5)] * 6000
+    alone = feeder(samples, {0: 3, 5000: 13}, 6100)
+    tested = feeder(samples, {0: 3, 5000: 13}, 6100, tests=[2000])
+    assert [word[0] for word in alone[4000:]] == [word[0] for word in tested[4000:]]
+    assert all(tested[cycle][0] == 0 for cycle in range(5000, 5010))
+    assert tested[5010][0] == 1
+
+
+def test_channel_restarts_after_the_test():
+    # S rises before the test on a sample above upper, and the channel then
+    # rests between the thresholds. After the test the first valid word is
+    # a restart, which loads S = 0 from its first sample.
+    settings = ChannelConfig(lower=-40, upper=40)
+    samples = [flat(0)] * 3000
+    samples[100] = flat(90)
+    test = model.MemoryTest(150, 200)
+    result = block([samples], [Command(0, apply=True, config=config([settings]))], cycles=2000)
+    assert result.bundles[0][1500].state_prev == 1
+    result = simulate([samples] + [[flat(0)] * 3000] * 3, [Command(0, apply=True, config=config([settings]))],
+                      n=N_WORKED, cycles=2000, tests=[test])
+    restart = 200 + 1410 + L
+    assert result.bundles[0][restart - 1].valid == 0
+    assert result.bundles[0][restart - 1].state_prev == 1
+    assert (result.bundles[0][restart].restart, result.bundles[0][restart].state_prev) == (1, 0)
+
+
+def test_log_emptied_at_the_start():
+    # Pulses at edges 10, 30, 1700 and 1720 trigger, the engine stopped
+    # from cycle 100 to 1600. A test accepted at 150 from cycle 200 empties
+    # the log, and its words end with edge 1609.
+    settings = ChannelConfig(lower=-40, upper=40, qualify=4, width_min=0, width_max=WIDE)
+    samples = [flat(-90)] * 1800
+    for edge in (10, 30, 1700, 1720):
+        samples[edge] = word(-90, 90, 90, -90)
+    commands = [Command(0, apply=True, arm=True, config=config([settings], continuous=True)),
+                Command(100, stop=True), Command(1600, arm=True)]
+    result = block([samples], commands)
+    assert [record & 0xFFFF for record in result.log] == [L + 10, L + 30, L + 1700, L + 1720]
+    result = simulate([samples] + [[flat(-90)] * len(samples)] * 3, commands, n=N_WORKED,
+                      tests=[model.MemoryTest(reached=150, first=200)])
+    assert [record & 0xFFFF for record in result.log] == [L + 1700, L + 1720]
+    assert len(result.triggers) == 4
+
+
+def test_register_port_during_a_test():
+    records = [0x1111_2222_3333_4444, 0x5555_6666_7777_8888]
+    port = model.RegisterPort()
+    port.logged(2)
+    assert port.read_log(0x1000, records) == 0
+    assert port.read_count() == 2
+    assert port.read_log(0x1001, records) == 0x1111_2222
+
+    # A start that is not accepted still sets the copy to 0. MBIST_STATUS
+    # is a clk_acq access and loads it again.
+    port.start(accepted=False)
+    assert port.read_log(0x1000, records) == 0
+    port.access()
+    assert port.read_log(0x1002, records) == 0x7777_8888
+    port.start(accepted=False)
+    assert port.read_count() == 2
+
+    # an accepted one empties the log, which LOG_CLEAR leaves empty
+    port.start(accepted=True)
+    assert port.read_count() == 0
+    port.clear()
+    assert port.read_count() == 0
+    assert port.read_log(0x1000, records) == 0
+    port.end()
+    port.logged(1)
+    assert port.read_count() == 1
+
+
+def test_commands_ignored_during_a_test():
+    tests = [model.MemoryTest(1000, 1400)]
+    assert not model.command_ignored(999, tests, [9200])
+    assert model.command_ignored(1000, tests, [9200])
+    assert model.command_ignored(9199, tests, [9200])
+    assert not model.command_ignored(9200, tests, [9200])
+
+
+def fails_of(kind, macro, address=9, other=30):
+    return model.memory_test_fails([model.Fault(macro, kind, address, other)])
+
+
+def test_every_fault_found_in_its_macro():
+    # Each fault of a feeder macro and of a log macro sets exactly its bit.
+    kinds = (model.FAULT_STUCK_0, model.FAULT_STUCK_1, model.FAULT_NO_RISE, model.FAULT_NO_FALL,
+             model.FAULT_ALIAS_A, model.FAULT_COUPLING)
+    for macro in (0, 9, model.LOG_LOW, model.LOG_HIGH):
+        for kind in kinds:
+            assert fails_of(kind, macro) == 1 << macro
+    assert fails_of(model.FAULT_ALIAS_B, model.LOG_LOW, 8, 0) == 1 << model.LOG_LOW
+    assert fails_of(model.FAULT_ALIAS_A, 4, 40, 9) == 1 << 4
+    # a fault in a cell that March C- reads last, and at either content before
+    faults = [model.Fault(5, model.FAULT_NO_FALL, 63, 63)]
+    assert model.memory_test_fails(faults, fill=0) == model.memory_test_fails(faults, fill=-1) == 1 << 5
+
+
+def test_coupling_needs_the_checkerboard():
+    # Writing 1 over 0 raises every bit of a solid word, so bit j + 1 is
+    # written 1 anyway. The checkerboard raises bit j while bit j + 1 falls.
+    memory = model.FaultyMemory(64, 64, [model.Fault(0, model.FAULT_COUPLING, 21, 10)])
+    assert not model.march_c_minus(memory, checkerboard=False)
+    assert model.march_c_minus(memory, checkerboard=True)
+
+
+def test_port_b_alias_needs_the_address_words():
+    # With B_ADDR[3] stuck at 0, word 0x08 reads word 0x00 through port B.
+    # March C- runs through port A and does not see it, the address words do.
+    memory = model.FaultyMemory(256, 32, [model.Fault(model.LOG_LOW, model.FAULT_ALIAS_B, 8, 0)])
+    assert not model.march_c_minus(memory, checkerboard=False)
+    assert not model.march_c_minus(memory, checkerboard=True)
+    assert model.log_passes(memory)
 
 
 # -----------------------------------------------------------------------------
