@@ -85,10 +85,10 @@ was corrected for them (run r11), and pass on the RTL as it stands.
 |     | 100 it processed 80 cycles twice and logged  |      | that adds up close changes, and      |                                        |
 |     | their triggers again.                        |      | every channel restarts.              |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
-| 8   | A threshold write landed between compare and | M    | Tile settings are shadowed and       | test=config_flight (upper 10 to 40     |
-|     | interpolate. Upper 10 to 40 with x(k) = 5    |      | applied on a command cycle, and the  | with intervals from 5 to 20 on both    |
-|     | and x(k+1) = 20 in flight was flagged with   |      | applied values travel with the       | sides of the apply), test=runt_width   |
-|     | 10 and divided with 40 (a = 71, d = 15), and |      | samples.                             |                                        |
+| 8   | A threshold write landed between compare and | M    | Tile settings are shadowed and       | test=runt_width+config_flight (upper   |
+|     | interpolate. Upper 10 to 40 with x(k) = 5    |      | applied on a command cycle, and the  | 10 to 40 with intervals from 5 to 20   |
+|     | and x(k+1) = 20 in flight was flagged with   |      | applied values travel with the       | on both sides of the apply, and the    |
+|     | 10 and divided with 40 (a = 71, d = 15), and |      | samples.                             | runt and width settings)               |
 |     | the divider returned 31, a fraction no model |      |                                      |                                        |
 |     | gives.                                       |      |                                      |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+

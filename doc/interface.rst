@@ -583,8 +583,10 @@ The scan mode tests (test=tile_scan_mode and test=scan_mode) run a case,
 then hold ``scan_mode`` at 1 and ``scan_en`` at 0 with no write, mark or
 access in flight, for 64 ``clk_acq`` edges in the tile and 48 ``clk_reg``
 edges at the top. A checker in every clock gate cell requires its gated
-clock to rise at each of those edges. Both domains are then reset and the
-case runs again with every output checked.
+clock to rise at each of those edges. At the top two memory tests follow,
+with scan mode held in the same way during the feeder March C- of the first
+and the first pass of the second, and both domains reset after each. Both
+domains are then reset and the case runs again with every output checked.
 
 11 Memory test
 ==============
@@ -715,8 +717,11 @@ falls with the reset, port B's as well, and ``MBIST_STATUS`` reads 0 once the
 domain runs again. The words that the test was writing are left undefined,
 which has no effect, because the reset clears every valid bit and the log.
 
-A reset of ``clk_reg`` alone, held or pulsed at any point from the accepted
-start to the end, makes the test end as aborted. The feeder macros and the
+A reset of ``clk_reg`` alone, held or pulsed, that begins after the start is
+accepted and before edge E - 2 makes the test end as aborted. E is the edge
+at which port A's BIST enable is first 0 again at the end of the test. The
+reset is seen in ``clk_acq`` through two synchronizers, so one that begins at
+edge E - 2 or later leaves the test done, with both passes complete. The feeder macros and the
 port A March C- are not affected and run to their end. If the reset comes
 before the first hand-over, the test ends with ``aborted`` when the address
 words are written. If it comes during a hand-over or a pass, port B's BIST
