@@ -29,7 +29,9 @@ module trg_log (
   output logic        mbist_aborted,
   output logic        mbist_feeder_start,
   input  logic [15:0] mbist_feeder_fail_in,
-  output logic [15:0] mbist_feeder_fail
+  output logic [15:0] mbist_feeder_fail,
+  input  logic        arm_mark,
+  output logic        settled
 );
 
   // --------------------------------------------------------------------------
@@ -51,6 +53,28 @@ module trg_log (
       count <= count + {8'd0, accept};
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Quiet time before a memory test
+  // --------------------------------------------------------------------------
+
+  // STATUS.armed follows an ARM only once the merge reaches its cycle, about
+  // 20 cycles after pending falls, and a trigger takes a cycle to reach the
+  // log. A memory test start is refused for 32 cycles after either, so that
+  // no trigger is issued or logged during a test.
+  logic [4:0] settle_count;
+
+  always_ff @(posedge clk_acq or negedge rst_acq_n) begin
+    if (!rst_acq_n) begin
+      settle_count <= '0;
+    end else if (arm_mark || trig_valid) begin
+      settle_count <= 5'd31;
+    end else if (!settled) begin
+      settle_count <= settle_count - 5'd1;
+    end
+  end
+
+  assign settled = settle_count == 5'd0 && !arm_mark && !trig_valid;
 
   // --------------------------------------------------------------------------
   // Write stage

@@ -11,8 +11,7 @@ module trg_regs_mbist (
   input  logic [15:1] write_target,
   input  logic        armed,
   input  logic        pending,
-  input  logic        arm_mark,
-  input  logic        trigger,
+  input  logic        settled,
   input  logic [15:0] timebase,
   input  logic [15:0] feeder_fail,
   input  logic [1:0]  log_fail,
@@ -24,26 +23,9 @@ module trg_regs_mbist (
   output logic [31:0] status
 );
 
-  logic       status_clk;
-  logic [4:0] settle_count;
-  logic       settled;
+  logic status_clk;
 
-  // STATUS.armed follows an ARM only once the merge reaches its cycle, about
-  // 20 cycles after pending falls, and a trigger takes a cycle to reach the
-  // log. A start is refused for 32 cycles after either, so that no trigger
-  // can be issued or logged during a test.
-  always_ff @(posedge clk_acq or negedge rst_acq_n) begin
-    if (!rst_acq_n) begin
-      settle_count <= '0;
-    end else if (arm_mark || trigger) begin
-      settle_count <= 5'd31;
-    end else if (!settled) begin
-      settle_count <= settle_count - 5'd1;
-    end
-  end
-
-  assign settled = settle_count == 5'd0 && !arm_mark && !trigger;
-  assign accept  = write && write_start && !running && !armed && !pending && settled;
+  assign accept = write && write_start && !running && !armed && !pending && settled;
 
   trg_clock_gate u_status_gate (
     .clk         (clk_acq),

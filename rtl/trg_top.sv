@@ -86,6 +86,7 @@ module trg_top (
   logic            mbist_running;
   logic [3:0][3:0] mbist_feeder_fail;
   logic            feeder_start;
+  logic            log_settled;
   logic [3:0][3:0] feeder_fail;
   logic [1:0]      mbist_log_fail;
   logic            mbist_finished;
@@ -143,8 +144,7 @@ module trg_top (
     .log_read_data     (log_read_data),
     .armed             (armed),
     .pending           (pending),
-    .arm_mark          (bcast_cmd[0][1]),
-    .trigger           (trig_valid),
+    .log_settled       (log_settled),
     .timebase_low      (timebase[31:0]),
     .timebase_high     (timebase_high),
     .log_count         (log_count),
@@ -454,7 +454,9 @@ module trg_top (
     .mbist_aborted        (mbist_aborted),
     .mbist_feeder_start   (feeder_start),
     .mbist_feeder_fail_in (feeder_fail),
-    .mbist_feeder_fail    (mbist_feeder_fail)
+    .mbist_feeder_fail    (mbist_feeder_fail),
+    .arm_mark             (bcast_cmd[0][1]),
+    .settled              (log_settled)
   );
 
 endmodule
