@@ -817,15 +817,12 @@ its last.
 
 ``trg_regs_mbist`` takes ``MBIST_CTRL`` from the register file. An accepted
 start waits, like a command, for the timebase to reach T - 32, and a start
-strobe then reaches the log engine at a fixed lead before edge c. The log
-engine passes the strobe on to the four feeder engines and their fail bits
-back, each through one register beside the log SRAMs, so that the register
-block has no wire to the feeders. Wired to it directly, those 20 nets pulled
-the register file and the control out of the west column into feeder 0's
-logic strip, where their clock trees overflowed the global route (run r16).
-While a start waits or a test runs, the register file drops ``CMD`` writes.
-The status collects the fail bits and ends the test when the log engine
-finishes, since the feeder engines end well before it.
+strobe then reaches the five engines at a fixed lead before edge c. While a
+start waits or a test runs, the register file drops ``CMD`` writes. The log
+counts the 32 quiet cycles that a start needs after an ``ARM`` or a trigger
+(interface specification, section 11.1), since the trigger already reaches
+it. The status collects the engines' fail bits and ends the test when the
+log engine finishes, since the feeder engines end well before it.
 
 The hand-over to the pass is a four-phase handshake. The log engine raises a
 request, the ``clk_reg`` side sees it through a two-stage synchronizer and runs

@@ -27,9 +27,6 @@ module trg_log (
   output logic [1:0]  mbist_fail,
   output logic        mbist_finished,
   output logic        mbist_aborted,
-  output logic        mbist_feeder_start,
-  input  logic [15:0] mbist_feeder_fail_in,
-  output logic [15:0] mbist_feeder_fail,
   input  logic        arm_mark,
   output logic        settled
 );
@@ -207,10 +204,7 @@ module trg_log (
     .pass_fail          (pass_fail),
     .fail               (mbist_fail),
     .finished           (mbist_finished),
-    .aborted            (mbist_aborted),
-    .feeder_start       (mbist_feeder_start),
-    .feeder_fail_in     (mbist_feeder_fail_in),
-    .feeder_fail        (mbist_feeder_fail)
+    .aborted            (mbist_aborted)
   );
 
   trg_mbist_pass u_pass (

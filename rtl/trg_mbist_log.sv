@@ -23,10 +23,7 @@ module trg_mbist_log (
   input  logic [1:0]  pass_fail,
   output logic [1:0]  fail,
   output logic        finished,
-  output logic        aborted,
-  output logic        feeder_start,
-  input  logic [15:0] feeder_fail_in,
-  output logic [15:0] feeder_fail
+  output logic        aborted
 );
 
   // running covers the wait for the test's cycle, so a clk_reg reset in that
@@ -62,28 +59,6 @@ module trg_mbist_log (
   );
 
   // --------------------------------------------------------------------------
-  // Feeder relay
-  // --------------------------------------------------------------------------
-
-  // The start strobe reaches the feeders, and their fail bits the register
-  // block, through this engine beside the log SRAMs. Wired straight to the
-  // register block, those nets pulled it and the control out of the west
-  // column into feeder 0's logic strip.
-  logic start_seen;
-
-  always_ff @(posedge test_clk or negedge rst_acq_n) begin
-    if (!rst_acq_n) begin
-      start_seen  <= 1'b0;
-      feeder_fail <= '0;
-    end else begin
-      start_seen  <= start;
-      feeder_fail <= feeder_fail_in;
-    end
-  end
-
-  assign feeder_start = start_seen;
-
-  // --------------------------------------------------------------------------
   // Opening and closing
   // --------------------------------------------------------------------------
 
@@ -102,7 +77,7 @@ module trg_mbist_log (
       bist_enable <= 1'b0;
       finished    <= 1'b0;
     end else begin
-      opening  <= {opening[0], start_seen};
+      opening  <= {opening[0], start};
       closing  <= {closing[0], close};
       finished <= closing[1];
 
@@ -319,7 +294,7 @@ module trg_mbist_log (
   always_ff @(posedge test_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       fail <= '0;
-    end else if (start_seen) begin
+    end else if (start) begin
       fail <= '0;
     end else begin
       fail <= fail | (mismatch & {2{read_line[2]}}) | (pass_fail & {2{take}});

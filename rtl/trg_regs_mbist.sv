@@ -40,8 +40,7 @@ module trg_regs_mbist (
 
   // As for a command, the start commits when the count reaches T - 32, with
   // bit 0 of T taken as 0, and the test's first cycle c follows 32 cycles
-  // later. The strobe leaves at edge c - 4, and the log engine passes it on
-  // to the feeders one edge later.
+  // later. The strobe leaves at edge c - 3.
   logic        waiting;
   logic        committed;
   logic [14:0] commit_count;
@@ -51,7 +50,7 @@ module trg_regs_mbist (
   logic        target_clk;
 
   assign commit       = waiting && timebase == {commit_count, 1'b0};
-  assign launch_phase = {commit_count[3:0], 1'b0} - 5'd4;
+  assign launch_phase = {commit_count[3:0], 1'b0} - 5'd3;
   assign launch       = committed && timebase[4:0] == launch_phase;
 
   trg_clock_gate u_target_gate (
@@ -95,25 +94,22 @@ module trg_regs_mbist (
   // Status
   // --------------------------------------------------------------------------
 
-  // The engines clear their fail bits as the relayed strobe reaches them,
-  // and the feeders' bits reach this block through the log engine one edge
-  // later, so the copies follow them only from the third edge after the
-  // strobe. They hold once the test has ended, since the clock then stops.
+  // The engines clear their fail bits as the strobe reaches them, so the
+  // copies follow them only from the edge after. They hold once the test has
+  // ended, since the clock then stops.
   logic        done;
   logic        aborted;
   logic [17:0] fail;
-  logic [1:0]  start_line;
   logic        collect;
 
-  assign collect = !accept && !waiting && !committed && !start && !(|start_line);
+  assign collect = !accept && !waiting && !committed && !start;
 
   always_ff @(posedge status_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
-      running    <= 1'b0;
-      done       <= 1'b0;
-      aborted    <= 1'b0;
-      start_line <= '0;
-      fail       <= '0;
+      running <= 1'b0;
+      done    <= 1'b0;
+      aborted <= 1'b0;
+      fail    <= '0;
     end else begin
       if (accept) begin
         running <= 1'b1;
@@ -125,8 +121,7 @@ module trg_regs_mbist (
         aborted <= log_aborted;
       end
 
-      start_line <= {start_line[0], start};
-      fail       <= {log_fail, feeder_fail} & {18{collect}};
+      fail <= {log_fail, feeder_fail} & {18{collect}};
     end
   end
 

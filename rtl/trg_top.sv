@@ -85,9 +85,7 @@ module trg_top (
   logic            mbist_start;
   logic            mbist_running;
   logic [3:0][3:0] mbist_feeder_fail;
-  logic            feeder_start;
   logic            log_settled;
-  logic [3:0][3:0] feeder_fail;
   logic [1:0]      mbist_log_fail;
   logic            mbist_finished;
   logic            mbist_aborted;
@@ -184,8 +182,8 @@ module trg_top (
     .apply_deskew (feeder_deskew[0]),
     .word_data    (feed_data[0]),
     .word_valid   (feed_valid[0]),
-    .mbist_start  (feeder_start),
-    .mbist_fail   (feeder_fail[0])
+    .mbist_start  (mbist_start),
+    .mbist_fail   (mbist_feeder_fail[0])
   );
 
   trg_feeder u_feeder1 (
@@ -198,8 +196,8 @@ module trg_top (
     .apply_deskew (feeder_deskew[1]),
     .word_data    (feed_data[1]),
     .word_valid   (feed_valid[1]),
-    .mbist_start  (feeder_start),
-    .mbist_fail   (feeder_fail[1])
+    .mbist_start  (mbist_start),
+    .mbist_fail   (mbist_feeder_fail[1])
   );
 
   trg_feeder u_feeder2 (
@@ -212,8 +210,8 @@ module trg_top (
     .apply_deskew (feeder_deskew[2]),
     .word_data    (feed_data[2]),
     .word_valid   (feed_valid[2]),
-    .mbist_start  (feeder_start),
-    .mbist_fail   (feeder_fail[2])
+    .mbist_start  (mbist_start),
+    .mbist_fail   (mbist_feeder_fail[2])
   );
 
   trg_feeder u_feeder3 (
@@ -226,8 +224,8 @@ module trg_top (
     .apply_deskew (feeder_deskew[3]),
     .word_data    (feed_data[3]),
     .word_valid   (feed_valid[3]),
-    .mbist_start  (feeder_start),
-    .mbist_fail   (feeder_fail[3])
+    .mbist_start  (mbist_start),
+    .mbist_fail   (mbist_feeder_fail[3])
   );
 
   // --------------------------------------------------------------------------
@@ -428,35 +426,32 @@ module trg_top (
   );
 
   trg_log u_log (
-    .clk_acq              (clk_acq),
-    .rst_acq_n            (acq_reset_n),
-    .scan_mode            (scan_mode),
-    .trig_valid           (trig_valid),
-    .trig_cycle           (trig_cycle),
-    .trig_lane            (trig_lane),
-    .trig_frac            (trig_frac),
-    .trig_kind            (trig_kind),
-    .trig_channel         (trig_channel),
-    .trig_overrun         (trig_overrun),
-    .clear                (log_clear),
-    .count                (log_count),
-    .full                 (log_full),
-    .clk_reg              (clk_reg),
-    .pass_reset_n         (pass_reset_n),
-    .read_enable          (log_read_enable),
-    .read_index           (log_read_index),
-    .read_data            (log_read_data),
-    .mbist_start          (mbist_start),
-    .mbist_running        (mbist_running),
-    .reg_running          (reg_running),
-    .mbist_fail           (mbist_log_fail),
-    .mbist_finished       (mbist_finished),
-    .mbist_aborted        (mbist_aborted),
-    .mbist_feeder_start   (feeder_start),
-    .mbist_feeder_fail_in (feeder_fail),
-    .mbist_feeder_fail    (mbist_feeder_fail),
-    .arm_mark             (bcast_cmd[0][1]),
-    .settled              (log_settled)
+    .clk_acq        (clk_acq),
+    .rst_acq_n      (acq_reset_n),
+    .scan_mode      (scan_mode),
+    .trig_valid     (trig_valid),
+    .trig_cycle     (trig_cycle),
+    .trig_lane      (trig_lane),
+    .trig_frac      (trig_frac),
+    .trig_kind      (trig_kind),
+    .trig_channel   (trig_channel),
+    .trig_overrun   (trig_overrun),
+    .clear          (log_clear),
+    .count          (log_count),
+    .full           (log_full),
+    .clk_reg        (clk_reg),
+    .pass_reset_n   (pass_reset_n),
+    .read_enable    (log_read_enable),
+    .read_index     (log_read_index),
+    .read_data      (log_read_data),
+    .mbist_start    (mbist_start),
+    .mbist_running  (mbist_running),
+    .reg_running    (reg_running),
+    .mbist_fail     (mbist_log_fail),
+    .mbist_finished (mbist_finished),
+    .mbist_aborted  (mbist_aborted),
+    .arm_mark       (bcast_cmd[0][1]),
+    .settled        (log_settled)
   );
 
 endmodule
