@@ -31,6 +31,11 @@ set core_margin          5.0
 set west_column        140.0
 set east_margin         20.0
 set tile_channel        20.0
+
+# Modules held in the west column, by the names of their flip-flops, and the
+# fanout above which a net does not carry a module's mark to its logic
+set west_column_modules  {u_control.* u_regs.u_file.*}
+set cluster_fanout_limit 16
 set feeder_band        520.0
 set north_band_least   200.0
 

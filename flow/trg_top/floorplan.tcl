@@ -234,6 +234,27 @@ foreach chain $tile_chains {
 }
 
 # -----------------------------------------------------------------------------
+# West column
+# -----------------------------------------------------------------------------
+
+# The control and the register file stay in the west column beside tile 0,
+# where the broadcast enters the tile row. Left free, they were pulled into
+# feeder 0's logic strip by the memory test's wires to the four feeders, and
+# their clock trees and hold buffers then overflowed the global route there.
+set region [odb::dbRegion_create $block west_column]
+odb::dbBox_create $region [to_dbu $core_margin] [to_dbu $notch_height] \
+    [to_dbu $west_column] [to_dbu [expr {$tile_y + $tile_height}]]
+set group [odb::dbGroup_create $region west_column]
+set members [module_cluster $west_column_modules $cluster_fanout_limit]
+set area 0.0
+foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+}
+puts [format "west column: %d cells, %.0f um2" [llength $members] $area]
+
+# -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 

@@ -721,3 +721,53 @@ proc report_clock_plan {stage tiles} {
     close $handle
     puts [join $lines \n]
 }
+
+# Cells of the modules whose flip-flops match the patterns. Every flip-flop
+# is marked by its module, and each logic cell takes the mark of the
+# flip-flops that reach it first through nets of low fanout, so that the
+# logic between a module's registers goes with them.
+proc module_cluster {patterns fanout_limit} {
+    set block [ord::get_db_block]
+    set mark [dict create]
+    set frontier {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCE] eq "NULL"} continue
+        set name [$inst getName]
+        set inside 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set inside 1
+                break
+            }
+        }
+        dict set mark $name $inside
+        lappend frontier $inst
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            set inside [dict get $mark [$inst getName]]
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set pins [$net getITerms]
+                if {[llength $pins] > $fanout_limit} continue
+                foreach other $pins {
+                    set cell [$other getInst]
+                    set name [$cell getName]
+                    if {[dict exists $mark $name] || [[$cell getMaster] isBlock]} continue
+                    dict set mark $name $inside
+                    lappend next $cell
+                }
+            }
+        }
+        set frontier $next
+    }
+    set members {}
+    dict for {name inside} $mark {
+        if {$inside} {
+            lappend members [$block findInst $name]
+        }
+    }
+    return $members
+}
