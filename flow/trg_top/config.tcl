@@ -36,6 +36,10 @@ set tile_channel        20.0
 # fanout above which a net does not carry a module's mark to its logic
 set west_column_modules  {u_control.* u_regs.u_file.*}
 set cluster_fanout_limit 16
+
+# Width of the corner east of the west column, above feeder 0's upper SRAM,
+# that holds no rows (um)
+set corner_width         72.0
 set feeder_band        520.0
 set north_band_least   200.0
 

@@ -163,6 +163,14 @@ foreach sram [sort_by_name [instances_of $log_master]] {
 # No rows, and so no rails, under the macros or touching their edges
 cut_rows -halo_width_x $row_cut_halo -halo_width_y $row_cut_halo
 
+# Nor at the corner of the west column and the tile row, above feeder 0's
+# upper SRAM, where the column's buses turn east and enter tile 0's west
+# edge. Rails there would be tied by via stacks to the TopMetal1 strap that
+# crosses it, and the stacks took the tracks that those buses need (run r16).
+set upper_sram_top [expr {$notch_height + [lindex $feeder_slots end 0] + [sram_height $feeder_master]}]
+set cut [cut_row_stretch $west_column $upper_sram_top [expr {$west_column + $corner_width}] $tile_y]
+puts "corner of the west column: $cut rows cut"
+
 # Nor in the channels between tiles, which are closed to cells. Their rails
 # would be tied by via stacks to the TopMetal1 strap above channel 0, and
 # each stack takes Metal2 to Metal4 tracks where the nets that cross the

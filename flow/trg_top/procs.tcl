@@ -33,6 +33,10 @@ proc sram_width {master_name} {
     to_um [[[ord::get_db] findMaster $master_name] getWidth]
 }
 
+proc sram_height {master_name} {
+    to_um [[[ord::get_db] findMaster $master_name] getHeight]
+}
+
 # -----------------------------------------------------------------------------
 # Macros and keep-outs
 # -----------------------------------------------------------------------------
@@ -67,6 +71,35 @@ proc remove_rows {x0 y0 x1 y1} {
         }
     }
     return $removed
+}
+
+# Cuts the stretch from x0 to x1 out of every row that lies between y0 and y1
+proc cut_row_stretch {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[to_um [$box yMin]] < $y0 || [to_um [$box yMax]] > $y1} continue
+        if {[to_um [$box xMax]] <= $x0 || [to_um [$box xMin]] >= $x1} continue
+        set site [$row getSite]
+        set width [$site getWidth]
+        set orient [$row getOrient]
+        set name [$row getName]
+        lassign [$row getOrigin] x y
+        set end [$box xMax]
+        set west_sites [expr {max(0, ([to_dbu $x0] - $x) / $width)}]
+        set east_start [expr {$x + int(ceil(double([to_dbu $x1] - $x) / $width)) * $width}]
+        set east_sites [expr {max(0, ($end - $east_start) / $width)}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $width
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $width
+        }
+        incr cut
+    }
+    return $cut
 }
 
 # Keep-out around a placed macro, given as left, bottom, right and top margins
