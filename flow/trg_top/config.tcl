@@ -31,6 +31,8 @@ set core_margin          5.0
 set west_column        140.0
 set east_margin         20.0
 set tile_channel        20.0
+set feeder_band        520.0
+set north_band_least   200.0
 
 # Modules held in the west column, by the names of their flip-flops, and the
 # fanout above which a net does not carry a module's mark to its logic
@@ -40,8 +42,6 @@ set cluster_fanout_limit 16
 # Width of the corner east of the west column, above feeder 0's upper SRAM,
 # that holds no rows (um)
 set corner_width         72.0
-set feeder_band        520.0
-set north_band_least   200.0
 
 # Utilization counts placed cells, SRAMs and tiles over the core, after
 # placement and before the clock tree, and must lie from 61% to 62%. The
