@@ -126,14 +126,15 @@ set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_reg]
 # trg_feeder reads on odd cycles and captures A_DOUT on the second edge after
 # the read, into a register enabled only on that edge; the RTL assertion
 # capture_after_read in trg_feeder holds the two-cycle path in every bench run.
-# The memory test reads the log SRAMs' port A into a register of the same kind
-# in trg_mbist_log, under an assertion of the same name.
 set feeder_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist"]
 set feeder_clock [get_pins -of_objects $feeder_srams -filter "lib_pin_name == A_CLK"]
 set feeder_data  [get_pins -of_objects $feeder_srams -filter "direction == output"]
 set_multicycle_path -setup 2 -from $feeder_clock -through $feeder_data
 set_multicycle_path -hold  1 -from $feeder_clock -through $feeder_data
 
+# The memory test reads the log SRAMs' port A into a register of the same kind
+# in trg_mbist_log, enabled only on the second edge after the read, and its
+# assertion capture_after_read holds that in every bench run.
 set log_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"]
 set log_clock [get_pins -of_objects $log_srams -filter "lib_pin_name == A_CLK"]
 set log_data  [get_pins -of_objects $log_srams -filter "lib_pin_name =~ A_DOUT*"]
