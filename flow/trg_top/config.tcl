@@ -35,13 +35,9 @@ set feeder_band        520.0
 set north_band_least   200.0
 
 # Modules held in the west column, by the names of their flip-flops, and the
-# fanout above which a net does not carry a module's mark to its logic. The
-# region also takes the west end of the southwest leg above the log SRAMs,
-# beside the register port's pins.
+# fanout above which a net does not carry a module's mark to its logic
 set west_column_modules  {u_control.* u_regs.u_file.*}
 set cluster_fanout_limit 16
-set leg_strip_bottom     150.0
-set leg_strip_east       400.0
 
 # Width of the corner east of the west column, above feeder 0's upper SRAM,
 # that holds no rows (um)

@@ -246,15 +246,12 @@ foreach chain $tile_chains {
 # -----------------------------------------------------------------------------
 
 # The control and the register file stay in the west column beside tile 0,
-# where the broadcast enters the tile row, and at the west end of the leg
-# beside the register port. Left free, they were pulled into
+# where the broadcast enters the tile row. Left free, they were pulled into
 # feeder 0's logic strip by the memory test's wires to the four feeders, and
 # their clock trees and hold buffers then overflowed the global route there.
 set region [odb::dbRegion_create $block west_column]
 odb::dbBox_create $region [to_dbu $core_margin] [to_dbu $notch_height] \
     [to_dbu $west_column] [to_dbu [expr {$tile_y + $tile_height}]]
-odb::dbBox_create $region [to_dbu $core_margin] [to_dbu $leg_strip_bottom] \
-    [to_dbu $leg_strip_east] [to_dbu $notch_height]
 set group [odb::dbGroup_create $region west_column]
 set members [module_cluster $west_column_modules $cluster_fanout_limit]
 set area 0.0
