@@ -361,8 +361,41 @@ selects shift. Shift runs at 25 MHz on both clocks with both resets high.
 Because each chain belongs to one clock domain and the domains are
 asynchronous, capture pulses one clock at a time.
 
-The SRAMs are not on the chains, and their BIST ports are tied inactive, so
-the block provides no test of its memories (section 10).
+The SRAMs are not on the chains. They are tested by the block's memory
+built-in self-test (section 8.1).
+
+8.1 Memory test
+---------------
+
+The block tests its 18 SRAMs in functional mode, on the functional clocks,
+from the register port. The test runs March C- on every macro through its
+BIST pins, on a solid and a checkerboard background, and then reads address
+words through port B of the two log macros. The register sequence is below.
+
+1. Stop the engine (``CMD`` with ``STOP``) if it is armed, and read
+   ``STATUS`` until ``armed`` and ``pending`` are both 0.
+2. Read ``TIMEBASE_LO`` (value t).
+3. Write ``MBIST_CTRL`` with bit 16 (``START``) set and the target
+   T = (t + M) mod 65,536 in bits [15:0], with M as for ``CMD``
+   (section 7.2).
+4. Read ``MBIST_STATUS`` until bit 0 (``running``) is 0.
+5. ``MBIST_STATUS`` = 0x00000002 means every macro passed. Any of bits 4 to
+   21 set names a failing macro, as listed in the interface specification
+   (section 11.1). Bit 2 (``aborted``) means that ``clk_reg`` was reset during
+   the test, which must then be run again.
+
+A start is ignored while the engine is armed, a command is pending, or in
+the 32 cycles after an ``ARM`` or a trigger, and ``MBIST_STATUS`` then keeps
+its old value. The test takes about 7,800 ``clk_acq`` cycles (52 us) from
+the target cycle at 150 MHz and 50 MHz, of which the feeders take 1,412.
+While it runs, ``CMD`` writes are ignored, so no trigger can be issued, and
+the log reads as empty. The test overwrites every SRAM word. Afterwards the
+log is empty, and each channel delivers no samples until its delay line has
+refilled (1,410 + 7 + D_K cycles from the target cycle), after which every
+channel restarts. Settings written to the shadow registers during the test
+are kept and applied by the next ``APPLY``.
+
+The test's power is given in section 9.
 
 9 Power
 =======
@@ -381,10 +414,11 @@ The block leaves the items below to the chip.
 =================== ========================================== ===========================================
 Item                In the block                               Left to the chip
 =================== ========================================== ===========================================
-SRAM test           the 18 SRAMs are on no scan chain, their   test access of its own at the macro pins,
-                    BIST ports are tied inactive, and A_DLY    such as a memory BIST collar or a test
-                    and B_DLY are tied to 1                    multiplexer, which the block does not
-                                                               provide
+SRAM test coverage  March C- and address words through the     a test of the wires to the SRAMs'
+                    BIST pins (section 8.1); the wires from    functional inputs, if the chip's fault
+                    the registers to the SRAMs' functional     coverage needs it, for example by a
+                    inputs, A_DLY and B_DLY are covered by     functional pattern at the register port
+                    neither scan nor the memory test
 Metal fill          none in either GDS, and density is not     fill over the block and the density check
                     checked at this level
 DRC                 the top's run leaves out the kit's extra   the extra rules over the block, if the
@@ -399,6 +433,7 @@ Clocks and budgets  sections 4 to 7, delays in the hand-off    clocks in step wi
                     SDC                                        the port budgets
 =================== ========================================== ===========================================
 
-The macros' pins reach none of the block's ports, so test logic for the SRAMs
-has to stand at those pins. The block contains none, and its memories cannot
-be tested as delivered.
+The memory test reaches every SRAM cell, decoder and read path through the
+BIST pins, which the macros select in test. The wires from the feeder and
+log registers to the macros' functional input pins are therefore covered by
+neither scan, to which the macros are black boxes, nor the memory test.

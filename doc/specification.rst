@@ -69,6 +69,10 @@ for its pipeline, settings and broadcast registers, the tile comes to the
 26,800 cells against the 30,000 of the specification, and the difference is
 left for the sample input registers, clock buffers and hold repair.
 
+The memory test's units synthesize to 396 cells for each feeder engine, 351
+for the log engine, 241 for the read pass and 140 in the register block,
+2,316 in all against the estimate of 2,300 (run r16).
+
 At N = 6 the tile synthesizes to 19,181 cells, 3,346 of them flip-flops, and
 the top's own logic to 25,000 cells, 7,730 of them flip-flops, so the block
 has 101,724 synthesized cells. Placement repair and the clock tree bring the
@@ -365,7 +369,12 @@ Placed utilization                             62%            61.59%
 The top's cells were estimated at 30,000 cells of about 14 um2. They
 synthesize to 25,000 cells of 536,994 um2, and the scan flip-flops, port
 buffers and placement repair bring them to about 725,000 um2 placed, a factor
-of 1.35 that the floorplan script applies to the synthesized area. The
+of 1.35 that the floorplan script applies to the synthesized area.
+
+With the memory test the top synthesizes to 27,247 cells of 576,288 um2.
+The outline grows to 3,900 x 1,901.34 um, a bounding box of 7,415,226 um2
+within the top's limit of 7,496,000 um2 and an L of 6.919 mm2 under 7 mm2,
+and the placed utilization is 61.37% (run r16). The
 outline is an L, with the notch at the southeast corner for the deserializer,
 and stays under the 7 mm2 limit of the specification (Function) and the
 7,496,000 um2 bounding box of the top's limits. Coordinates below are in um from
@@ -400,6 +409,16 @@ hold no rows, so that no rail or via stack takes their tracks, and 20.48 um
 are left east of tile 3. The west column was widened from the plan's 120 um,
 since its vertical tracks ran short beside the register file (run r09). The four tile buses converge in the north band,
 away from the feeder macros, which block Metal1 to Metal4.
+
+The control and the register file are held in the west column by a
+placement region. It takes their flip-flops and the logic cells that those
+flip-flops reach first through nets of fanout 16 or less, about 2,400 cells
+and 82,000 um2 in all. Left free, the two units moved into feeder 0's logic
+strip once the memory test was added, and the global route overflowed there
+(run r16). The corner east of the column, from x = 140 to 212 and from the
+top of feeder 0's upper SRAM to the tile row, holds no rows. The column's
+buses turn east and enter tile 0's west edge there, and the rails' via
+stacks to the TopMetal1 strap above it took the tracks that they need.
 
 7.4 Feeder band and SRAM placement
 ----------------------------------
@@ -874,6 +893,12 @@ log macros' port B write path, which the design never uses.
 13 RTL freeze
 =============
 
+The RTL is frozen for release 1.2 from commit ``b57e968``, which completes
+the memory test of section 12. Release 1.1 left the 18 SRAMs untestable, and
+a chip cannot add test logic inside a hardened partition, which is the
+written reason for changing the RTL frozen before it. The earlier freezes
+are below.
+
 The RTL was first frozen at commit ``b9812e2`` with N = 8, and again at commit
 ``f0cf34d``, which sets the default of N to 6 so that both outlines meet their
 utilization targets under the 7 mm2 limit (run r08). It is frozen from the
@@ -883,8 +908,9 @@ enters reset, and a ``LOG_CLEAR`` access leaves the count copy at 0. That
 commit is named in the run records and the README.
 The files under ``rtl/`` stay as they are there, and a later functional
 change is made as an ECO, with a patch in ``eco/`` that the flow applies to
-a copy and a sign-off configuration of its own. The outlines at the freeze,
-measured on the routed layouts (runs r08 and r09), are below.
+a copy and a sign-off configuration of its own. The outlines at the freeze of
+release 1.1, measured on the routed layouts (runs r08 and r09), are below.
+Section 7.2 gives the top's outline for release 1.2.
 
 ==================================== ============================
 Figure                               Value
