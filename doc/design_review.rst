@@ -246,11 +246,11 @@ was corrected for them (run r11), and pass on the RTL as it stands.
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | 29  | A deskew increase after the test delivered   | M    | The valid register file is written   | test=mbist_reset (a test followed at   |
 |     | test data as valid samples. The test ends at |      | with 0 in every cycle of the test,   | once by deskew increases on every      |
-|     | E with deskew 100 and software writes 127,   |      | so every overwritten word is not     | channel, then a sustained workload)    |
-|     | which takes effect about E + 50. From E + L  |      | valid, and no blanking counter is    |                                        |
-|     | + 100 to E + L + 126 the feeder delivers     |      | needed.                              |                                        |
-|     | cycles E - 27 to E - 1, which hold the last  |      |                                      |                                        |
-|     | pattern of the test with their valid bits    |      |                                      |                                        |
+|     | E with deskew 100 and software writes 127,   |      | so every overwritten word is not     | channel, then a sustained workload,    |
+|     | which takes effect about E + 50. From E + L  |      | valid, and no blanking counter is    | and channel 3 restarting after tests   |
+|     | + 100 to E + L + 126 the feeder delivers     |      | needed.                              | at both values of c mod 4), test=mbist |
+|     | cycles E - 27 to E - 1, which hold the last  |      |                                      | (channel 3 restarting at deskew 60     |
+|     | pattern of the test with their valid bits    |      |                                      | after a test)                          |
 |     | still 1, so false crossings follow.          |      |                                      |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | 30  | A reset of clk_reg alone stalled the test    | M    | rst_reg_n sets a flag in clk_acq at  | test=mbist_reset (rst_reg_n held and   |

@@ -756,10 +756,17 @@ Case                                                      Bench run
 A test on good memories, status and empty log             test=mbist
 Each fault in each macro type, every fail bit set once    test=mbist
 A start while armed, pending or running                   test=mbist
+A start 24 cycles after a trigger, accepted, and one      test=mbist
+within the 32 cycles, ignored
 Each register request of section 11.4 during a test       test=mbist
+A log read after a test, with the log refilled            test=mbist
+Every BIST enable 0 while ``scan_mode`` is 1, during a    test=mbist
+feeder March C- and a port B pass
 ``rst_acq_n`` alone in each step of the test              test=mbist_reset
 ``rst_reg_n`` held and pulsed at each hand-over phase     test=mbist_reset
 and in mid-pass
+``rst_reg_n`` from edge E - 3 (aborted) and from edges    test=mbist_reset
+E - 2 and E - 1 (done), held and pulsed
 Access in the first cycle after each reset ends           test=mbist_reset
 A test followed at once by deskew increases on every      test=mbist_reset
 channel, then a sustained workload

@@ -133,6 +133,10 @@ COMMIT_LEAD = 32
 MBIST_END_EARLIEST = 7700
 MBIST_END_LATEST = 7950
 
+# Trigger latency in registers (interface specification, section 8.4). The
+# trigger of cycle t is on trig_ in cycle t + 19 of the bench's count.
+TRIGGER_LATENCY = 20
+
 # =============================================================================
 # Crossings
 # =============================================================================
@@ -654,9 +658,9 @@ class Script:
         self.test_window = (start, cycle + MBIST_END_LATEST)
         return test
 
-    def mbist_write(self, value, wait=0):
+    def mbist_write(self, value, wait=0, latest=0):
         """An MBIST_CTRL write that starts no test."""
-        return self._op(OP_WRITE, wait, MBIST_CTRL, value)
+        return self._op(OP_WRITE, wait, MBIST_CTRL, value, latest=latest)
 
     def mbist_end(self, status, earliest=None, latest=None, complete=False):
         """Polls MBIST_STATUS until the test has ended, between the cycles
@@ -684,12 +688,13 @@ class Script:
         self._op(OP_EVENT, 0, kind, count, extra, cost=0)
         self.time = max(self.time, estimate)
 
-    def reg_pulse(self, length, expect):
+    def reg_pulse(self, length, expect, ahead=0):
         """rst_reg_n now, for length clk_reg cycles or as a pulse of 2 ns
         when length is 0, then MBIST_STATUS in the first clk_reg cycle after.
         It reads the status expected at the end, or running with no more
-        fail bits."""
-        self._op(OP_REG_PULSE, 0, MBIST_STATUS, length, expect, cost=3 * length + ACQ_ACCESS)
+        fail bits. With ahead set, the bench fails the case unless the
+        reset fell just after edge E - ahead of the test."""
+        self._op(OP_REG_PULSE, 0, MBIST_STATUS, length, expect, ahead, cost=3 * length + ACQ_ACCESS)
 
     def mbist_seen(self, mask):
         """Every fail bit of the mask must have been seen set in the run."""
@@ -776,6 +781,7 @@ class TopCase:
         self.ops = []
         self.window = (0, 0)
         self.figures = False
+        self.scan_tests = False
 
     @property
     def segment(self):
@@ -2819,8 +2825,20 @@ def build_mbist(n):
     script.log_dump(21, 0, 4)
     stopped = script.command(stop=True)
 
+    # A start that reaches clk_acq 24 cycles after a trigger is ignored,
+    # with the engine already disarmed. The trigger comes in the last armed
+    # cycle. The write reaches clk_acq about nine cycles after its request,
+    # as measured on the RTL, since the handshake's latency is not specified.
+    quiet_pulse = stopped - 1
+    pulses.append((painters[0], quiet_pulse, 3, {}))
+    presented = quiet_pulse + TRIGGER_LATENCY - 1
+    quiet_start = model.MBIST_START | (stopped + 2000) & 0xFFFE
+    if model.mbist_accepts(quiet_start, running=False, armed=False, pending=False, since=24):
+        raise ValueError("mbist: a start 24 cycles after a trigger would be accepted")
+    script.mbist_write(quiet_start, wait=presented + 15, latest=presented + 18)
+    script.read(MBIST_STATUS, 0)
+
     # a start while an ARM is pending, which is then cancelled
-    script.wait(stopped + SETTLE)
     far = script.time + 3000
     script.cmd_write(far & 0xFFFF | 1 << 17)
     script.read(STATUS, 0b010)
@@ -2828,7 +2846,7 @@ def build_mbist(n):
     script.read(MBIST_STATUS, 0)
     script.cmd_write(far & 0xFFFF)
     script.read(STATUS, 0)
-    script.read(LOG_COUNT, 21)
+    script.read(LOG_COUNT, 22)
 
     # A clean test with a target whose bit 0 is set. Channel 3 rises above
     # upper before it and rests between the thresholds, so S3 is 1 when the
@@ -2900,6 +2918,9 @@ def build_mbist(n):
     pulses.append((late, applied + 200, 6, {}))
     stopped = script.command(applied + 400, stop=True)
 
+    # the log after the test, read through port B again
+    script.log_dump(5, 22, wait=stopped + SETTLE)
+
     # Samples rest flat below lower, and on channel 3 between the
     # thresholds, so that the long runs of equal words are held in one line.
     traffic_end = stopped + 40
@@ -2926,11 +2947,17 @@ def build_mbist(n):
         script.mbist_end(model.mbist_status(done=True, fails=fails), complete=True)
         script.faults_clear()
     script.mbist_seen(model.ALL_FAILS)
+
+    # The bench then runs the two memory tests of test=scan_mode, which need
+    # every BIST enable at 0 while scan_mode is 1, without its clock gate
+    # check.
+    case.scan_tests = True
     case.finish()
 
     # intent
     check_tests(case)
     expect_trigger(case, refused + 150, channel=0, kind=model.KIND_WIDTH)
+    expect_trigger(case, quiet_pulse, channel=0, kind=model.KIND_WIDTH)
     expect_none(case, rearm_ignored + 60)
     if not any(t.cycle == rearm_ignored + 60 for t in preview_armed(case, rearm_ignored)):
         raise ValueError("mbist: the ignored ARM would not show")
@@ -2940,7 +2967,7 @@ def build_mbist(n):
     expect_none(case, armed + 400)
     expect_trigger(case, applied + 100, channel=1, kind=model.KIND_WIDTH)
     expect_trigger(case, applied + 200, channel=2, kind=model.KIND_WIDTH)
-    if len(case.triggers_of()) != 21 + 5:
+    if len(case.triggers_of()) != 22 + 5:
         raise ValueError(f"mbist: {len(case.triggers_of())} triggers")
     return case
 
@@ -2949,12 +2976,16 @@ def build_mbist(n):
 # count, extra edges, estimate of the cycle from c, earliest and latest
 # end). The request is up from the last address or inverse word, the pass
 # runs while port B reads, and the acknowledge is up from the end of the
-# pass until the log engine takes it, which the reset meets two edges
-# before port A goes on. The request is withdrawn once the inverse words
-# begin, or port A closes. The log engine aborts at once while it waits for
-# or runs a pass, and at the next hand-over when the abort came before it,
-# and where the acknowledge may already have reached clk_acq either end is
-# allowed for.
+# pass until the log engine takes it. The request is withdrawn once the
+# inverse words begin, or port A closes. The log engine aborts at once while
+# it waits for or runs a pass, and at the next hand-over when the abort came
+# before it, and where the acknowledge may already have reached clk_acq
+# either end is allowed for.
+#
+# EVENT_RESUME with k extra edges puts the reset just after edge E - 1 - k
+# of the second hand-over, E being the close of port A. The last three rows
+# pin the bound of the interface specification, section 11.5: aborted at
+# E - 3, done at E - 2 and E - 1.
 REG_PHASES = (
     ("request up", 1, EVENT_PORT_A_WRITES, ADDRESS_WRITES, 2, 5892, 5800, 6200),
     ("pass running", 1, EVENT_PORT_B_READS, 8, 0, 5935, 5800, 6250),
@@ -2965,7 +2996,8 @@ REG_PHASES = (
     ("pass running", 2, EVENT_PORT_B_READS, 256 + 8, 0, 7000, 6900, 7350),
     ("mid-pass", 2, EVENT_PORT_B_READS, 256 + 128, 0, 7380, 7280, 7750),
     ("acknowledge up", 2, EVENT_RESUME, 2, 2, 7760, 7650, 7950),
-    ("request withdrawn", 2, EVENT_RESUME, 2, 0, 7762, 7650, 7950),
+    ("closing", 2, EVENT_RESUME, 2, 1, 7761, 7650, 7950),
+    ("closing", 2, EVENT_RESUME, 2, 0, 7762, 7650, 7950),
 )
 
 # clk_reg cycles of a held reset
@@ -3039,23 +3071,29 @@ def build_mbist_reset(n):
     script.wait(workload_end + 60)
     script.command(apply=True, stop=True, config=s_config)
 
-    # rst_reg_n held during the port A March C-. Channel 3 restarts high
-    # before the test and rests between the thresholds through it, so S3 is
-    # 1 when the test begins. It restarts low after the test, and its pulse
-    # after the ARM is a qualified positive width.
-    first = test_cycle(script, residue=2)
+    # rst_reg_n held, then pulsed, during the port A March C-. Channel 3
+    # restarts high before each test and rests between the thresholds
+    # through it, so S3 is 1 when the test begins. It restarts low after the
+    # test, and its pulse after the ARM is a qualified positive width. The
+    # two tests begin at both values of c mod 4. Test words that kept their
+    # valid bits would reach channel 3 before it refills, and the last of
+    # them lies above upper at one value and below lower at the other. Only
+    # the first leaves S3 at 1 for the pulse.
     painter = Painter(streams[3], new[3])
-    painter.hold(first - 100, first - 99, lambda c, l: HIGH)
-    script.mbist_start(first)
-    script.read(MBIST_STATUS, 1)
-    script.event(EVENT_PORT_A_WRITES, 1500, 0, first + 3300)
-    script.reg_pulse(HELD, model.mbist_status(aborted=True))
-    script.mbist_end(model.mbist_status(aborted=True), first + 5800, first + 6200)
-    armed = script.command(arm=True)
-    painter.hold(first - 98, armed + 100, lambda c, l: MIDDLE)
-    positive_pulse(painter, armed + 30, 3, before=MIDDLE)
-    s_pulse = armed + 30
-    script.command(armed + 200, stop=True)
+    s_pulses = []
+    for residue, length in ((2, HELD), (0, 0)):
+        first = test_cycle(script, residue=residue)
+        painter.hold(first - 100, first - 99, lambda c, l: HIGH)
+        script.mbist_start(first)
+        script.read(MBIST_STATUS, 1)
+        script.event(EVENT_PORT_A_WRITES, 1500, 0, first + 3300)
+        script.reg_pulse(length, model.mbist_status(aborted=True))
+        script.mbist_end(model.mbist_status(aborted=True), first + 5800, first + 6200)
+        armed = script.command(arm=True)
+        painter.hold(first - 98, armed + 100, lambda c, l: MIDDLE)
+        positive_pulse(painter, armed + 30, 3, before=MIDDLE)
+        s_pulses.append(armed + 30)
+        script.command(armed + 200, stop=True)
 
     # rst_acq_n alone in each step, each followed by MBIST_STATUS in the
     # first clk_reg cycle after it
@@ -3082,11 +3120,13 @@ def build_mbist_reset(n):
             first = test_cycle(script)
             test = script.mbist_start(first)
             fails = expected_fails(test.faults) if test.faults else 0
-            status = model.mbist_status(aborted=True, fails=fails)
+            ahead = extra + 1 if event == EVENT_RESUME and handover == 2 else 0
+            aborted = not ahead or model.reg_reset_aborts(ahead)
+            status = model.mbist_status(done=not aborted, aborted=aborted, fails=fails)
             script.read(MBIST_STATUS, 1)
             script.event(event, count, extra, first + estimate)
-            script.reg_pulse(HELD if held else 0, status)
-            script.mbist_end(status, first + earliest, first + latest)
+            script.reg_pulse(HELD if held else 0, status, ahead)
+            script.mbist_end(status, first + earliest, first + latest, complete=not aborted)
             if test.faults:
                 script.faults_clear()
 
@@ -3102,7 +3142,8 @@ def build_mbist_reset(n):
     # intent
     check_tests(case)
     some_between(case, workload_armed, workload_end, 1400)
-    expect_trigger(case, s_pulse, channel=3, kind=model.KIND_WIDTH)
+    for s_pulse in s_pulses:
+        expect_trigger(case, s_pulse, channel=3, kind=model.KIND_WIDTH)
     return case
 
 
@@ -3942,7 +3983,8 @@ def hold_runs(lines):
 
 # Files of a trg_tb run, one hexadecimal word a line:
 #   params.mem    segment count, operation count, watchdog cycles, figure
-#                 window and flag, held runs, then per segment from word 8:
+#                 window and flag, held runs, the flag of the scan mode
+#                 memory tests after the script, then per segment from word 8:
 #                 first edge, edges, first trigger line, trigger lines, and
 #                 from word 192 the held runs as first edge and further edges
 #   samples.mem   per edge, channel K in bits [132K+131:132K], valid at 128;
@@ -3987,6 +4029,7 @@ def write_top(case, folder):
     params[5] = int(case.figures)
     samples, holds = hold_runs(samples)
     params[6] = len(holds)
+    params[7] = int(case.scan_tests)
     for index, (first, length) in enumerate(holds):
         params[HOLD_PARAMS + 2 * index] = first
         params[HOLD_PARAMS + 1 + 2 * index] = length

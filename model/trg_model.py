@@ -718,11 +718,33 @@ def mbist_first_cycle(reached, value):
     return target_cycle(reached, value & 0xFFFE)
 
 
-def mbist_accepts(value, running, armed, pending):
+# Cycles after an ARM reached its cycle or after a trigger in which a start
+# is ignored, as seen when the write reaches clk_acq
+MBIST_QUIET_CYCLES = 32
+
+
+def mbist_accepts(value, running, armed, pending, since=None):
     """Whether an MBIST_CTRL write starts a test. A write with START clear
     does nothing, and a start is ignored while a test runs or waits, while
-    the engine is armed or while a command is pending."""
-    return bool(value & MBIST_START) and not (running or armed or pending)
+    the engine is armed or while a command is pending. since counts the
+    cycles from the last ARM that reached its cycle, or the last trigger, to
+    the write's arrival in clk_acq, and a start within 32 of them is
+    ignored too."""
+    quiet = since is None or since > MBIST_QUIET_CYCLES
+    return bool(value & MBIST_START) and not (running or armed or pending) and quiet
+
+
+# A reset of clk_reg alone aborts a test only when it begins before edge
+# E - 2, E being the edge at which port A's BIST enable is first 0 again.
+# A reset that falls between edges X and X + 1 begins at edge X.
+REG_RESET_LATE_EDGES = 2
+
+
+def reg_reset_aborts(ahead):
+    """Whether a reset of clk_reg alone that begins at edge E - ahead ends
+    the test as aborted. One that begins at E - 2 or later leaves it done,
+    with both passes complete."""
+    return ahead > REG_RESET_LATE_EDGES
 
 
 def mbist_status(running=False, done=False, aborted=False, fails=0):

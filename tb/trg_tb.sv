@@ -26,6 +26,7 @@ module trg_tb;
   localparam int P_WINDOW_LAST  = 4;
   localparam int P_FIGURES      = 5;
   localparam int P_HOLDS        = 6;
+  localparam int P_SCAN_TESTS   = 7;
   localparam int P_SEGMENT      = 8;
   localparam int P_HOLD         = 192;
   localparam int MAX_HOLDS      = 32;
@@ -263,6 +264,8 @@ module trg_tb;
   int          close_ticks [2];
   bit          pass_barred;
   int          opens_barred [2];
+  int          reset_tick;
+  int          reset_ahead;
 
   // ==========================================================================
   // Clock gate tally
@@ -1040,6 +1043,7 @@ module trg_tb;
     if (acq_cycle > first - COMMAND_LEAD)
       fail($sformatf("script late: MBIST_CTRL %h requested at cycle %0d for cycle %0d", value, acq_cycle, first));
     pass_barred = 1'b0;
+    reset_ahead = 0;
     trg_sram_pkg::activity_clear();
     closes_seen = 0;
     close_ticks[0] = -1;
@@ -1124,6 +1128,21 @@ module trg_tb;
     end
   endtask
 
+  // The hand-over delays follow the phase of the two clocks, so a reset
+  // placed from the last whole test may miss its edge by one.
+  task automatic reset_landing();
+    int ahead;
+
+    if (trg_sram_pkg::a_off_time[trg_sram_pkg::LOG_LOW] < 0.0)
+      fail($sformatf("memory test from cycle %0d: port A never closed", mbist_first));
+    ahead = tick_at(trg_sram_pkg::a_off_time[trg_sram_pkg::LOG_LOW]) - reset_tick;
+    $display("memory test %0d: clk_reg reset fell just after edge E - %0d, port A closed at edge E = c + %0d",
+             tests, ahead, cycle_at(trg_sram_pkg::a_off_time[trg_sram_pkg::LOG_LOW]) - mbist_first);
+    if (ahead != reset_ahead)
+      fail($sformatf("memory test from cycle %0d: clk_reg reset fell just after edge E - %0d, not E - %0d",
+                     mbist_first, ahead, reset_ahead));
+  endtask
+
   // Polls MBIST_STATUS until the test has ended. A poll that finds it
   // running must show no fail bit beyond the expected ones, and the first
   // that finds it ended must lie between the cycles given.
@@ -1146,6 +1165,8 @@ module trg_tb;
     if (ack_cycle < earliest)
       fail($sformatf("memory test from cycle %0d ended by cycle %0d, before %0d", mbist_first, ack_cycle, earliest));
     report_faults(result);
+    if (reset_ahead != 0)
+      reset_landing();
     if (result !== want)
       fail($sformatf("memory test from cycle %0d: MBIST_STATUS %h, expected %h", mbist_first, result, want));
     fails_seen |= result[21:4];
@@ -1200,11 +1221,14 @@ module trg_tb;
   // rst_reg_n for length clk_reg cycles, or 2 ns when length is 0, then
   // MBIST_STATUS in the first clk_reg cycle after it. It reads the final
   // status, or running with no fail bit beyond it. Port B must not open
-  // again until the next start.
-  task automatic reg_pulse(input int length, input logic [31:0] want);
+  // again until the next start. A reset meant to fall just after edge
+  // E - ahead is checked against the close of port A once the test ends.
+  task automatic reg_pulse(input int length, input logic [31:0] want, input int ahead);
     logic [31:0] result;
 
     #1;
+    reset_tick = acq_ticks;
+    reset_ahead = ahead;
     $display("clk_reg reset %0s at edge c + %0d: port A writes %0d, port B reads %0d and closes %0d, %0s%0s",
              (length == 0) ? "pulsed" : "held", acq_cycle - mbist_first,
              trg_sram_pkg::a_writes[trg_sram_pkg::LOG_LOW], trg_sram_pkg::b_reads[0], trg_sram_pkg::b_closes[0],
@@ -1252,7 +1276,7 @@ module trg_tb;
   // A memory test with scan mode in its feeder March C- or its first pass.
   // Every BIST enable must then be 0, which the SRAM models check, and both
   // domains are reset after it.
-  task automatic scan_memory_test(input bit pass);
+  task automatic scan_memory_test(input bit pass, input bit gates_bound);
     logic [31:0] result;
     int          req_cycle;
     int          ack_cycle;
@@ -1274,7 +1298,7 @@ module trg_tb;
              pass ? "first pass" : "feeder March C-");
     if (enabled != (pass ? 4 : trg_sram_pkg::MACROS))
       fail($sformatf("%0d BIST enables at 1 before scan mode", enabled));
-    scan_window();
+    scan_window(gates_bound);
     restart();
   endtask
 
@@ -1365,7 +1389,7 @@ module trg_tb;
       OP_EVENT:
         event_wait(int'(addr), int'(data), int'(value));
       OP_REG_PULSE:
-        reg_pulse(int'(data), value);
+        reg_pulse(int'(data), value, int'(aux));
       OP_MBIST_SEEN:
         mbist_seen(data);
       default:
@@ -1386,6 +1410,11 @@ module trg_tb;
     repeat (4) @(negedge clk_acq);
     if (trigger_index != trigger_count)
       fail($sformatf("%0d triggers seen, %0d expected", trigger_index, trigger_count));
+
+    if (params[P_SCAN_TESTS] != 0 && errors == 0) begin
+      scan_memory_test(1'b0, 1'b0);
+      scan_memory_test(1'b1, 1'b0);
+    end
   endtask
 
   // ==========================================================================
@@ -1394,8 +1423,9 @@ module trg_tb;
 
   // Capture mode with the script over and no access in flight. Every clock
   // gate's enable then stays low, apart from the two gates of each feeder,
-  // which open on alternate edges. Outputs are not judged meanwhile.
-  task automatic scan_window();
+  // which open on alternate edges. Outputs are not judged meanwhile. Only a
+  // run with tb/trg_gate_check.sv bound in judges the clock gates.
+  task automatic scan_window(input bit gates_bound);
     string verdict;
 
     finishing = 1'b1;
@@ -1407,6 +1437,9 @@ module trg_tb;
     repeat (SCAN_REG_EDGES) @(negedge clk_reg);
     #1;
     scan_mode = 1'b0;
+
+    if (!gates_bound)
+      return;
 
     // every gate counts the edges after the first full low phase of its clock
     gate_tally.fewest = 32'h7FFF_FFFF;
@@ -1561,6 +1594,8 @@ module trg_tb;
     pass_barred = 1'b0;
     opens_barred[0] = 0;
     opens_barred[1] = 0;
+    reset_tick = 0;
+    reset_ahead = 0;
     forget_triggers();
     for (int k = 0; k < 4; k++)
       for (int c = 0; c < MAX_WINDOW; c++)
@@ -1585,10 +1620,10 @@ module trg_tb;
 
     if (test == SCAN_TEST && errors == 0) begin
       $display("%0s: %0d triggers before scan mode, latency %0d", test, trigger_index, latency);
-      scan_window();
+      scan_window(1'b1);
       restart();
-      scan_memory_test(1'b0);
-      scan_memory_test(1'b1);
+      scan_memory_test(1'b0, 1'b1);
+      scan_memory_test(1'b1, 1'b1);
       run_script();
     end
 

@@ -667,6 +667,10 @@ def test_start_acceptance():
     assert not model.mbist_accepts(start, running=True, armed=False, pending=False)
     assert not model.mbist_accepts(start, running=False, armed=True, pending=False)
     assert not model.mbist_accepts(start, running=False, armed=False, pending=True)
+    # a trigger 24 or 32 cycles before the write reaches clk_acq, then 33
+    assert not model.mbist_accepts(start, running=False, armed=False, pending=False, since=24)
+    assert not model.mbist_accepts(start, running=False, armed=False, pending=False, since=32)
+    assert model.mbist_accepts(start, running=False, armed=False, pending=False, since=33)
 
 
 def test_status_values():
@@ -678,6 +682,15 @@ def test_status_values():
     # macro 3 of feeder 2 is bit 4 + 11
     assert model.MemoryTest(100, 400, faults).status() == 0x2 | 1 << 15
     assert model.MemoryTest(100, 400, faults).status(aborted=True) == 0x4 | 1 << 15
+
+
+def test_reg_reset_outcome():
+    # A clk_reg reset that falls just after edge E - 3 aborts the test, and
+    # one just after E - 2 or E - 1 leaves it done.
+    assert model.reg_reset_aborts(3)
+    assert not model.reg_reset_aborts(2)
+    assert not model.reg_reset_aborts(1)
+    assert model.reg_reset_aborts(1800)
 
 
 def test_words_before_the_test_edge_not_valid():
