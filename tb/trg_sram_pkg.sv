@@ -53,14 +53,16 @@ package trg_sram_pkg;
     return result;
   endfunction
 
-  // Position of a whole name in a path from a start position, or -1
+  // Position of a whole name in a path from a start position, or -1. A
+  // netlist flattened for simulation may prefix a level's name (u_u_log for
+  // u_log), so the name may also follow an underscore.
   function automatic int find_name(input string path, input string name, input int from);
     int last;
 
     last = path.len() - name.len();
     for (int i = from; i <= last; i++)
       if (path.substr(i, i + name.len() - 1) == name &&
-          (i == 0 || path.getc(i - 1) == ".") &&
+          (i == 0 || path.getc(i - 1) == "." || path.getc(i - 1) == "_") &&
           (i == last || path.getc(i + name.len()) == "."))
         return i;
     return -1;
