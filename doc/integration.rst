@@ -395,7 +395,7 @@ refilled (1,410 + 7 + D_K cycles from the target cycle), after which every
 channel restarts. Settings written to the shadow registers during the test
 are kept and applied by the next ``APPLY``.
 
-The test's power is given in section 9.
+How the test's power is measured is given in section 9.
 
 9 Power
 =======
@@ -405,6 +405,11 @@ tiles and 1.5% at the top, and counted from the block's TopMetal1 stripes. The
 drop in the chip's grid, from its supply to those stripes, is not part of the
 3% and is the chip's share, to be budgeted within the chip's total. The
 measured drops are in the run records.
+
+The power during a memory test is measured by the sign-off command's power
+check on the test's own activity, with ``signoff/trg_top_test_power.toml``,
+which takes its window from the first test of ``test=mbist``. It has not yet
+been measured on a layout of release 1.2 that meets sign-off timing.
 
 10 Left to the chip
 ===================
