@@ -188,11 +188,25 @@ before reset had acted. With both mended, all 24 gate-level runs pass
 179.5 mW, came from a workload that stopped at the models' error, and is
 not a measurement.
 
-5 Not done
+5 CI time
+=========
+
+``.ci/run`` on a clean clone of commit ``cd452e1``, with an empty HOME and
+nothing else running, passed in 24 minutes 7 seconds (EXIT 0), against 24.5
+minutes on release 1.1's last rehearsal. The top's layout checks end open on
+the slack rows of ``signoff/pending``, as they may. The clone rebuilt the
+top's layout byte for byte (the same ``final.def``) as the working tree.
+
+6 Not done
 ==========
 
 - The top's sign-off timing is not closed, so no whole sign-off run was
-  recorded and release 1.2 was not made. The tile was not changed.
+  recorded and release 1.2 was not made.
+- The tile was not changed. In the CI rehearsal's clean clone it was rebuilt
+  from its unchanged files, and its synthesized and routed netlists, DEF, GDS,
+  LEF, scan chain list and three Liberty views have the SHA-256 sums of
+  release 1.1's, for example ``25e9b56f...`` for the GDS and ``c62d7102...``
+  for the DEF.
 - The flow's timing of long clock wires differs from sign-off's by up to
   1 ns in the west column. A flow step that times or repairs with sign-off's
   delay calculation was not written.
