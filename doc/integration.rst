@@ -408,8 +408,11 @@ measured drops are in the run records.
 
 The power during a memory test is measured by the sign-off command's power
 check on the test's own activity, with ``signoff/trg_top_test_power.toml``,
-which takes its window from the first test of ``test=mbist``. It has not yet
-been measured on a layout of release 1.2 that meets sign-off timing.
+which takes its window from the first test of ``test=mbist``. On the layout
+of run r16, which does not yet meet sign-off timing, it is 145.5 mW, of
+which 84.8 mW in the SRAMs, against 179.5 mW on the functional workload with
+the test idle. Both are estimates, since the tiles count only what their
+Liberty views state.
 
 10 Left to the chip
 ===================

@@ -184,9 +184,28 @@ bench's SRAM models, not in the design. The models matched a macro by the
 whole name ``u_feeder0``, which the netlist flattened for simulation calls
 ``u_u_feeder0``, and they checked the BIST clock of a random start state
 before reset had acted. With both mended, all 24 gate-level runs pass
-(``signoff run --only gatesim``, 471 s). The power figure of that run,
-179.5 mW, came from a workload that stopped at the models' error, and is
-not a measurement.
+(``signoff run --only gatesim``, 471 s).
+
+The power check, run again with the mended models, gives the figures
+below. The memory test's window is 31 to 80 us of ``test=mbist``, inside its
+first test on good memories (``signoff/trg_top_test_power.toml``). Both are
+estimates, since the tiles count only what their Liberty views state.
+
+========================== ============ ============ ==============
+Figure (mW)                Release 1.1  Test idle    During a test
+========================== ============ ============ ==============
+Total                      328.1        179.5        145.5
+SRAM macros                247.9        98.1         84.8
+Sequential                 47.2         47.5         36.7
+Clock                      20.0         20.4         21.1
+Combinational              13.0         13.5         2.8
+========================== ============ ============ ==============
+
+The cells take the same power as in release 1.1 with the test idle. The
+SRAM macros' share fell from 247.9 to 98.1 mW on the same workload, and the
+cause is not traced. Their Liberty counts internal power under conditions
+on the memory enables, which now come from a gate in each wrapper where
+release 1.1 tied them to 1.
 
 5 CI time
 =========
@@ -210,5 +229,5 @@ top's layout byte for byte (the same ``final.def``) as the working tree.
 - The flow's timing of long clock wires differs from sign-off's by up to
   1 ns in the west column. A flow step that times or repairs with sign-off's
   delay calculation was not written.
-- The power with the memory test idle and during a test, and the hand-off
-  views, were left for the layout that closes sign-off timing.
+- The hand-off views were left for a layout that closes sign-off timing,
+  and the drop of the SRAM macros' power is not explained.
