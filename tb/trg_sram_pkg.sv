@@ -151,6 +151,16 @@ package trg_sram_pkg;
   bit reg_reset  = 1'b1;
   int reg_resets = 0;
 
+  // Whether each domain's reset has acted and ended, before which a random
+  // start state of the netlist is not judged
+  function automatic bit acq_reset_acted();
+    return !acq_reset && acq_resets > 0;
+  endfunction
+
+  function automatic bit reg_reset_acted();
+    return !reg_reset && reg_resets > 0;
+  endfunction
+
   // ==========================================================================
   // Activity of the models
   // ==========================================================================

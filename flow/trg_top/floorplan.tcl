@@ -246,9 +246,9 @@ foreach chain $tile_chains {
 # -----------------------------------------------------------------------------
 
 # The control and the register file stay in the west column beside tile 0,
-# where the broadcast enters the tile row. Left free, they were pulled into
-# feeder 0's logic strip by the memory test's wires to the four feeders, and
-# their clock trees and hold buffers then overflowed the global route there.
+# where the broadcast enters the tile row. Left free, they moved into feeder
+# 0's logic strip once the memory test was added, and the global route
+# overflowed there (run r16).
 set region [odb::dbRegion_create $block west_column]
 odb::dbBox_create $region [to_dbu $core_margin] [to_dbu $notch_height] \
     [to_dbu $west_column] [to_dbu [expr {$tile_y + $tile_height}]]

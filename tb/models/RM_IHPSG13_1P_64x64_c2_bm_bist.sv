@@ -228,9 +228,8 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     enable_sampled = A_BIST_EN;
 
   always @(negedge A_CLK) begin
-    // a random start state is judged only once reset has acted
     if (enable_sampled === 1'b1 && bist_edges != 1 && !trg_sram_pkg::scan_mode &&
-        !trg_sram_pkg::acq_reset && trg_sram_pkg::acq_resets > 0) begin
+        trg_sram_pkg::acq_reset_acted()) begin
       $error("%0s: A_BIST_CLK rose %0d times in a cycle of A_CLK with A_BIST_EN 1", path, bist_edges);
       trg_sram_pkg::pin_errors++;
     end

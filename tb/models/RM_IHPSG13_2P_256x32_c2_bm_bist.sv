@@ -358,9 +358,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     b_enable_sampled = B_BIST_EN;
 
   always @(negedge A_CLK) begin
-    // a random start state is judged only once reset has acted
     if (a_enable_sampled === 1'b1 && a_bist_edges != 1 && !trg_sram_pkg::scan_mode &&
-        !trg_sram_pkg::acq_reset && trg_sram_pkg::acq_resets > 0) begin
+        trg_sram_pkg::acq_reset_acted()) begin
       $error("%0s: A_BIST_CLK rose %0d times in a cycle of A_CLK with A_BIST_EN 1", path, a_bist_edges);
       trg_sram_pkg::pin_errors++;
     end
@@ -369,8 +368,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   always @(negedge B_CLK) begin
     if (b_enable_sampled === 1'b1 && b_bist_edges != 1 && !trg_sram_pkg::scan_mode &&
-        !trg_sram_pkg::acq_reset && !trg_sram_pkg::reg_reset &&
-        trg_sram_pkg::acq_resets > 0 && trg_sram_pkg::reg_resets > 0) begin
+        trg_sram_pkg::acq_reset_acted() && trg_sram_pkg::reg_reset_acted()) begin
       $error("%0s: B_BIST_CLK rose %0d times in a cycle of B_CLK with B_BIST_EN 1", path, b_bist_edges);
       trg_sram_pkg::pin_errors++;
     end
