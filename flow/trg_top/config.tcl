@@ -150,6 +150,11 @@ set setup_margin         0.30
 # repaired with 0.10 ns in hand.
 set hold_margin          0.10
 set trial_route_fanout   1000
+# The same factor of 1.12 on capacitance put a feeder net at 337 fF against
+# the 300 fF limit after the flow had left it under (run r16), so electrical
+# repair at global routing keeps 15% in hand.
+set cap_margin           15
+set slew_margin          15
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -16,6 +16,17 @@ open_stage floorplan
 
 global_placement -timing_driven -density $place_density
 
+# The west column's fence holds its units through global placement only.
+# The legalizer and the tree builder keep every cell that is not a member
+# out of a fence, so port, clock and repair buffers of the column's own nets
+# landed outside it, up to 650 um from their loads (run r17).
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
@@ -70,6 +81,17 @@ buffer_ports -inputs -outputs
 foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net $port \
         -buffer_name ${port}_port -net_name ${port}_buffered
+}
+
+# Timing repair may not rebuffer a port's own net, which took the port
+# buffer off rst_reg_n (run r16). The clock ports are left to the tree.
+set clock_ports [concat {*}[lmap clock [all_clocks] {
+    lmap source [get_property $clock sources] {get_full_name $source}
+}]]
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} continue
+    set_dont_touch [get_nets [$net getName]]
 }
 
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -93,6 +93,7 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt -verbos
 
 estimate_parasitics -global_routing
 report_stage groute
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_beyond 0.0
 detailed_placement
