@@ -374,7 +374,7 @@ of 1.35 that the floorplan script applies to the synthesized area.
 With the memory test the top synthesizes to 27,247 cells of 576,288 um2.
 The outline grows to 3,900 x 1,901.34 um, a bounding box of 7,415,226 um2
 within the top's limit of 7,496,000 um2 and an L of 6.919 mm2 under 7 mm2,
-and the placed utilization is 61.37% (run r16). The
+and the placed utilization is 61.43% (run r17). The
 outline is an L, with the notch at the southeast corner for the deserializer,
 and stays under the 7 mm2 limit of the specification (Function) and the
 7,496,000 um2 bounding box of the top's limits. Coordinates below are in um from
@@ -415,7 +415,12 @@ placement region. It takes their flip-flops and the logic cells that those
 flip-flops reach first through nets of fanout 16 or less, about 2,400 cells
 and 82,000 um2 in all. Left free, the two units moved into feeder 0's logic
 strip once the memory test was added, and the global route overflowed there
-(run r16). The corner east of the column, from x = 140 to 212 and from the
+(run r16). The region holds them through global placement only and is
+removed before legalization. The legalizer and the tree builder keep every
+cell that is not a member out of a region, so while it stood, the clock,
+port and repair buffers of the column's own nets were placed up to 650 um
+from their loads, and the top missed setup by 0.641 ns (run r17). The
+corner east of the column, from x = 140 to 212 and from the
 top of feeder 0's upper SRAM to the tile row, holds no rows. The column's
 buses turn east and enter tile 0's west edge there, and the rails' via
 stacks to the TopMetal1 strap above it took the tracks that they need.

@@ -35,8 +35,9 @@ r14    both     6     RTL          n/a     n/a    n/a        n/a           n/a  
 r15    trg_tile 6     sign-off     +0.076  0      +0.046     0             0     412,453        SIGNOFF PASS, 28 checks, release 1.1
 r15    trg_top  6     sign-off     +0.594  0      +0.064     2 edges       0     821,241        SIGNOFF PASS, 30 checks, signed off
 r16    trg_top  6     layout       -0.641  -15.06 -0.128     635 edges     0     875,448        memory test; sign-off timing missed
+r17    trg_top  6     layout       +0.561  0      +0.052     11 edges      0     868,134        column fence lifted; sign-off met
 ====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
 
-The r06 and r16 rows give the sign-off command's own slack after its extraction.
+The r06, r16 and r17 rows give the sign-off command's own slack after its extraction.
 Sign-off figures that the record check holds are in ``signoff.csv``, which
 the sign-off command writes with ``--record``.
