@@ -406,13 +406,27 @@ drop in the chip's grid, from its supply to those stripes, is not part of the
 3% and is the chip's share, to be budgeted within the chip's total. The
 measured drops are in the run records.
 
-The power during a memory test is measured by the sign-off command's power
-check on the test's own activity, with ``signoff/trg_top_test_power.toml``,
-which takes its window from the first test of ``test=mbist``. On the layout
-of run r16, which does not yet meet sign-off timing, it is 145.5 mW, of
-which 84.8 mW in the SRAMs, against 179.5 mW on the functional workload with
-the test idle. Both are estimates, since the tiles count only what their
-Liberty views state.
+The power is estimated by the sign-off command's power check at the typical
+corner, on the activity of the bench. The figures on the release 1.2 layout
+are given in the table below. The memory test's figure comes from the
+test's own activity, with ``signoff/trg_top_test_power.toml``, which takes
+its window from the first test of ``test=mbist`` (31 to 80 us). A run of the
+top alone counts the tiles at 0, so that figure leaves them out. During a
+test the tiles see only empty cycles, and their share is then below the
+37.45 mW each that they take on the functional workload.
+
+======================== ================= ================= =================
+Part (mW)                Functional, test  During a memory   Run
+                         idle              test
+======================== ================= ================= =================
+Top's cells              81.8              61.1              r18
+SRAMs (18)               98.1              84.8              r18
+Tiles (4)                149.8             not counted       r18
+Total                    329.7             145.9 and tiles   r18
+======================== ================= ================= =================
+
+All figures are estimates, since the SRAMs are counted from their Liberty
+views and the tiles from their own sign-off runs.
 
 10 Left to the chip
 ===================

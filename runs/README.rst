@@ -36,6 +36,8 @@ r15    trg_tile 6     sign-off     +0.076  0      +0.046     0             0    
 r15    trg_top  6     sign-off     +0.594  0      +0.064     2 edges       0     821,241        SIGNOFF PASS, 30 checks, signed off
 r16    trg_top  6     layout       -0.641  -15.06 -0.128     635 edges     0     875,448        memory test; sign-off timing missed
 r17    trg_top  6     layout       +0.561  0      +0.052     11 edges      0     868,134        column fence lifted; sign-off met
+r18    trg_tile 6     sign-off     +0.076  0      +0.046     0             0     412,453        SIGNOFF PASS, 28 checks, release 1.2
+r18    trg_top  6     sign-off     +0.561  0      +0.052     11 edges      0     868,134        SIGNOFF PASS, 30 checks, signed off
 ====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
 
 The r06, r16 and r17 rows give the sign-off command's own slack after its extraction.

@@ -16,17 +16,17 @@ trg_tile,wire_length_um,1.18138e+06
 trg_top,bench_channel_samples_per_cycle,16
 trg_top,bench_interpolated_per_threshold_cycle,6
 trg_top,bench_trigger_latency_cycles,20
-trg_top,cell_area_um2,821241
-trg_top,core_area_um2,7.24813e+06
-trg_top,die_area_um2,7.32677e+06
-trg_top,excepted_endpoints,2422
-trg_top,exceptions,22
-trg_top,hold_slack_ns,0.064462
-trg_top,max_delays_ns,19.666
+trg_top,cell_area_um2,868134
+trg_top,core_area_um2,7.33634e+06
+trg_top,die_area_um2,7.41523e+06
+trg_top,excepted_endpoints,2586
+trg_top,exceptions,27
+trg_top,hold_slack_ns,0.051922
+trg_top,max_delays_ns,39.666
 trg_top,multicycles,3
 trg_top,period_ns,6.666
-trg_top,power_mw,328.118
-trg_top,setup_slack_ns,0.59411
-trg_top,synth_cells,25024
-trg_top,timed_endpoints,43132
-trg_top,wire_length_um,3.95209e+06
+trg_top,power_mw,329.699
+trg_top,setup_slack_ns,0.560538
+trg_top,synth_cells,27225
+trg_top,timed_endpoints,47888
+trg_top,wire_length_um,4.34197e+06
