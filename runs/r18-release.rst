@@ -84,7 +84,27 @@ tile   26/30, 26/30     18/20, 18/20     100%, 100%        100%, 100%
 top    29/30, 28/30     20/20, 20/20     99.84%, 99.8%     99.51%, 99.5%
 ====== ================ ================ ================= =================
 
-Seeds 2 and 3 of the top are in run r16. The gate-level runs (24 of 24)
+Seeds 2 and 3 of the top were drawn again on the release commit's bench
+(``signoff run signoff/trg_top.toml --only
+lock,design,bench,coverage,mutants --seed N``, 20.6 and 19.0 minutes side
+by side). They give the figures of run r16:
+
+======= ================ ================ ================
+Draw    All (bar 26/30)  Control (14/20)  Lines, branches
+======= ================ ================ ================
+default 29/30, 28/30     20/20, 20/20     99.84%, 99.51%
+seed 2  27/30, 26/30     19/20, 19/20     99.84%, 99.51%
+seed 3  28/30, 28/30     17/20, 17/20     99.84%, 99.51%
+======= ================ ================ ================
+
+Seed 2 stays at the bar. Its design-bench survivors are those of run r16,
+and its control survivor, the read pass's ``request_seen`` stuck at 1 in
+its start condition, cannot show in functional mode: the pass's clock gate
+is closed while the pass is ready, idle and unacknowledged with no request
+seen, which is the only state in which the condition differs. The control
+survivors of seed 3 (``is_common_shadow`` and ``waiting_marks[0]`` stuck at
+1) are given in run r11, and the third, the pass's ``ready`` without reset,
+is of the kind that run r16 gives for ``settled``. The gate-level runs (24 of 24)
 include ``test=mbist`` and ``test=mbist_reset``, whose fault table is in
 run r16.
 
