@@ -419,7 +419,7 @@ strip once the memory test was added, and the global route overflowed there
 removed before legalization. The legalizer and the tree builder keep every
 cell that is not a member out of a region, so while it stood, the clock,
 port and repair buffers of the column's own nets were placed up to 650 um
-from their loads, and the top missed setup by 0.641 ns (run r17). The
+from their loads, and the top missed setup by 0.641 ns (runs r16 and r17). The
 corner east of the column, from x = 140 to 212 and from the
 top of feeder 0's upper SRAM to the tile row, holds no rows. The column's
 buses turn east and enter tile 0's west edge there, and the rails' via

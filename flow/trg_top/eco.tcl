@@ -12,19 +12,13 @@ source flow/trg_top/procs.tcl
 # at both corners so that no setup path is lengthened unseen. Sign-off had
 # found input paths from smp_ch2_data 0.01 to 0.03 ns short of hold at the
 # fast corner that the route stage had met (run r10). Hold buffers go behind
-# the input buffers, never onto a port's own net.
+# the input buffers, never onto a port's own net, which the place stage has
+# marked untouchable.
 set ::clock_tree_built 1
 open_stage route
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage eco_before
-
-foreach port [[ord::get_db_block] getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        set_dont_touch [get_nets [$net getName]]
-    }
-}
 
 # -----------------------------------------------------------------------------
 # Hold repair on the routed database
