@@ -262,3 +262,59 @@ was corrected for them (run r11), and pass on the RTL as it stands.
 |     | restarted the pass from word 0 and ended the |      | has seen the request withdrawn.      |                                        |
 |     | test as done.                                |      |                                      |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+
+3 Trigger holdoff ECO
+=====================
+
+The findings of the review of the trigger holdoff ECO of release 1.3 (block
+specification, section 13) are listed below, numbered on from section 2 and
+judged in the same way. None of the tests and checks in the last column has
+run yet. The bench runs are those of the interface specification (section
+8.6), and the layout rows name the checks of the ECO's sign-off
+configuration, ``signoff/trg_top_holdoff.toml``.
+
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| No. | Failing case                                 | Sev. | Fix                                  | Covered by                             |
++=====+==============================================+======+======================================+========================================+
+| 31  | One shadow of the holdoff in the register    | H    | ``HOLDOFF`` takes the path of        | test=runt_width+config_flight+         |
+|     | block cannot give the value applied at cycle |      | ``MODE`` and the pattern registers:  | holdoff_apply (an APPLY that changes H |
+|     | c. The trigger of cycle c is formed between  |      | clk_acq decode, the configuration    | during a holdoff, and a ``HOLDOFF``    |
+|     | edges c + 18 and c + 19. Loaded earlier, as  |      | bus, a shadow in the merge           | write taken after the apply's edge,    |
+|     | an existing merge bank is at c + 13 or c +   |      | configuration whose writes are held  | against the model)                     |
+|     | 15, an APPLY at c that sets H = 0 gives the  |      | back 18 edges (its hold counter      |                                        |
+|     | trigger of cycle c - 2 the new H, so an      |      | widened from 4 to 5 bits), the apply |                                        |
+|     | event at c + 3 triggers where H = 1000       |      | mark carried to the output stage,    |                                        |
+|     | should hold it off. Loaded at c + 18         |      | and the applied H loaded when cycle  |                                        |
+|     | straight from the register block's shadow, a |      | c reaches the select registers       |                                        |
+|     | ``HOLDOFF`` write of 0 taken at edge c + 4   |      | (block specification, section 13.2). |                                        |
+|     | reaches the apply at c, against the rule     |      |                                      |                                        |
+|     | that a write taken after edge c is never     |      |                                      |                                        |
+|     | included. The register port also decoded     |      |                                      |                                        |
+|     | only 0x0001 to 0x000C as clk_acq registers,  |      |                                      |                                        |
+|     | and the register file forwarded only 0x05 to |      |                                      |                                        |
+|     | 0x08 to the merge, so a write to 0x000D was  |      |                                      |                                        |
+|     | dropped.                                     |      |                                      |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 32  | A forced counter state cannot go in the      | M    | The design's bench checks the start  | the mutants of                         |
+|     | design's bench. The design check rejects any |      | of a holdoff at H = 2^32 - 1 and     | signoff/trg_top_holdoff.toml drawn on  |
+|     | reference inside the DUT, the bench also     |      | bursts at H = 255 and 256 (a carry   | the ECO design (three draws)           |
+|     | runs on the synthesized and ECO netlists,    |      | out of the low byte), with the       |                                        |
+|     | where the RTL path does not exist, a real    |      | holdoff cases folded into existing   |                                        |
+|     | holdoff at the largest H takes 4.3e9 cycles, |      | runs. The counter's upper bits are   |                                        |
+|     | and the bench already has the 12 runs that   |      | tested from forced states in an      |                                        |
+|     | its configuration allows, which must take    |      | extra bench of the ECO's             |                                        |
+|     | under 40 s together.                         |      | configuration                        |                                        |
+|     |                                              |      | (test=holdoff_counter), which does   |                                        |
+|     |                                              |      | not count at a release.              |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 33  | One clock gate on a 32-bit register breaks   | M    | One gate per eight flip-flops, each  | the electrical and slack checks of     |
+|     | the fanout limit. The electrical check and   |      | new gate hung one level above the    | signoff/trg_top_holdoff.toml and       |
+|     | the top's constraints hold every net, clocks |      | leaves so that gated and free        | scripts/check_clock_latency.tcl on the |
+|     | included, to a fanout of 8, and release      |      | registers meet the same target, and  | ECO layout                             |
+|     | 1.2's tree uses clusters of 8. One gate on   |      | new flip-flops without a gate hung   |                                        |
+|     | 32 flip-flops fails, and a gate hung on a    |      | on leaves with room under the limit  |                                        |
+|     | leaf buffer would clock its flip-flops a     |      | of 8 (block specification, section   |                                        |
+|     | gate and a buffer late against the tree's    |      | 13.3).                               |                                        |
+|     | target, with the top's hold slack at +0.052  |      |                                      |                                        |
+|     | ns (run r18).                                |      |                                      |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+

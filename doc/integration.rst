@@ -408,25 +408,46 @@ measured drops are in the run records.
 
 The power is estimated by the sign-off command's power check at the typical
 corner, on the activity of the bench. The figures on the release 1.2 layout
-are given in the table below. The memory test's figure comes from the
-test's own activity, with ``signoff/trg_top_test_power.toml``, which takes
-its window from the first test of ``test=mbist`` (31 to 80 us). A run of the
-top alone counts the tiles at 0, so that figure leaves them out. During a
-test the tiles see only empty cycles, and their share is then below the
-37.45 mW each that they take on the functional workload.
+are given in the table below. The memory test's figures for the top come
+from the test's own activity, with ``signoff/trg_top_test_power.toml``,
+which takes its window from the first test of ``test=mbist`` (31 to 80 us).
+A run of the top alone counts the tiles at 0, and no tile run on a test's
+activity exists, so the tiles' share during a test is estimated as below.
 
-======================== ================= ================= =================
-Part (mW)                Functional, test  During a memory   Run
+While a test runs, every feeder's output valid is 0 and its data 0, so the
+tiles see only empty cycles. Their clock trees and every flip-flop with a
+free clock still switch, while the logic and the flip-flops' data hardly
+move. The estimate is taken from the power check's table of every cell of
+the tile on the functional workload, on release 1.2's tile layout
+(``build/signoff/trg_tile.layout3/power/instances.tsv``, whose total is the
+37.45 mW of run r18). Of that total it keeps the following:
+
+- the clock tree, 7.39 mW of buffers and gates,
+- the 3,038 flip-flops whose clock is not gated, at 6.46 uW each, the median
+  of the 869 among them whose output never changes on the workload, which
+  makes 19.63 mW.
+
+The logic and the data switching of the flip-flops, 10.4 mW on the
+workload, are taken as nil. The cycle counts still advance during a test,
+and their small share is left out. Each tile then takes about 27.0 mW, so
+the block takes about 145.9 + 4 x 27.0 = 254 mW during a test, the top's
+145.9 mW (run r18) and the tiles' estimate together.
+
+======================== ================= ================= ===================
+Part (mW)                Functional, test  During a memory   Source
                          idle              test
-======================== ================= ================= =================
+======================== ================= ================= ===================
 Top's cells              81.8              61.1              r18
 SRAMs (18)               98.1              84.8              r18
-Tiles (4)                149.8             not counted       r18
-Total                    329.7             145.9 and tiles   r18
-======================== ================= ================= =================
+Tiles (4)                149.8             about 108         r18, and estimated
+                                                             during a test
+Total                    329.7             about 254         r18, and estimated
+                                                             during a test
+======================== ================= ================= ===================
 
 All figures are estimates, since the SRAMs are counted from their Liberty
-views and the tiles from their own sign-off runs.
+views, the tiles from their own sign-off runs, and the tiles during a test
+from their workload run as above.
 
 10 Left to the chip
 ===================

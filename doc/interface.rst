@@ -392,6 +392,8 @@ Address  Name          Access Domain Fields
                                      [16] START; reads 0 (section 11)
 0x000C   MBIST_STATUS  RO     acq    [0] running, [1] done, [2] aborted,
                                      [21:4] fail bits (section 11)
+0x000D   HOLDOFF       shadow acq    [31:0] holdoff H in cycles (section 8.6),
+                                     from release 1.3
 +0x0     THRESHOLD     shadow acq    [7:0] lower, [15:8] upper, signed
 +0x1     QUALIFY       shadow acq    [0] positive runt, [1] negative runt,
                                      [2] positive width, [3] negative width
@@ -404,7 +406,8 @@ Address  Name          Access Domain Fields
                                      high word (section 8.5)
 ======== ============= ====== ====== ==========================================
 
-``TIMEBASE_LO`` returns a cycle count within a few cycles of the words then
+In release 1.2, 0x000D is an unused address. ``TIMEBASE_LO`` returns a cycle
+count within a few cycles of the words then
 entering the tiles. ``TIMEBASE_HI`` returns the high part latched by the last
 ``TIMEBASE_LO`` read, 0 after reset. A read of ``STATUS`` or ``LOG_COUNT`` while
 the value changes returns the value of one edge between the request and the
@@ -415,7 +418,8 @@ acknowledge. Unwritten bits of a register read as 0.
 
 A reset of ``clk_acq`` alone (``rst_acq_n`` low, ``rst_reg_n`` high) clears the
 whole ``clk_acq`` domain: the cycle count, every shadow and applied value, the
-tile and merge state, the pending command and the log count. The triggers and
+tile and merge state, the pending command, a holdoff in progress and the log
+count. The triggers and
 records of the cycles before it are gone. The register port keeps working for
 ``ID`` and the log, which then reads as empty. A ``clk_acq`` access that is
 waiting when the reset begins, or that is requested during it, is not
@@ -429,7 +433,7 @@ A reset of ``clk_reg`` alone clears the register port: ``reg_ack`` falls and a
 transfer in progress ends. A write in progress takes effect once or not at
 all, and is never partly applied. The data of a read in progress is lost. The
 ``clk_acq`` domain keeps running, with its configuration, commands, armed
-state, triggers and log, and ``STATUS`` reads as before. A new access can be
+state, holdoff, triggers and log, and ``STATUS`` reads as before. A new access can be
 made in the first ``clk_reg`` cycle after the reset ends and is served normally.
 
 Each domain sees the other's reset through a reset synchronizer in its own
@@ -450,6 +454,8 @@ Access in the first ``clk_reg`` cycle after ``rst_acq_n`` test=reset_acq
 ``rst_reg_n`` at each phase of a register access          test=reset_reg
 Access in the first ``clk_reg`` cycle after ``rst_reg_n`` test=reset_reg
 ========================================================= ==============
+
+The cases of a reset during a holdoff are listed in section 8.6.
 
 8 Merge and trigger (top)
 =========================
@@ -493,7 +499,8 @@ event of the enabled sources: each tile's ``qual_`` event and, when
 ordered channel 0, 1, 2, 3, then pattern. At most one trigger is issued per
 cycle. In single mode (``MODE.continuous`` = 0) a trigger disarms the engine
 from the next cycle on. In continuous mode every armed cycle with an event
-triggers. After reset the engine is disarmed.
+triggers, outside a holdoff (section 8.6). After reset the engine is
+disarmed.
 
 ``trig_overrun`` is the event channel's ``xing_overrun`` of the event cycle, and
 for a pattern event the OR of all four.
@@ -529,6 +536,70 @@ returns 0 until a later access reloads the copy. A log read at
 an index at or above the copy returns 0 without reading the SRAM, so a read
 never meets the write of the same record. A host reads ``LOG_COUNT`` first and
 then the records below it.
+
+8.6 Trigger holdoff (release 1.3)
+---------------------------------
+
+``HOLDOFF`` is a shadow register (section 7.2) that holds H, a number of
+``clk_acq`` cycles from 0 to 2^32 - 1. After a trigger for an event of cycle
+c, no event of cycles c + 1 to c + H triggers, where H is the value applied
+for cycle c. An event that is held off is neither issued nor logged, and in
+single mode it does not disarm the engine. The first event after cycle c + H
+triggers under the rules of section 8.3. H = 0 gives the behaviour of release
+1.2 exactly. The largest H is about 28.6 s at 150 MHz.
+
+The holdoff counts cycles, valid or not, and the trigger latency of section
+8.4 is unchanged. It acts on triggers alone: runt, width and pattern
+measurements go on through it, so one that starts within a holdoff and ends
+after it can trigger. ``HOLDOFF`` reads back the last value written to it, 0
+after a reset of ``clk_acq``.
+
+The outcome of every request that can meet a holdoff is listed below. The
+holdoff in progress started with the trigger of cycle c and ends after cycle
+c + H.
+
+========================================== ============================================================
+Request                                    Outcome
+========================================== ============================================================
+``APPLY`` on cycle A that changes H        the holdoff in progress keeps its length; triggers of
+                                           events of cycle A and later use the new H
+``HOLDOFF`` write taken at an edge after   not included in that apply (section 7.2); read back at
+edge A of an ``APPLY`` on cycle A          once, and applied by the next ``APPLY``
+``ARM`` on cycle A within the holdoff      the engine is armed from A, and the first event after
+                                           cycle c + H (and at A or later) triggers
+``STOP`` within the holdoff                the engine is disarmed; the holdoff runs on
+``LOG_CLEAR`` within the holdoff           the log is emptied; the holdoff runs on
+``MBIST_CTRL`` start within the holdoff    accepted or ignored as in section 11.1; the holdoff runs
+                                           on through the test
+``rst_acq_n`` within the holdoff           the holdoff ends, and the shadow and applied H are 0; a
+                                           ``HOLDOFF`` write waiting in the register port is carried
+                                           out after the reset (section 7.4)
+``rst_reg_n`` alone within the holdoff     no effect on the holdoff or on H
+========================================== ============================================================
+
+The testbench of ``trg_top`` runs the holdoff cases within its existing runs,
+as listed below. The counter's upper bits, which a real holdoff reaches only
+after up to 4.3e9 cycles, are checked from forced counter states by a bench
+of its own (test=holdoff_counter), which does not count at a release.
+
+========================================================= ==============================
+Case                                                      Bench run
+========================================================= ==============================
+H = 0 in every run, with release 1.2's results            every run
+A burst in continuous mode at H = 1, 255 and 256          test=log+holdoff_burst
+The start of a holdoff at H = 2^32 - 1                    test=arm+holdoff_arm
+Single mode with an ``ARM`` inside and just after the     test=arm+holdoff_arm
+holdoff
+An ``APPLY`` that changes H during a holdoff              test=runt_width+config_flight+
+                                                          holdoff_apply
+A ``HOLDOFF`` write taken after the apply's edge          test=runt_width+config_flight+
+                                                          holdoff_apply
+``rst_acq_n`` in mid-holdoff, then an access in the       test=reset_acq+holdoff_reset
+first ``clk_reg`` cycle after the reset ends
+``rst_reg_n`` alone in mid-holdoff, then an access in     test=reset_reg+holdoff_reset
+the first ``clk_reg`` cycle after the reset ends
+Counter states with each upper bit set                    test=holdoff_counter
+========================================================= ==============================
 
 9 Sizing and latency
 ====================

@@ -101,6 +101,7 @@ Deskew and blanking                         feeder              6
 Register port, shadows and commands         regs, control       7
 Pattern, arm, stop and trigger selection    merge               8.1 to 8.4
 Event log                                   log, regs           8.5
+Trigger holdoff (release 1.3)               merge, regs         8.6
 Sizing and latency                          all                 9
 =========================================== =================== ==========
 
@@ -222,24 +223,78 @@ still holds a contiguous run of the trigger sequence.
 5.3 SRAM input hold
 -------------------
 
-The macros need a long input hold at the slow corner compared with the
-clock-to-output of the registers that drive them. The figures are below.
+Each feeder register drives its macro's input pin directly, and the macros
+need a long input hold against that register's clock-to-output. Repaired
+with hold buffers alone, this would take about 2,200 cells in the feeder
+strips. The macros' clock pins are therefore tapped 1.40 ns ahead of the
+mean clock of their feeder's registers at the slow corner (section 8.5).
+The advance is made of the tree's buffers and shrinks with the tree, which
+runs at 0.44 of its slow delay at the fast corner (the feeders' registers at
+1.31 to 1.38 ns against 2.94 to 3.13 ns at sign-off, run r17). A register
+behind the feeder's clock gate shares only the root buffer with the macro,
+so the 5% OCV derate applies to both clock paths almost whole, about 3.0 ns
+to the register and 1.6 ns to the macro at the slow corner.
 
-======================================= ===============
-Item (slow corner)                      Value
-======================================= ===============
-A_DIN hold                              0.84 to 1.0 ns
-A_ADDR hold                             0.70 to 0.85 ns
-Driving register clock-to-output        0.27 to 0.39 ns
-======================================= ===============
+The budget of the earliest register on ``A_DIN``, which binds, is given
+below. The macro's hold comes from its Liberty views at clock slews of 0.05
+to 0.2 ns and data slews of 0.02 to 0.11 ns, and the clock-to-output is the
+least of sg13g2_sdfrbpq_1 into one macro pin. The registers' spread around
+their feeder's mean is that of the sign-off clock arrivals of run r17.
 
-Repaired with delay cells, this would take about 2,200 cells in the feeder
-strips. Instead the macros' clock pins are tapped about 0.7 ns ahead of the
-registers that feed them. The hold still to be covered falls to about 0.3 ns,
-which the clock-to-output nearly meets, and the few paths left take a delay
-cell each. The read path gains the same 0.7 ns, while the write and address
-paths, which are short, give up 0.7 ns of setup. Both ports of the log macros
-are tapped in the same way.
+================================================ ============ ============
+Item (ns), ``A_DIN``, advance of 1.40 ns         Slow corner  Fast corner
+================================================ ============ ============
+Macro hold, rise and fall                        0.86 to 1.09 0.28 to 0.44
+Hold uncertainty                                 0.05         0.05
+OCV on both unshared clock paths                 0.23         0.10
+Earliest register ahead of its feeder's mean     0.22         0.12
+Less the least clock-to-output                   -0.30        -0.13
+Wire from the register to the pin                0.00         0.00
+Advance needed, with the largest hold            1.29         0.58
+Advance built                                    1.40         0.62
+Left                                             +0.11        +0.04
+================================================ ============ ============
+
+The same budget, with the OCV of each advance, gives the results below. The
+first plan of about 0.7 ns counted the hold at the slow corner alone and
+left out the uncertainty, the OCV and the registers' spread. It leaves the
+earliest registers 0.29 ns short at the fast corner, where the advance has
+shrunk to 0.31 ns, and trials in the flow with 0.7 and 1.2 ns both missed
+there. 1.40 ns is the least tenth that meets both corners.
+
+=========== ============= =============
+Advance     Left, slow    Left, fast
+=========== ============= =============
+0.7 ns      -0.63 ns      -0.29 ns
+1.2 ns      -0.10 ns      -0.06 ns
+1.3 ns      0.00 ns       -0.01 ns
+1.40 ns     +0.11 ns      +0.04 ns
+=========== ============= =============
+
+Each tap takes its clock from an existing buffer of the register tree, so it
+lands within about 0.35 ns of its target (1.07 to 1.54 ns after the clock
+tree of run r17). The pins under a tap that lands short take a hold buffer
+each. Before repair, 130 ``A_DIN`` pins missed hold at the fast corner and 68
+at the slow (run r17), where taps 0.37 to 0.88 ns ahead had needed 2,085
+hold buffers into the SRAMs (run r03). At sign-off the least ``A_DIN`` hold
+slack of the feeders is +0.11 ns at the fast corner and +0.34 ns at the slow
+(run r17).
+
+The write and address paths give up the advance in setup. At the slow corner
+they keep 6.666 - 0.2 - 1.40 - 0.23 = 4.84 ns, after the setup uncertainty
+and the same OCV, for the register's clock-to-output of up to 0.45 ns, the
+wire and the macro's setup, which is below 0 on ``A_DIN`` and ``A_ADDR`` and
+at most 0.53 ns on ``A_WEN`` and ``A_MEN``. The least setup slack into the
+feeder macros at sign-off is 1.52 ns on ``A_REN``, 2.68 ns on ``A_ADDR`` and
+3.80 ns on ``A_DIN`` (run r17). The read path gains the whole advance: the
+macro's clock-to-output starts 1.40 ns before the capture register's clock,
+and the least slack of the feeders' two-cycle read at sign-off is 7.54 ns
+(run r17).
+
+Port A of the log macros is tapped in the same way, against the log's
+registers. Port B runs on ``clk_reg`` from a leaf of that clock's register
+tree, with no advance, and its inputs take hold buffers where they need
+them.
 
 6 Clocks, resets and crossings
 ==============================
@@ -624,10 +679,13 @@ tile can follow that (run r13).
 8.5 SRAM clock taps
 -------------------
 
-The clock pins of the feeder and log macros are driven from a branch about
-0.7 ns ahead of the leaves that reach the registers around them, as section 5.3
-explains. Hold into the macros is checked at the fast and slow corners after
-clock tree synthesis.
+The port A clock pins of the SRAMs, functional and BIST, hang on a tap
+buffer of their own for each feeder and on one between the two log macros.
+Each tap takes its clock from the buffer of the register tree that brings it
+nearest to 1.40 ns ahead of the mean clock of its feeder's or the log's
+registers at the slow corner, as section 5.3 derives. Port B of the log
+macros is clocked from a leaf of the ``clk_reg`` tree. Hold into the macros
+is checked at the fast and slow corners after clock tree synthesis.
 
 9 Power grid
 ============
@@ -763,8 +821,10 @@ is seen at the ports are defined in the interface specification (section 11).
 
 Every macro is tested through its own BIST pins. The macro selects them while
 its BIST enable is 1, so no functional path gains a multiplexer. Each BIST
-clock pin is driven by the same early clock tap as the port's functional clock
-pin, so the input hold budget of section 5.3 holds for the BIST inputs too.
+clock pin shares the clock net of its port's functional clock pin: the early
+tap of section 8.5 on port A, and the ``clk_reg`` leaf on port B of the log
+macros. The input hold budget of section 5.3 therefore holds for the BIST
+inputs of port A too.
 The BIST data input is the background or its inverse by bit parity, and the
 bit mask selects every bit. Every BIST enable is gated with ``scan_mode``.
 
@@ -895,7 +955,155 @@ its BIST pins in test and is a black box to scan. Neither are the A_DLY and
 B_DLY ties, the functional clock and enable gates of the wrappers, nor the
 log macros' port B write path, which the design never uses.
 
-13 RTL freeze
+13 Trigger holdoff ECO
+======================
+
+Release 1.3 adds a trigger holdoff to the top as a functional ECO on
+release 1.2's routed layout. After a trigger for an event of cycle c, no
+event of cycles c + 1 to c + H triggers, where H is the value of the shadow
+register ``HOLDOFF`` applied for cycle c. H = 0 gives the behaviour of
+release 1.2. The rules, the outcome of each request during a holdoff and the
+bench cases are defined in the interface specification (section 8.6). The
+ports and the tile do not change.
+
+13.1 Start and patch
+--------------------
+
+The ECO starts from release 1.2's final top database, which make rebuilds
+from the frozen files, with release 1.2's tile byte for byte. What the ECO
+keeps of that database is listed below.
+
+=================== ==========================================================
+Kept                Rule
+=================== ==========================================================
+Ports and pins      every port, pin shape, layer and position, and the pin
+                    order
+Outline             the L of section 7.2
+Placement           every start cell at its place and orientation, and none
+                    removed or moved
+=================== ==========================================================
+
+The changes to the RTL, the model and the testbench are patches under
+``eco/holdoff/``. Make applies them to a copy of the tree, so the frozen
+files stay as they are (section 14). The copy is synthesized, and its
+netlist is the reference for the equivalence check of the ECO layout.
+
+13.2 Logic
+----------
+
+``HOLDOFF`` takes the path of ``MODE`` and the pattern registers. The
+changes are listed below.
+
+=========================== ====================================================
+Unit                        Change
+=========================== ====================================================
+Register port               0x000D decoded as a ``clk_acq`` register
+Register file               32-bit shadow for read-back, and the write forwarded
+                            on the configuration bus
+Merge configuration         32-bit shadow written through the held writes,
+                            18 edges after the register file, with the hold
+                            counter widened from 4 to 5 bits
+Merge stages                apply mark carried from the order stage through
+                            the scan, compare and event stages
+Merge select                applied H loaded from the shadow on the edge at
+                            which cycle c reaches the select registers
+Beside the trigger register 32-bit down-counter and busy flag, and one AND of
+                            the trigger term with busy inverted
+=========================== ====================================================
+
+The trigger of cycle c is formed between edges c + 18 and c + 19, as
+section 4 gives. Held back 18 edges, a ``HOLDOFF`` write taken after edge c
+reaches the merge's shadow only after the applied H of cycle c has been
+loaded, so it is not included, as the interface specification (section 7.2)
+requires. The merge's earlier banks, applied at c + 13 or c + 15, would give
+the new H to triggers of cycles before c. A trigger loads the counter with
+the applied H and sets busy when H is not 0, and busy then stays set for H
+cycles. The AND stands in front of the existing trigger register, so the
+trigger latency stays 20 and no output register moves.
+
+13.3 Clock gating and scan
+--------------------------
+
+The electrical check and the top's constraints hold every net, clocks
+included, to a fanout of 8, and the clock tree is built of clusters of 8.
+Each new 32-bit register (the two shadows, the applied H and the counter)
+therefore has one clock gate per byte, which makes 16 new gates, with their
+test enables on ``scan_mode``. Each new gate hangs one level above the
+leaves, on the net that feeds an existing leaf buffer, so that its
+flip-flops and the free registers meet the same target. Hung on a leaf, a
+gate would clock its flip-flops a gate and a buffer late, against a hold
+slack of +0.052 ns at the top (run r18). The new flip-flops without a gate
+hang on existing leaves with room under the fanout of 8, or else on new
+leaf buffers.
+
+Every new flip-flop is a scan flip-flop on a ``clk_acq`` chain. They are
+shared out over chains 0 to 2 so that the chains stay within 1% of each
+other (7,117, 7,117 and 7,116 flip-flops in release 1.2).
+
+13.4 Size
+---------
+
+The flip-flops added are the two 32-bit shadows, the 32-bit applied H, the
+32-bit counter, the busy flag, the fifth bit of the hold counter with its
+held flag, and three apply-mark stages, 134 in all. The estimate is given
+below, with the figures to be measured on the ECO layout.
+
+========================================== ============ ================
+Item                                       Estimate     Measured
+========================================== ============ ================
+Scan flip-flops                            about 135    to be measured
+Logic gates                                about 300    to be measured
+Clock gates                                16           to be measured
+Cells added in all                         about 550    to be measured
+Cell area added                            about        to be measured
+                                           14,000 um2
+Placed utilization                         about 61.6%  to be measured
+========================================== ============ ================
+
+The rest of the cells are clock and hold buffers. The area counts each scan
+flip-flop at 63.5 um2, each clock gate at 30.8 um2 and each other cell at
+about 12 um2. Over the core of 7.336 mm2 it adds about 0.2% to the 61.43% of
+release 1.2.
+
+13.5 Layout
+-----------
+
+The ECO layout is made in the steps below from the start database, and a
+database is saved after each step.
+
+1. The new cells are placed in free sites beside their loads, with every
+   start cell fixed.
+2. The new gates and flip-flops are hung on the clock tree as section 13.3
+   gives, and the new flip-flops are stitched into the chains.
+3. Timing and electrical repair insert and resize cells only.
+4. Only the nets that the ECO touches are routed again.
+5. The GDS is merged as for the release.
+
+13.6 Sign-off
+-------------
+
+The ECO is signed off with a configuration of its own,
+``signoff/trg_top_holdoff.toml``. It includes the top's locked limits
+unchanged, and its ``[frozen]`` section names release 1.2's final database
+and keeps ports, pins, pin order, outline and placement. Its own goals are
+listed below.
+
+======================== ======================================
+Figure                   Limit
+======================== ======================================
+``cells_added``          at most 1,000
+``cells_removed``        at most 0
+``cells_moved``          at most 0
+``nets_rerouted``        at most 2,000
+Placed utilization       61% to 62% (section 7.2)
+======================== ======================================
+
+The scan mode test and ``test=holdoff_counter``, which forces states of the
+counter that the bench would take 4.3e9 cycles to reach, run as extra
+benches and do not count at a release. The clock latency through the
+hierarchy is checked on the ECO layout as on the release (section 8.2).
+
+14 RTL freeze
 =============
 
 The RTL is frozen for release 1.2 from commit ``b57e968``, which completes

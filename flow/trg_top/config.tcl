@@ -151,9 +151,13 @@ set setup_margin         0.30
 set hold_margin          0.10
 set trial_route_fanout   1000
 # The same factor of 1.12 on capacitance put a feeder net at 337 fF against
-# the 300 fF limit after the flow had left it under (run r16), so electrical
+# the 300 fF limit after the flow had left it under (run r16), so capacitance
 # repair at global routing keeps 15% in hand.
 set cap_margin           15
+# Slew repair keeps 15% in hand as well, because sign-off's larger
+# capacitance also slows the edges. In run r16, 82 pins missed the slew
+# limit, the worst the scan enable of u_control.bcast_cfg_data[8] at 4.40 ns
+# against 2.507 ns, all behind buffers placed away from their loads (run r17).
 set slew_margin          15
 
 # -----------------------------------------------------------------------------
