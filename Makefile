@@ -37,10 +37,13 @@ SIGNOFF_J  ?= 4
 # --record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 LEVELS      = trg_tile trg_top
+# Sign-off configurations: the levels and the holdoff ECO of the top
+CONFIGS     = $(LEVELS) trg_top_holdoff
 
 .PHONY: test ci model_test cases cases_check xcheck scan_mode function flow_all \
         early layout_checks signoff release ci_layout ci_flow_trg_top ci_route_trg_top ci_checks_trg_tile \
-        $(foreach check,function early layout_checks release ci_own,$(addprefix $(check)_,$(LEVELS)))
+        ci_flow_holdoff ci_route_holdoff \
+        $(foreach check,function early layout_checks release ci_own,$(addprefix $(check)_,$(CONFIGS)))
 
 # Model unit tests, the committed cases, the four-state reset check, the
 # clock gates in scan mode
@@ -60,8 +63,13 @@ cases_check:
 	$(PYTHON) model/gen_cases.py --out $(CURDIR)/build/cases > /dev/null
 	diff -r --brief build/cases tests/cases
 
+# Both run on the tree at SOURCE_ROOT, which is the ECO's patched copy for
+# its own checks.
+SOURCE_ROOT    ?= .
+SCAN_MODE_LOGS ?= build/scan_mode
+
 xcheck:
-	$(SIM) -f tb/trg_top_rtl.f tb/trg_xcheck_tb.sv --top trg_xcheck_tb
+	cd $(SOURCE_ROOT) && $(SIM) -f tb/trg_top_rtl.f tb/trg_xcheck_tb.sv --top trg_xcheck_tb
 
 # The scan mode test of each testbench, with tb/trg_gate_check.sv bound into
 # every clock gate cell. The sign-off benches take no bind and at most twelve
@@ -69,54 +77,66 @@ xcheck:
 SCAN_MODE_RUNS = trg_tile:trg_tile_tb:tile_scan_mode trg_top:trg_tb:scan_mode
 
 scan_mode:
-	@mkdir -p build/scan_mode
+	@mkdir -p $(SCAN_MODE_LOGS)
 	@status=0; \
 	 for run in $(SCAN_MODE_RUNS); do \
 	     level=$${run%%:*}; bench=$${run#*:}; bench=$${bench%%:*}; name=$${run##*:}; \
-	     $(SIM) -f tb/$${level}_rtl.f tb/trg_tb_pkg.sv tb/trg_gate_check.sv tb/$$bench.sv --top $$bench +test=$$name \
-	         > build/scan_mode/$$name.log 2>&1; \
-	     grep -h -e "^$$name:" -e "gated clock held" -e "^BENCH" build/scan_mode/$$name.log; \
-	     tail -1 build/scan_mode/$$name.log | grep -qx "BENCH PASS" || status=1; \
+	     log=$(abspath $(SCAN_MODE_LOGS))/$$name.log; \
+	     ( cd $(SOURCE_ROOT) && $(SIM) -f tb/$${level}_rtl.f tb/trg_tb_pkg.sv tb/trg_gate_check.sv tb/$$bench.sv \
+	           --top $$bench +test=$$name ) > $$log 2>&1; \
+	     grep -h -e "^$$name:" -e "gated clock held" -e "^BENCH" $$log; \
+	     tail -1 $$log | grep -qx "BENCH PASS" || status=1; \
 	 done; \
 	 if [ $$status -ne 0 ]; then echo "scan_mode: FAIL"; exit 1; fi; echo "scan_mode: PASS"
 
-# Benches, coverage and mutants at both levels, each level a target of its
+# Benches, coverage and mutants of each configuration, each a target of its
 # own so that make -j runs them side by side
-function: $(addprefix function_,$(LEVELS))
+function: $(addprefix function_,$(CONFIGS))
 
-$(addprefix function_,$(LEVELS)): function_%:
+function_trg_top_holdoff: holdoff_tree
+
+$(addprefix function_,$(CONFIGS)): function_%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/$*.function -j $(SIGNOFF_J)
 
-# Both levels at full size through detailed routing, the tile first
+# Both levels at full size through detailed routing, the tile first, and
+# the holdoff ECO on the top's final database
 flow_all:
 	$(MAKE) synth floorplan place cts route finish abstract LEVEL=trg_tile
 	$(MAKE) synth floorplan place cts route eco finish LEVEL=trg_top
+	$(MAKE) finish LEVEL=trg_top_holdoff
 
 # Constraints and taps on each placed layout
 early: $(addprefix early_,$(LEVELS))
 
-$(addprefix early_,$(LEVELS)): early_%:
-	$(SIGNOFF) signoff/$*.toml --early build/$*/place.def \
+# The ECO's placed layout is that of its repair stage, before routing.
+EARLY_DEF_trg_tile        = build/trg_tile/place.def
+EARLY_DEF_trg_top         = build/trg_top/place.def
+EARLY_DEF_trg_top_holdoff = build/trg_top_holdoff/repair.def
+
+$(addprefix early_,$(CONFIGS)): early_%:
+	$(SIGNOFF) signoff/$*.toml --early $(EARLY_DEF_$*) \
 	    --out $(SIGNOFF_OUT)/$*.early -j $(SIGNOFF_J)
 
 # Unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 # supplies, unrouted nets, router violations and negative slack, on the
 # routed layouts; misses listed in signoff/pending leave the run open.
-layout_checks: $(addprefix layout_checks_,$(LEVELS))
+layout_checks: $(addprefix layout_checks_,$(CONFIGS))
 
-$(addprefix layout_checks_,$(LEVELS)): layout_checks_%:
+$(addprefix layout_checks_,$(CONFIGS)): layout_checks_%:
 	$(SIGNOFF) signoff/$*.toml \
 	    --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
 	    --out $(SIGNOFF_OUT)/$*.layout -j $(SIGNOFF_J)
 
-# The landing check, as .ci/run calls it. The tests and the benches of both
-# levels run beside the layout flow. Each level's checks start as soon as the
-# layout that they read is written: the tile's beside the top's flow, the
-# top's early checks beside its clock tree and routing, and its own checks
-# beside its layout checks.
+# The landing check, as .ci/run calls it. The tests and the benches of every
+# configuration run beside the layout flow. Each level's checks start as
+# soon as the layout that they read is written: the tile's beside the top's
+# flow, the top's early checks beside its clock tree and routing, and its
+# own checks beside its layout checks and the ECO, whose checks follow in
+# the same way.
 ci:
-	$(MAKE) --no-print-directory -j 4 test function_trg_tile function_trg_top ci_layout
+	$(MAKE) --no-print-directory -j 6 test holdoff_test function_trg_tile function_trg_top \
+	    function_trg_top_holdoff ci_layout
 
 ci_layout:
 	$(MAKE) --no-print-directory synth floorplan place cts route finish abstract LEVEL=trg_tile
@@ -128,38 +148,51 @@ ci_flow_trg_top:
 
 ci_route_trg_top:
 	$(MAKE) --no-print-directory cts route eco finish LEVEL=trg_top
-	$(MAKE) --no-print-directory -j 2 layout_checks_trg_top ci_own_trg_top
+	$(MAKE) --no-print-directory -j 3 layout_checks_trg_top ci_own_trg_top ci_flow_holdoff
+
+ci_flow_holdoff:
+	$(MAKE) --no-print-directory repair LEVEL=trg_top_holdoff
+	$(MAKE) --no-print-directory -j 2 early_trg_top_holdoff ci_route_holdoff
+
+ci_route_holdoff:
+	$(MAKE) --no-print-directory finish LEVEL=trg_top_holdoff
+	$(MAKE) --no-print-directory -j 2 layout_checks_trg_top_holdoff ci_own_trg_top_holdoff
 
 ci_checks_trg_tile:
 	$(MAKE) --no-print-directory -j 3 early_trg_tile layout_checks_trg_tile ci_own_trg_tile
 
-$(addprefix ci_own_,$(LEVELS)): ci_own_%:
+$(addprefix ci_own_,$(CONFIGS)): ci_own_%:
 	$(MAKE) --no-print-directory check_floorplan LEVEL=$*
 	$(MAKE) --no-print-directory equiv LEVEL=$*
 	$(MAKE) --no-print-directory scan_sim LEVEL=$*
 
-# Every level from a clean build to GDS, the whole sign-off run of each,
-# one at a time, then the project's own checks on the same layouts
+# Every level from a clean build to GDS, and the ECO on the top, the whole
+# sign-off run of each configuration, one at a time, then the project's own
+# checks on the same layouts: the release top's and the ECO top's
 signoff: flow_all
 	@status=0; \
-	 $(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	 $(SIGNOFF) signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	 for config in $(CONFIGS); do \
+	     $(SIGNOFF) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	 done; \
 	 $(MAKE) --no-print-directory own_checks || status=1; \
-	 for level in $(LEVELS); do \
-	     $(MAKE) --no-print-directory check_floorplan LEVEL=$$level || status=1; \
-	     $(MAKE) --no-print-directory equiv LEVEL=$$level || status=1; \
-	     $(MAKE) --no-print-directory scan_sim LEVEL=$$level || status=1; \
+	 $(MAKE) --no-print-directory own_checks OWN_TOP=build/trg_top_holdoff \
+	     TOP_REPORT=$(SIGNOFF_OUT)/trg_top_holdoff/report.json || status=1; \
+	 for config in $(CONFIGS); do \
+	     $(MAKE) --no-print-directory check_floorplan LEVEL=$$config || status=1; \
+	     $(MAKE) --no-print-directory equiv LEVEL=$$config || status=1; \
+	     $(MAKE) --no-print-directory scan_sim LEVEL=$$config || status=1; \
 	 done; \
 	 $(MAKE) --no-print-directory xcheck || status=1; \
 	 $(MAKE) --no-print-directory scan_mode || status=1; \
+	 $(MAKE) --no-print-directory holdoff_test || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
 
 # The release bars on the layouts that make signoff built and signed off.
-# Each level's release run has a folder of its own, so that the top's levels
-# check still finds the tile's whole run of make signoff.
-release: $(addprefix release_,$(LEVELS))
+# Each configuration's release run has a folder of its own, so that the
+# top's levels check still finds the tile's whole run of make signoff.
+release: $(addprefix release_,$(CONFIGS))
 
-$(addprefix release_,$(LEVELS)): release_%:
+$(addprefix release_,$(CONFIGS)): release_%:
 	$(SIGNOFF) signoff/$*.toml --release --out $(SIGNOFF_OUT)/$*.release -j $(SIGNOFF_J) $(SIGNOFF_ARGS)
 
 # ============================================================================
@@ -194,7 +227,9 @@ SYNTH_PARAMS_trg_top     =
 SYNTH_BLACKBOXES_trg_top = trg_tile
 BLOCK_LIBS_trg_top       = $(wildcard build/trg_tile/views/trg_tile_slow.lib)
 
-# A level may override these in flow/<level>/config.mk.
+# A level may override these in flow/<level>/config.mk. The ECO level
+# builds the top's module under a name of its own.
+TOP_MODULE ?= $(LEVEL)
 -include flow/$(LEVEL)/config.mk
 
 RTL              ?= $(RTL_$(LEVEL))
@@ -214,13 +249,13 @@ synth:
 	    --inputs $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) \
 	    --values "$(SYNTH_PARAMS)" "$(SYNTH_BLACKBOXES)" \
 	    --outputs $(BUILD)/synth.v \
-	    -- env SYNTH_TOP=$(LEVEL) SYNTH_RTL="$(RTL)" SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	    -- env SYNTH_TOP=$(TOP_MODULE) SYNTH_RTL="$(RTL)" SYNTH_PARAMS="$(SYNTH_PARAMS)" \
 	       SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
 	       SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" SYNTH_SDC=$(FUNC_SDC) \
 	       SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_NETLIST=$(BUILD)/synth.v \
 	       SYNTH_REPORTS=$(BUILD)/reports THREADS=$(THREADS) \
 	       sh -c '$(SYNTH) > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; exit 1; }'
-	@$(PYTHON) scripts/cell_count.py --lef $(CELL_LEF) --top $(LEVEL) $(BUILD)/synth.v \
+	@$(PYTHON) scripts/cell_count.py --lef $(CELL_LEF) --top $(TOP_MODULE) $(BUILD)/synth.v \
 	    | tee $(BUILD)/reports/synth_count.rpt
 
 # ----------------------------------------------------------------------------
@@ -231,7 +266,7 @@ synth:
 # when the content of its scripts, settings, constraints or input changes.
 # The top repairs hold on its routed database at the fast corner alone
 # (eco) before it is finished; the tile is finished from its route.
-STAGES           = floorplan place cts route eco finish
+STAGES          ?= floorplan place cts route eco finish
 FINISH_FROM_trg_tile = route
 FINISH_FROM_trg_top  = eco
 INPUT_floorplan  = $(BUILD)/synth.v
@@ -246,7 +281,7 @@ BEFORE_cts       = place
 BEFORE_route     = cts
 BEFORE_eco       = route
 BEFORE_finish    = $(FINISH_FROM_$(LEVEL))
-PICTURE_STAGES   = place route finish
+PICTURE_STAGES  ?= place route finish
 
 FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
 # The top's stages also follow the tile's views, and its final layout the
@@ -261,7 +296,7 @@ define stage_rule
 $(1): $(BEFORE_$(1))
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@$(STAMP) $(BUILD)/stamps/$(1).stamp \
-	    --inputs $(FLOW_COMMON) $(FLOW_LEVEL) flow/$(LEVEL)/$(1).tcl \
+	    --inputs $(FLOW_COMMON) $(FLOW_LEVEL) $(FLOW_SHARED) flow/$(LEVEL)/$(1).tcl \
 	             $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk $(INPUT_$(1)) \
 	             $(wildcard flow/$(LEVEL)/config.mk) $(VIEWS_$(LEVEL)) \
 	             $(if $(filter finish,$(1)),$(LAYOUT_$(LEVEL))) \
@@ -326,13 +361,14 @@ abstract: $(ABSTRACT_FROM)
 
 CHECK_STAGE ?= place
 TILE_CHAINS_trg_top = build/trg_tile/views/trg_tile.chains
+CHECK_SETTINGS ?= flow/$(LEVEL)
 check_floorplan:
-	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) \
+	$(PYTHON) scripts/check_floorplan.py --level $(TOP_MODULE) \
 	    --def $(BUILD)/$(CHECK_STAGE).def --lef $(TECH_LEF) $(CELL_LEF) \
 	    --macro-lefs $(wildcard $(PDK_IHP)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
 	                            $(PDK_IHP)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	                            build/trg_tile/views/trg_tile.lef) \
-	    --settings flow/$(LEVEL) \
+	    --settings $(CHECK_SETTINGS) $(CHECK_ARGS) \
 	    $(if $(wildcard $(BUILD)/final.def),--routed-def $(BUILD)/final.def) \
 	    $(if $(TILE_CHAINS_$(LEVEL)),--tile-chains $(TILE_CHAINS_$(LEVEL)))
 
@@ -382,10 +418,10 @@ equiv:
 	@test -f $(BUILD)/stages/hints.lec || { echo "equiv: no stages in $(BUILD)/stages, run make synth"; exit 1; }
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
 	@echo "equiv: $(LEVEL) RTL against $(EQUIV_NETLIST)"
-	@$(call equiv_reference,$(LEVEL),$(EQUIV_DIR)/reference.v,$(CELL_LIB) $(SRAM_LIBS),$(SYNTH_BLACKBOXES),scan_out,$(SYNTH_PARAMS),$(RTL)) \
+	@$(call equiv_reference,$(TOP_MODULE),$(EQUIV_DIR)/reference.v,$(CELL_LIB) $(SRAM_LIBS),$(SYNTH_BLACKBOXES),scan_out,$(SYNTH_PARAMS),$(RTL)) \
 	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	@$(PYTHON) scripts/remove_ports.py --top $(LEVEL) --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist.v
-	@$(call equiv_job,$(LEVEL),equiv/reference.v,equiv/netlist.v,$(realpath $(SYNTH_LIBS)),$(EQUIV_CLOCKS_$(LEVEL)),stages,equiv) \
+	@$(PYTHON) scripts/remove_ports.py --top $(TOP_MODULE) --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist.v
+	@$(call equiv_job,$(TOP_MODULE),equiv/reference.v,equiv/netlist.v,$(realpath $(SYNTH_LIBS)),$(EQUIV_CLOCKS_$(LEVEL)),stages,equiv) \
 	    > $(EQUIV_DIR)/job.yaml
 	@start=$$(date +%s); \
 	 ( $(call equiv_run,$(realpath $(BUILD)),equiv/job.yaml) ) > $(EQUIV_DIR)/run.log 2>&1; status=$$?; \
@@ -411,7 +447,7 @@ scan_sim:
 	@test -f "$(SCAN_NETLIST)" || { echo "scan_sim: no stitched netlist of $(LEVEL)"; exit 1; }
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@echo "scan_sim: $(SCAN_NETLIST)"
-	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --top $(LEVEL) \
+	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --top $(TOP_MODULE) \
 	    --lef $(SCAN_LEFS_$(LEVEL)) $(addprefix --block ,$(SCAN_BLOCKS_$(LEVEL))) \
 	    --reset-ports $(SCAN_RESETS_$(LEVEL)) --out $(SCAN_DIR)
 	@$(call cell_models,$(SCAN_DIR)/cells.v,$(SCAN_DIR)/srams.v,$(CELL_LIB),$(SRAM_LIBS)) \
@@ -524,7 +560,10 @@ HANDOFF          ?= build/handoff
 HANDOFF_MODES     = func shift
 HANDOFF_CORNERS   = slow typ fast
 SIGNOFF_CORNERS   = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
-HANDOFF_ARGS      = --out $(HANDOFF) --build build --signoff $(SIGNOFF_OUT) $(addprefix --corner ,$(SIGNOFF_CORNERS))
+# Release 1.3 hands off the top with the holdoff ECO.
+HANDOFF_TOP      ?= trg_top_holdoff
+HANDOFF_ARGS      = --out $(HANDOFF) --build build --signoff $(SIGNOFF_OUT) --top-config $(HANDOFF_TOP) \
+                    $(addprefix --corner ,$(SIGNOFF_CORNERS))
 HANDOFF_TIMER     = $(PNR) $(PNR_LOG)
 READBACK          = $(HANDOFF)/check
 MISSPELLED        = scan_enable
@@ -536,7 +575,7 @@ handoff:
 	@mkdir -p $(HANDOFF)/logs
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    log=$(HANDOFF)/logs/sdc_$${mode}_$$corner.log; \
-	    env LEVEL=trg_top BUILD=build/trg_top SDC_MODE=$$mode TIMING_CORNER=$$corner STAGE=final \
+	    env LEVEL=trg_top BUILD=build/$(HANDOFF_TOP) SDC_MODE=$$mode TIMING_CORNER=$$corner STAGE=final \
 	        SDC_OUT=$(HANDOFF)/trg_top/trg_top.$$mode.$$corner.sdc \
 	        TIMING_PARASITICS=$(HANDOFF)/trg_top/trg_top_$$corner.spef \
 	        $(HANDOFF_TIMER) $$log scripts/handoff_sdc.tcl > /dev/null \
@@ -554,7 +593,7 @@ check_handoff:
 	@start=$$(date +%s); status=0; \
 	 sed 's/\[get_ports scan_en\]/[get_ports $(MISSPELLED)]/' $(HANDOFF)/trg_top/trg_top.func.slow.sdc \
 	     > $(READBACK)/misspelled.sdc || status=1; \
-	 env LEVEL=trg_top BUILD=build/trg_top SDC_MODE=func TIMING_CORNER=slow HANDOFF=$(HANDOFF) \
+	 env LEVEL=trg_top BUILD=build/$(HANDOFF_TOP) SDC_MODE=func TIMING_CORNER=slow HANDOFF=$(HANDOFF) \
 	     READBACK_LOAD_ONLY=1 READBACK_SDC=$(READBACK)/misspelled.sdc READBACK_RESULT=$(READBACK)/misspelled.txt \
 	     $(HANDOFF_TIMER) $(READBACK)/misspelled.log scripts/check_handoff.tcl > /dev/null || status=1; \
 	 for corner in $(HANDOFF_CORNERS); do \
@@ -562,16 +601,91 @@ check_handoff:
 	        READBACK_RESULT=$(READBACK)/parasitics_$$corner.txt \
 	        $(HANDOFF_TIMER) $(READBACK)/parasitics_$$corner.log scripts/check_handoff.tcl > /dev/null || status=1; \
 	    for mode in $(HANDOFF_MODES); do \
-	        env LEVEL=trg_top BUILD=build/trg_top SDC_MODE=$$mode TIMING_CORNER=$$corner HANDOFF=$(HANDOFF) \
+	        env LEVEL=trg_top BUILD=build/$(HANDOFF_TOP) SDC_MODE=$$mode TIMING_CORNER=$$corner HANDOFF=$(HANDOFF) \
 	            READBACK_SDC=$(HANDOFF)/trg_top/trg_top.$$mode.$$corner.sdc \
 	            READBACK_RESULT=$(READBACK)/$${mode}_$$corner.txt \
 	            $(HANDOFF_TIMER) $(READBACK)/$${mode}_$$corner.log scripts/check_handoff.tcl > /dev/null || status=1; \
 	    done; \
 	 done; \
 	 $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --results $(READBACK) \
-	     --report $(TOP_REPORT) $(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --corner ,$(SIGNOFF_CORNERS)) \
+	     --report $(SIGNOFF_OUT)/$(HANDOFF_TOP)/report.json $(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --corner ,$(SIGNOFF_CORNERS)) \
 	     --unmatched '$(PNR_UNMATCHED)' \
 	     --canary $(READBACK)/misspelled.log --misspelled $(MISSPELLED) \
 	     --out $(READBACK)/readback.rpt || status=1; \
 	 echo "check_handoff: $$(( $$(date +%s) - start )) s"; \
 	 if [ $$status -ne 0 ]; then echo "check_handoff: FAIL"; exit 1; fi; echo "check_handoff: PASS"
+
+# ============================================================================
+# Trigger holdoff ECO
+# ============================================================================
+
+# The ECO's RTL, model and testbench are the frozen files with the patches
+# of eco/holdoff applied, in a copy of the tree. Its cases are written by the
+# patched generator. The layout starts from the top's final database.
+ECO_TREE     = build/holdoff/tree
+ECO_PATCHES  = $(sort $(wildcard eco/holdoff/*.patch))
+ECO_FROZEN   = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv model/*.py)) tests/test_model.py
+
+.PHONY: holdoff_tree holdoff_base holdoff_model_test holdoff_xcheck holdoff_scan_mode holdoff_counter \
+        holdoff_test eco_cells
+
+holdoff_tree:
+	@$(STAMP) build/holdoff/stamps/tree.stamp \
+	    --inputs $(ECO_FROZEN) $(ECO_PATCHES) \
+	    --outputs $(ECO_TREE)/rtl/trg_top.sv $(ECO_TREE)/tests/cases/trg_tb/workload/script.mem \
+	    -- sh -c 'rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/tests && \
+	              cp -r rtl tb model $(ECO_TREE)/ && cp tests/test_model.py $(ECO_TREE)/tests/ && \
+	              for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done && \
+	              cd $(ECO_TREE) && $(PYTHON) model/gen_cases.py --out $$(pwd -P)/tests/cases > /dev/null'
+
+holdoff_model_test: holdoff_tree
+	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py
+
+holdoff_xcheck: holdoff_tree
+	$(MAKE) --no-print-directory xcheck SOURCE_ROOT=$(ECO_TREE)
+
+holdoff_scan_mode: holdoff_tree
+	$(MAKE) --no-print-directory scan_mode SOURCE_ROOT=$(ECO_TREE) SCAN_MODE_LOGS=build/holdoff/scan_mode
+
+# The holdoff counter from forced states, which the sign-off command's
+# mutant build cannot run, since it leaves the registers without names
+holdoff_counter: holdoff_tree
+	@mkdir -p build/holdoff/counter
+	@( cd $(ECO_TREE) && $(SIM) -f tb/trg_top_rtl.f tb/trg_tb_pkg.sv tb/trg_holdoff_counter_tb.sv \
+	      --top trg_holdoff_counter_tb +test=holdoff_counter ) > build/holdoff/counter/sim.log 2>&1; status=$$?; \
+	 grep -h "^holdoff_counter\|^BENCH" build/holdoff/counter/sim.log; \
+	 if [ $$status -ne 0 ] || [ "$$(tail -1 build/holdoff/counter/sim.log)" != "BENCH PASS" ]; then \
+	     echo "holdoff_counter: FAIL"; exit 1; fi; echo "holdoff_counter: PASS"
+
+# The model tests, the four-state reset check, the scan mode tests and the
+# counter bench of the patched copy
+holdoff_test: holdoff_model_test holdoff_xcheck holdoff_scan_mode holdoff_counter
+
+# The release's top, whose final database the ECO starts from
+holdoff_base:
+	$(MAKE) --no-print-directory finish LEVEL=trg_top
+
+# The ECO's logic, synthesized alone and written as lists that the graft
+# stage reads
+ECO_LOGIC   = eco/holdoff/trg_holdoff_eco.sv
+ECO_SDC     = flow/trg_top_holdoff/eco_cells.sdc
+# Synthesis names a one-bit register without the index that the patched
+# RTL's wider register gives it.
+ECO_RENAMES = u_merge.u_config.held=u_merge.u_config.held[4] \
+              u_merge.u_config.held_count=u_merge.u_config.held_count[4]
+
+eco_cells: synth
+	@mkdir -p $(BUILD)/eco_cells
+	@$(STAMP) $(BUILD)/stamps/eco_cells.stamp \
+	    --inputs $(ECO_LOGIC) $(ECO_SDC) tools/synth.tcl tools/tools.mk scripts/eco_graft.py $(CELL_LIB) $(BUILD)/synth.v \
+	    --values "$(ECO_RENAMES)" \
+	    --outputs $(BUILD)/eco_cells.tcl \
+	    -- env SYNTH_TOP=trg_holdoff_eco SYNTH_RTL="$(ECO_LOGIC)" SYNTH_PARAMS= SYNTH_BLACKBOXES= \
+	       SYNTH_LIBS="$(CELL_LIB)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" SYNTH_SDC=$(ECO_SDC) \
+	       SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_NETLIST=$(BUILD)/eco_cells/netlist.v \
+	       SYNTH_REPORTS=$(BUILD)/eco_cells THREADS=$(THREADS) \
+	       sh -c '$(SYNTH) > $(BUILD)/eco_cells/synth.log 2>&1 || { tail -30 $(BUILD)/eco_cells/synth.log; exit 1; }; \
+	              $(PYTHON) scripts/eco_graft.py $(BUILD)/eco_cells/netlist.v --names $(BUILD)/synth.v \
+	                  --rename $(ECO_RENAMES) --prefix eco_holdoff_ --out $(BUILD)/eco_cells.tcl'
+	@$(PYTHON) scripts/cell_count.py --lef $(CELL_LEF) --top trg_holdoff_eco $(BUILD)/eco_cells/netlist.v \
+	    | tee $(BUILD)/reports/eco_cells_count.rpt

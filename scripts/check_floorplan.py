@@ -384,19 +384,40 @@ def utilization(design, lef, values):
     return (cells + blocks) / core, cells, blocks, core
 
 
-def check_utilization(level, design, lef, values, routed, report):
+def added_area(design, start, lef):
+    """Area of the cells that a layout holds and its start layout does not."""
+    area = 0.0
+    for name, component in design.components.items():
+        master = component["master"]
+        if name in start.components or master not in lef.size or lef.is_filler(master):
+            continue
+        width, height = lef.size[master]
+        area += width * height
+    return area
+
+
+def check_utilization(level, design, lef, values, routed, report, placed=None, start=None):
     target = UTILIZATION[level]
     band = f"{100 * (target - UTILIZATION_BAND):.0f}% to {100 * target:.0f}%"
-    found = utilization(design, lef, values)
+    # An ECO's placed utilization is its start's at placement with the
+    # cells that the ECO adds.
+    found = utilization(placed or design, lef, values)
     if found is None:
         report.result("utilization", ["no rows in the DEF"], "core area unknown")
         return
     value, cells, blocks, core = found
+    added = 0.0
+    if start:
+        added = added_area(design, start, lef)
+        cells += added
+        value = (cells + blocks) / core
     problems = []
     if not target - UTILIZATION_BAND <= value <= target:
         problems.append(f"{100 * value:.2f}% at placement, outside {band}")
     summary = (f"{100 * value:.2f}% at placement (cells {cells:.0f} um2, macros {blocks:.0f} um2, "
                f"core {core:.0f} um2, band {band})")
+    if start:
+        summary += f", with {added:.0f} um2 of cells added since the start layout"
     if routed:
         routed_found = utilization(routed, lef, values)
         if routed_found is None:
@@ -713,7 +734,11 @@ def main():
     parser.add_argument("--settings", required=True, help="folder of the level's flow scripts")
     parser.add_argument("--routed-def", help="routed DEF, whose utilization is printed too")
     parser.add_argument("--tile-chains", help="scan chain lengths of the tile, one 'chain length' a line")
+    parser.add_argument("--placed-def", help="an ECO's start level at placement, for the utilization")
+    parser.add_argument("--start-def", help="an ECO's start layout, whose cells the ECO did not add")
     options = parser.parse_args()
+    if bool(options.placed_def) != bool(options.start_def):
+        parser.error("--placed-def and --start-def go together")
 
     lef = Lef()
     for path in options.lef + options.macro_lefs:
@@ -726,7 +751,9 @@ def main():
     report = Report()
     routed = Def(options.routed_def) if options.routed_def else None
     tile_chains = read_tile_chains(options.tile_chains) if options.tile_chains else {}
-    check_utilization(options.level, design, lef, values, routed, report)
+    placed = Def(options.placed_def) if options.placed_def else None
+    start = Def(options.start_def) if options.start_def else None
+    check_utilization(options.level, design, lef, values, routed, report, placed, start)
     check_pins(options.level, design, lef, report)
     check_keepouts(design, lef, report)
     check_orientation(design, lef, report)

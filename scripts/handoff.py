@@ -36,9 +36,10 @@ def need(path):
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-def signoff_report(folder, level):
-    """The level's whole sign-off run, which must have passed."""
-    path = need(os.path.join(folder, level, "report.json"))
+def signoff_report(folder, config, level):
+    """The whole sign-off run of a level's configuration, which must have
+    passed."""
+    path = need(os.path.join(folder, config, "report.json"))
     with open(path) as handle:
         report = json.load(handle)
     if report.get("top") != level:
@@ -123,10 +124,10 @@ def check_views(paths, corners):
 # Views
 # ----------------------------------------------------------------------------
 
-def views(build, signoff, corners):
+def views(build, signoff, corners, configs):
     """(level, target name, source) of every copied view."""
-    tile = os.path.join(build, "trg_tile")
-    top = os.path.join(build, "trg_top")
+    tile = os.path.join(build, configs["trg_tile"])
+    top = os.path.join(build, configs["trg_top"])
     found = [
         ("trg_tile", "trg_tile.lef", os.path.join(tile, "views", "trg_tile.lef")),
         ("trg_tile", "trg_tile.gds", os.path.join(tile, "final.gds")),
@@ -134,30 +135,30 @@ def views(build, signoff, corners):
     ]
     for corner, name in corners.items():
         found.append(("trg_tile", f"trg_tile_{corner}.lib", os.path.join(tile, "views", f"trg_tile_{corner}.lib")))
-        found.append(("trg_tile", f"trg_tile_{corner}.spef", os.path.join(signoff, "trg_tile", "parasitics", f"{name}.spef")))
+        found.append(("trg_tile", f"trg_tile_{corner}.spef", os.path.join(signoff, configs["trg_tile"], "parasitics", f"{name}.spef")))
     found += [
         ("trg_top", "trg_top.gds", os.path.join(top, "final.gds")),
         ("trg_top", "trg_top.v", os.path.join(top, "final.v")),
     ]
     for corner, name in corners.items():
-        found.append(("trg_top", f"trg_top_{corner}.spef", os.path.join(signoff, "trg_top", "parasitics", f"{name}.spef")))
+        found.append(("trg_top", f"trg_top_{corner}.spef", os.path.join(signoff, configs["trg_top"], "parasitics", f"{name}.spef")))
     return found
 
 
-def copy(args, corners):
+def copy(args, corners, configs):
     lines = []
-    reports = {level: signoff_report(args.signoff, level) for level in LEVELS}
+    reports = {level: signoff_report(args.signoff, configs[level], level) for level in LEVELS}
     for level in LEVELS:
-        lines.append(f"{level:<10} sign-off {reports[level]['verdict']}, {os.path.join(args.signoff, level)}")
+        lines.append(f"{level:<10} sign-off {reports[level]['verdict']}, {os.path.join(args.signoff, configs[level])}")
 
     # Each level's layout must be the one that its run judged, and every other
     # view that a run read must be unchanged since.
     for level in LEVELS:
         for name in ("final.def", "final.gds"):
-            path = need(os.path.join(args.build, level, name))
+            path = need(os.path.join(args.build, configs[level], name))
             if level not in judged(reports, path):
                 raise CannotHandOff(f"the sign-off run of {level} lists no {path} among what it read")
-    for level, name, source in views(args.build, args.signoff, corners):
+    for level, name, source in views(args.build, args.signoff, corners, configs):
         readers = judged(reports, need(source))
         if readers:
             origin = "read by the run of " + " and ".join(readers)
@@ -166,7 +167,8 @@ def copy(args, corners):
         else:
             origin = "read by no run"
         lines.append(f"  {source:<56} {origin}")
-    libraries = {corner: os.path.join(args.build, "trg_tile", "views", f"trg_tile_{corner}.lib") for corner in corners}
+    libraries = {corner: os.path.join(args.build, configs["trg_tile"], "views", f"trg_tile_{corner}.lib")
+                 for corner in corners}
     lines += check_views(libraries, list(corners))
 
     # Only what the hand-off writes is removed, whatever folder it is given.
@@ -175,19 +177,19 @@ def copy(args, corners):
             shutil.rmtree(os.path.join(args.out, folder))
     if os.path.exists(os.path.join(args.out, "manifest.txt")):
         os.remove(os.path.join(args.out, "manifest.txt"))
-    for level, name, source in views(args.build, args.signoff, corners):
+    for level, name, source in views(args.build, args.signoff, corners, configs):
         target = os.path.join(args.out, level, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copyfile(source, target)
-    lines.append(f"copied {len(views(args.build, args.signoff, corners))} views to {args.out}")
+    lines.append(f"copied {len(views(args.build, args.signoff, corners, configs))} views to {args.out}")
     return lines
 
 
-def manifest(args, corners):
+def manifest(args, corners, configs):
     """Every file of the hand-off with its size and SHA-256, and where it came
     from."""
     sources = {os.path.join(level, name): source
-               for level, name, source in views(args.build, args.signoff, corners)}
+               for level, name, source in views(args.build, args.signoff, corners, configs)}
     rows = []
     for level in LEVELS:
         folder = os.path.join(args.out, level)
@@ -204,7 +206,7 @@ def manifest(args, corners):
             else:
                 raise CannotHandOff(f"{path} is no view of the hand-off")
             rows.append((key, os.path.getsize(path), sha256(path), origin))
-    for level, name, source in views(args.build, args.signoff, corners):
+    for level, name, source in views(args.build, args.signoff, corners, configs):
         if os.path.join(level, name) not in [row[0] for row in rows]:
             raise CannotHandOff(f"missing {os.path.join(args.out, level, name)}")
     width = max(len(row[0]) for row in rows)
@@ -223,11 +225,14 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
     parser.add_argument("--corner", action="append", required=True,
                         help="CORNER=NAME, the flow's corner and sign-off's name of it")
+    parser.add_argument("--top-config", default="trg_top",
+                        help="the top's configuration, whose layout and sign-off run are handed off")
     args = parser.parse_args()
 
     corners = dict(item.split("=", 1) for item in args.corner)
+    configs = {"trg_tile": "trg_tile", "trg_top": args.top_config}
     try:
-        lines = copy(args, corners) if args.step == "copy" else manifest(args, corners)
+        lines = copy(args, corners, configs) if args.step == "copy" else manifest(args, corners, configs)
     except (CannotHandOff, OSError, ValueError) as error:
         print(f"handoff: {error}")
         return 1
