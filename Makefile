@@ -671,6 +671,11 @@ ECO_LOGIC   = eco/holdoff/trg_holdoff_eco.sv
 ECO_SDC     = flow/trg_top_holdoff/eco_cells.sdc
 # Synthesis names a one-bit register without the index that the patched
 # RTL's wider register gives it.
+# Units of the ECO's cells, by the registers and outputs that each drives
+ECO_UNITS   = register+port=host_addr0_new \
+              register+file=u_regs__u_file__*,cfg_write_new,access_rdata_new* \
+              merge+configuration=u_merge__u_config__*,write_any,held_new*,held_count_new*,shadow_write_new* \
+              merge+output=u_merge__*,select_valid_new
 ECO_RENAMES = u_merge.u_config.held=u_merge.u_config.held[4] \
               u_merge.u_config.held_count=u_merge.u_config.held_count[4]
 
@@ -689,3 +694,5 @@ eco_cells: synth
 	                  --rename $(ECO_RENAMES) --prefix eco_holdoff_ --out $(BUILD)/eco_cells.tcl'
 	@$(PYTHON) scripts/cell_count.py --lef $(CELL_LEF) --top trg_holdoff_eco $(BUILD)/eco_cells/netlist.v \
 	    | tee $(BUILD)/reports/eco_cells_count.rpt
+	@$(PYTHON) scripts/eco_units.py $(BUILD)/eco_cells/netlist.v $(foreach unit,$(ECO_UNITS),--unit "$(subst +, ,$(unit))") \
+	    | tee $(BUILD)/reports/eco_cells_units.rpt

@@ -102,7 +102,7 @@ def main():
     for master, name, pins in cells:
         connections = " ".join(f"{pin} {tcl_word(net_name(net))}" for pin, net in pins)
         if name.startswith("_"):
-            name = args.prefix + name.strip("_")
+            name = args.prefix + "cell" + name.strip("_")
         elif "$" in name and args.names:
             base = name.split("$")[0].replace(LEVEL, ".")
             base = renames.get(base, base)

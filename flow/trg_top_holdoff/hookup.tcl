@@ -141,14 +141,14 @@ proc scan_enable_buffer {chain middle} {
         error "eco: no scan enable net with room"
     }
     set name $::eco_prefix[format "scan_enable_%d" $chain]
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::eco_enable_cell] $name]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::eco_enable_cell] ${name}_buffer]
     [$buffer findITerm A] connect $best
     set output [new_net $name]
     [$buffer findITerm X] connect $output
     lassign $middle x y
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    eco_add eco_cells [list $name]
+    eco_add eco_cells [list ${name}_buffer]
     touch [list $best $output]
     return $output
 }
