@@ -11,7 +11,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 
-.PHONY: all help synth floorplan place cts route eco finish abstract picture images \
+.PHONY: all help synth floorplan place cts route eco finish abstract picture images eco_image \
         check_floorplan clean_level
 
 all: help
@@ -330,6 +330,15 @@ images:
 	done
 	convert build/trg_top/reports/finish.png -resize $(IMAGE_WIDTH_trg_top)x -colors 256 doc/images/trg_top.png
 	convert build/trg_tile/reports/finish.png -resize $(IMAGE_WIDTH_trg_tile)x -colors 256 doc/images/trg_tile.png
+
+# The ECO's cells marked in red on the top's placement, at 3 um a pixel
+ECO_IMAGE_WIDTH = 900
+eco_image:
+	@env BUILD=build/trg_top_holdoff PICTURE_UM_PER_PIXEL=3.0 $(VIEW) -log build/trg_top_holdoff/logs/eco_picture.log \
+	    scripts/eco_picture.tcl > /dev/null || { tail -20 build/trg_top_holdoff/logs/eco_picture.log; exit 1; }
+	@convert build/trg_top_holdoff/reports/eco_placement.png -fill red -stroke red \
+	    -draw "$$(awk '{printf "circle %s,%s %.1f,%s ", $$1, $$2, $$1 + 2.5, $$2}' build/trg_top_holdoff/reports/eco_marks.txt)" \
+	    -resize $(ECO_IMAGE_WIDTH)x -colors 256 doc/images/trg_top_holdoff.png
 
 # ----------------------------------------------------------------------------
 # Views of a hardened level

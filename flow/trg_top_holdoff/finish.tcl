@@ -54,4 +54,7 @@ report_stage finish
 report_outline finish
 report_clock_plan finish [tiles_in_broadcast_order $tile_master]
 add_to_summary finish "cells added" [llength [eco_insts]]
+set handle [open $build/reports/eco_cells.txt w]
+puts $handle [join [lmap inst [eco_insts] {$inst getName}] \n]
+close $handle
 add_to_summary finish "nets touched" [llength [eco_list eco_nets]]
