@@ -25,11 +25,13 @@ set eco_mean_rounds     20
 # Clock and scan hookup
 # -----------------------------------------------------------------------------
 
-# New clock gates hang on a net that feeds a leaf buffer of the register
-# tree, so that a gate and its registers take the place of a leaf buffer
-# and its registers. Free registers hang on a leaf with room.
-set eco_clock_tree      clk_acq_registers
-set eco_gate_cell       sg13g2_slgcp_1
+# New clock gates hang two levels above the leaves of the register tree,
+# each driving its registers through a buffer of the tree's leaf kind, so
+# that a gate and its buffer take the place of two levels of buffers. Free
+# registers hang on a leaf with room.
+set eco_clock_tree        clk_acq_registers
+set eco_gate_cell         sg13g2_slgcp_1
+set eco_gated_buffer_cell sg13g2_buf_4
 
 # New flops of each group join the chain whose link lies nearest; the groups
 # are sized so that the clk_acq chains stay within 1% of each other.

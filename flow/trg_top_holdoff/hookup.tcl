@@ -18,18 +18,22 @@ set start [start_places]
 # Clock
 # -----------------------------------------------------------------------------
 
-# Leaf nets of the register tree, and the nets that feed leaf buffers
+# Leaf nets of the register tree, and the nets two levels above them
 set leaves {}
 set parents [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
     if {![string match clknet_leaf_*${eco_clock_tree}* $name]} continue
     lappend leaves $net
-    set buffer [[$net getFirstOutput] getInst]
-    set parent [pin_net $buffer A]
+    set parent [pin_net [[$net getFirstOutput] getInst] A]
     dict set parents [$parent getName] $parent
 }
-set parents [dict values $parents]
+set grandparents [dict create]
+foreach parent [dict values $parents] {
+    set grandparent [pin_net [[$parent getFirstOutput] getInst] A]
+    dict set grandparents [$grandparent getName] $grandparent
+}
+set grandparents [dict values $grandparents]
 
 # The tree net with room whose nearest input pin lies closest to the cell
 proc nearest_tree_net {inst nets} {
@@ -53,11 +57,30 @@ proc nearest_tree_net {inst nets} {
     return $best
 }
 
+# A clock gate cannot drive eight flops within the clock slew limit, so
+# each new gate drives a buffer of the tree's kind, which drives its flops.
+# The gate and its buffer then stand for two levels of the tree, and the
+# gate hangs on a net two levels above the leaves.
 set clock_net [$block findNet ${eco_prefix}clock]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $eco_gate_cell} {
-        set net [nearest_tree_net $inst $parents]
+        set net [nearest_tree_net $inst $grandparents]
+        set gated [pin_net $inst GCLK]
+        set name [$inst getName]_buffer
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_gated_buffer_cell] $name]
+        set output [new_net [$gated getName]_buffered]
+        foreach load [$gated getITerms] {
+            if {[$load isInputSignal]} {
+                move_pin $load $output
+            }
+        }
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $output
+        set box [$inst getBBox]
+        $buffer setLocation [$box xMax] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        eco_add eco_cells [list $name]
     } else {
         set net [nearest_tree_net $inst $leaves]
     }
