@@ -110,6 +110,39 @@ by more than 2% of the 6.666 ns period, the tolerance of the run record. The
 tile's netlist is read with its own parasitics in the same way. The report
 is ``build/handoff/check/readback.rpt``.
 
+2.3 Release 1.3, the holdoff ECO
+--------------------------------
+
+Release 1.3 adds the trigger holdoff (section 7.6) as a functional ECO on
+release 1.2's routed top. The tile and its views are release 1.2's, byte for
+byte. The top's views of release 1.3 (GDS, netlist, parasitics and SDC) are
+written from the ECO layout, ``build/trg_top_holdoff/``, and its sign-off run,
+``build/signoff/trg_top_holdoff/``. The ports, pins, outline and the place of
+every cell of release 1.2 are unchanged, so the block drops into the chip's
+floorplan as before. The change against release 1.2's top is listed below
+(run r20).
+
+============================ ==================================================
+Item                         Change
+============================ ==================================================
+Cells added                  605: 134 scan flip-flops, 16 clock gates, 245
+                             logic cells and 15 buffers of the holdoff logic,
+                             16 clock buffers behind the new gates, and 179
+                             buffers of scan enable, electrical, setup and
+                             hold repair
+Cells removed, moved,        none
+resized
+Nets                         605 new, and 1,453 with new wires in all, of
+                             which 785 were touched by the ECO and the rest
+                             moved by the router around them
+Layers changed               Metal1 to Metal5 wires and vias of those nets,
+                             and the device and contact layers under the new
+                             cells. The ECO is not a metal-only change, since
+                             it adds cells.
+Scan chains                  0 to 2 hold 7,152, 7,184 and 7,148 flip-flops
+                             (7,117, 7,117 and 7,116 in release 1.2)
+============================ ==================================================
+
 3 Outline, pins and layers
 ==========================
 
@@ -349,6 +382,26 @@ log. A write that was in progress took effect once or not at all, so the host
 reads the register back, or simply repeats the write, since shadow writes and
 ``LOG_CLEAR`` can be repeated safely. A cut ``CMD`` write is written again with
 a new target, and replaces the first if that is still pending.
+
+7.6 Trigger holdoff (release 1.3)
+--------------------------------
+
+``HOLDOFF`` (0x000D) is a shadow register like ``MODE`` and is applied in the
+same way (section 7.2). After a trigger, the events of the next H cycles are
+neither issued nor logged, with H the value applied for the trigger's cycle.
+H = 0, the value after a reset of ``clk_acq``, gives release 1.2's behaviour.
+A holdoff keeps its length when a later ``APPLY`` changes H, and ``ARM``,
+``STOP``, ``LOG_CLEAR`` and a memory test do not end it, so in single mode an
+``ARM`` within a holdoff takes effect at once but the next trigger comes after
+the holdoff. H counts ``clk_acq`` cycles, so the longest holdoff,
+H = 2^32 - 1, lasts about 28.6 s, and a host that wants a holdoff in time
+sets H = t x 150 MHz. A reset of ``clk_reg`` alone leaves the holdoff and H
+as they are. The outcome of every request during a holdoff is given in the
+interface specification (section 8.6).
+
+A burst of events in continuous mode then fills the log at one record every
+H + 1 cycles at most, so the acquisition controller sees triggers no closer
+than that.
 
 8 Test
 ======

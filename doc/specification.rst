@@ -792,7 +792,9 @@ Chain Clock    Content and route
 The chains of one clock domain are within 1% of each other in length. Each
 tile's two chains hold equal halves of its flip-flops (1,673 each at N = 6),
 and the top shares out its own clk_acq flip-flops so that chains 0 to 2
-hold 7,003, 7,003 and 7,004. The floorplan check holds the balance.
+hold 7,117, 7,117 and 7,116 in release 1.2 (run r18), and 7,152, 7,184 and
+7,148 with the holdoff ECO (section 13.3). The floorplan check holds the
+balance.
 
 Each tile has two chains, entering on its west edge and leaving on its east
 edge. The clock gates are sg13g2_slgcp_1 with their test enable on
@@ -1028,17 +1030,32 @@ The electrical check and the top's constraints hold every net, clocks
 included, to a fanout of 8, and the clock tree is built of clusters of 8.
 Each new 32-bit register (the two shadows, the applied H and the counter)
 therefore has one clock gate per byte, which makes 16 new gates, with their
-test enables on ``scan_mode``. Each new gate hangs one level above the
-leaves, on the net that feeds an existing leaf buffer, so that its
-flip-flops and the free registers meet the same target. Hung on a leaf, a
-gate would clock its flip-flops a gate and a buffer late, against a hold
-slack of +0.052 ns at the top (run r18). The new flip-flops without a gate
-hang on existing leaves with room under the fanout of 8, or else on new
-leaf buffers.
+test enables on ``scan_mode``. A gate cannot drive eight flip-flops within
+the clock slew limit of 150 ps (316 ps at the typical corner, run r19), so
+each new gate drives its flip-flops through a buffer of the tree's leaf
+kind (sg13g2_buf_4). The gate and its buffer stand for two levels of the
+tree, so the gate hangs two levels above the leaves, on a net that feeds
+the buffers above existing leaf buffers, and its flip-flops and the free
+registers meet the same target. Hung on a leaf, a gate would clock its
+flip-flops a gate and a buffer late, against a hold slack of +0.052 ns at
+the top (run r18). The new flip-flops without a gate hang on existing
+leaves with room under the fanout of 8, or else on new leaf buffers. In the
+ECO layout the 16 gates hang on 4 such nets and the 6 free flip-flops on 6
+leaves, each the nearest with room, and no new leaf was needed. At the slow
+corner the merge's new gated flip-flops clock at 2.56 to 2.57 ns from the
+root, beside 2.52 to 2.55 ns at the free and gated flip-flops around them
+(run r19). The register file's new shadow clocks at 2.93 ns, 0.27 ns after
+the register file's other shadows (2.66 ns) and beside the copy of the write
+data that it takes (2.88 ns). Its paths meet setup and hold at sign-off.
 
 Every new flip-flop is a scan flip-flop on a ``clk_acq`` chain. They are
 shared out over chains 0 to 2 so that the chains stay within 1% of each
-other (7,117, 7,117 and 7,116 flip-flops in release 1.2).
+other: the register file's 32 go into chain 2, the applied H and the apply
+marks (35) into chain 0 and the rest of the merge's (67) into chain 1, each
+group at the link nearest its middle. Chains 0 to 2 then hold 7,152, 7,184
+and 7,148 flip-flops, 0.5% apart (7,117, 7,117 and 7,116 in release 1.2).
+Each group's scan enables hang on a buffer of their own, fed from the
+nearest net of the scan enable tree that has room.
 
 13.4 Size
 ---------
@@ -1046,38 +1063,100 @@ other (7,117, 7,117 and 7,116 flip-flops in release 1.2).
 The flip-flops added are the two 32-bit shadows, the 32-bit applied H, the
 32-bit counter, the busy flag, the fifth bit of the hold counter with its
 held flag, and three apply-mark stages, 134 in all. The estimate is given
-below, with the figures to be measured on the ECO layout.
+below with the figures of the ECO layout (run r19).
 
 ========================================== ============ ================
 Item                                       Estimate     Measured
 ========================================== ============ ================
-Scan flip-flops                            about 135    to be measured
-Logic gates                                about 300    to be measured
-Clock gates                                16           to be measured
-Cells added in all                         about 550    to be measured
-Cell area added                            about        to be measured
+Scan flip-flops                            about 135    134
+Logic gates                                about 300    245, and 15
+                                                        buffers
+Clock gates                                16           16
+Cells of the holdoff logic                 about 450    410
+Cells added in all, repair included        about 550    605
+Cell area added                            about        13,356 um2
                                            14,000 um2
-Placed utilization                         about 61.6%  to be measured
+Placed utilization                         about 61.6%  61.62%
 ========================================== ============ ================
 
-The rest of the cells are clock and hold buffers. The area counts each scan
-flip-flop at 63.5 um2, each clock gate at 30.8 um2 and each other cell at
-about 12 um2. Over the core of 7.336 mm2 it adds about 0.2% to the 61.43% of
-release 1.2.
+The rest are buffers: 16 behind the new clock gates, 3 for the scan
+enables, 53 of electrical repair, 78 of setup and hold repair on placement
+and 45 of hold repair after routing. The area counts each scan flip-flop at 63.5 um2, each
+clock gate at 30.8 um2 and each other cell at about 12 um2. The placed
+utilization is release 1.2's at placement (61.43%) with the cells that the
+ECO adds, over the same core.
+
+The holdoff logic by unit is given below, as ``make eco_cells`` counts it.
+A gate belongs to the first unit, in the table's order, whose registers or
+takeover pins it drives.
+
+==================== ========= =========== ======= ======= =====
+Unit                 Flip-flop Clock gate  Logic   Buffer  All
+==================== ========= =========== ======= ======= =====
+Register port        0         0           7       0       7
+Register file        32        4           39      5       80
+Merge configuration  66        8           38      0       112
+Merge output         36        4           161     10      211
+All                  134       16          245     15      410
+==================== ========= =========== ======= ======= =====
+
+The patched copy synthesizes to 27,516 cells against release 1.2's 27,247,
+269 more: 134 flip-flops, 16 clock gates and 157 logic cells more, and 38
+buffers fewer. The holdoff counter takes most of the logic, since its
+decrement is built for 4 ns (section 13.5).
 
 13.5 Layout
 -----------
 
-The ECO layout is made in the steps below from the start database, and a
-database is saved after each step.
+The layout's change is a netlist of the holdoff logic alone, written by
+hand in ``eco/holdoff/trg_holdoff_eco.sv`` and synthesized by itself. It
+reads registers of the routed top by their names and takes over a few pins
+of it, each with the new value computed from the old one, so no start cell
+is changed or left without a load. Its registers take the names that the
+patched copy's synthesis gives them, and the equivalence check proves the
+ECO netlist equal to the patched RTL, register by register. The takeovers
+are listed below.
 
-1. The new cells are placed in free sites beside their loads, with every
-   start cell fixed.
-2. The new gates and flip-flops are hung on the clock tree as section 13.3
-   gives, and the new flip-flops are stitched into the chains.
-3. Timing and electrical repair insert and resize cells only.
-4. Only the nets that the ECO touches are routed again.
-5. The GDS is merged as for the release.
+============================== ==================================================
+Pin of the routed top          New driver
+============================== ==================================================
+Decode gates of address bit 0  bit 0 cleared for 0x000D, so the register port
+in the register port           decodes it as 0x000C, a ``clk_acq`` register; the
+                               register file still takes the whole address
+D of ``bcast_cfg_valid`` and   the configuration write, with 0x000D added
+enable of its clock gate
+D of ``access_rdata``          read data with the holdoff shadow at 0x000D
+Enables of the hold and shadow the write decode and the held-write timing of
+gates of the merge             the five-bit hold counter
+configuration; D of ``held``
+and ``held_count``
+Logic inputs of                ``select_valid`` and not busy
+``select_valid``
+============================== ==================================================
+
+The logic is synthesized for a 4 ns clock, since its cells go into free
+sites among the top's cells, where its wires run longer than synthesis
+estimates. At 6.666 ns the counter's borrow chain took 8.4 ns after
+placement (run r19).
+
+The ECO layout is made in the stages below from the start database, and a
+database is saved after each. Every stage checks at its end that each of
+the 45,425 start cells stands where it stood, with its cell and
+orientation.
+
+1. Graft: the new cells are made, connected and placed in free sites at the
+   mean of the cells that they connect to, with every start cell held.
+2. Hookup: the new gates and flip-flops are hung on the clock tree and the
+   new flip-flops stitched into the chains (section 13.3), and the touched
+   nets get electrical repair.
+3. Repair: setup and hold are repaired on placement estimates, with the
+   start cells and the untouched nets held. The repair may only size the
+   new cells and insert buffers.
+4. Reroute: the touched nets lose their wires and are routed again, hold is
+   repaired once more on the routed extraction with 0.05 ns in hand, and the
+   nets of that repair are routed again.
+5. Finish: the final database, netlist, parasitics and the GDS, merged as
+   for the release.
 
 13.6 Sign-off
 -------------
@@ -1098,10 +1177,17 @@ Figure                   Limit
 Placed utilization       61% to 62% (section 7.2)
 ======================== ======================================
 
-The scan mode test and ``test=holdoff_counter``, which forces states of the
-counter that the bench would take 4.3e9 cycles to reach, run as extra
-benches and do not count at a release. The clock latency through the
-hierarchy is checked on the ECO layout as on the release (section 8.2).
+The scan mode test runs as an extra bench and does not count at a release.
+``test=holdoff_counter``, which forces states of the counter that the bench
+would take 4.3e9 cycles to reach, runs in ``make holdoff_test`` on the
+patched RTL, not as an extra bench: the sign-off command's mutant build
+flattens the design and leaves its registers without names, so a bench that
+reaches a register does not build there (run r19). The project's own checks
+run on the ECO layout as on the release: flat timing against the tile's
+models, the clock latency through the hierarchy (section 8.2), the IR-drop
+split, the outline, the floorplan and scan targets, the trigger latency, the
+scan shift, the four-state reset check, the scan mode test and the
+equivalence check.
 
 14 RTL freeze
 =============
