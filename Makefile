@@ -167,13 +167,20 @@ $(addprefix ci_own_,$(CONFIGS)): ci_own_%:
 	$(MAKE) --no-print-directory scan_sim LEVEL=$*
 
 # Every level from a clean build to GDS, and the ECO on the top, the whole
-# sign-off run of each configuration, one at a time, then the project's own
-# checks on the same layouts: the release top's and the ECO top's
+# sign-off run of each configuration, then the project's own checks on the
+# same layouts: the release top's and the ECO top's. The top's two runs go
+# side by side once the tile's whole run, which their levels checks read,
+# has ended; each writes its log beside its folder.
 signoff: flow_all
 	@status=0; \
-	 for config in $(CONFIGS); do \
-	     $(SIGNOFF) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	 $(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	 pids=; \
+	 for config in trg_top trg_top_holdoff; do \
+	     $(SIGNOFF) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config -j $(SIGNOFF_J) $(SIGNOFF_ARGS) \
+	         > $(SIGNOFF_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
 	 done; \
+	 for pid in $$pids; do wait $$pid || status=1; done; \
+	 cat $(SIGNOFF_OUT)/trg_top.log $(SIGNOFF_OUT)/trg_top_holdoff.log; \
 	 $(MAKE) --no-print-directory own_checks || status=1; \
 	 $(MAKE) --no-print-directory own_checks OWN_TOP=build/trg_top_holdoff \
 	     TOP_REPORT=$(SIGNOFF_OUT)/trg_top_holdoff/report.json || status=1; \

@@ -25,13 +25,14 @@ set eco_mean_rounds     20
 # Clock and scan hookup
 # -----------------------------------------------------------------------------
 
-# New clock gates hang two levels above the leaves of the register tree,
-# each driving its registers through a buffer of the tree's leaf kind, so
-# that a gate and its buffer take the place of two levels of buffers. Free
-# registers hang on a leaf with room.
+# New clock gates take the clock of the nearest start gate through a copy
+# of its last delay buffer, at most two copies on one net, and each drives
+# its registers through a buffer of the tree's leaf kind. Free registers
+# hang on a leaf with room.
 set eco_clock_tree        clk_acq_registers
 set eco_gate_cell         sg13g2_slgcp_1
 set eco_gated_buffer_cell sg13g2_buf_4
+set eco_delay_copies      2
 
 # New flops of each group join the chain whose link lies nearest; the groups
 # are sized so that the clk_acq chains stay within 1% of each other.
@@ -53,6 +54,8 @@ set eco_setup_margin    0.30
 # r19), so repair may only size new cells and insert buffers.
 source tools/repair.tcl
 
-# Hold is repaired once more on the routed extraction with this in hand,
-# as the release's own ECO stage does.
-set eco_route_hold_margin 0.05
+# Hold is repaired once more on the routed extraction with this in hand.
+# With 0.05 ns, as the release's own ECO stage keeps, sign-off's extraction
+# still found the register file's new shadow 0.005 ns short at the fast
+# corner (run r19).
+set eco_route_hold_margin 0.08

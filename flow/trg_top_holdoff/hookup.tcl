@@ -18,22 +18,53 @@ set start [start_places]
 # Clock
 # -----------------------------------------------------------------------------
 
-# Leaf nets of the register tree, and the nets two levels above them
+# Leaf nets of the register tree, for the free flops, and the clock nets
+# of the start database's clock gates, each at the end of its branch of the
+# gates' tree, delayed to the target
 set leaves {}
-set parents [dict create]
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {![string match clknet_leaf_*${eco_clock_tree}* $name]} continue
-    lappend leaves $net
-    set parent [pin_net [[$net getFirstOutput] getInst] A]
-    dict set parents [$parent getName] $parent
+    if {[string match clknet_leaf_*${eco_clock_tree}* [$net getName]]} {
+        lappend leaves $net
+    }
 }
-set grandparents [dict create]
-foreach parent [dict values $parents] {
-    set grandparent [pin_net [[$parent getFirstOutput] getInst] A]
-    dict set grandparents [$grandparent getName] $grandparent
+set start_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $eco_gate_cell && [lsearch -exact [eco_list eco_cells] [$inst getName]] < 0} {
+        lappend start_gates $inst
+    }
 }
-set grandparents [dict values $grandparents]
+
+# The new gate's own copy of the last delay buffer before the nearest start
+# gate, fed from the same net, so that both gates see the same clock. The
+# start gate's clock net keeps its load, and each net that feeds a last
+# delay buffer takes at most two copies, so that its own delay hardly moves.
+set copies [dict create]
+proc gate_clock {inst} {
+    set here [iterm_xy [$inst findITerm CLK]]
+    set gates [lsort -real -index 0 [lmap gate $::start_gates {
+        list [distance $here [iterm_xy [$gate findITerm CLK]]] $gate
+    }]]
+    foreach pair $gates {
+        set last [[[lindex $pair 1] findITerm CLK] getNet]
+        set delay [[$last getFirstOutput] getInst]
+        set feed [pin_net $delay A]
+        if {[dict exists $::copies [$feed getName]] && [dict get $::copies [$feed getName]] >= $::eco_delay_copies} continue
+        dict incr ::copies [$feed getName]
+        set name [$inst getName]_clock
+        set copy [odb::dbInst_create [ord::get_db_block] [$delay getMaster] $name]
+        [$copy findITerm A] connect $feed
+        set output [new_net ${name}_net]
+        [$copy findITerm X] connect $output
+        set box [$inst getBBox]
+        $copy setLocation [$box xMin] [$box yMin]
+        $copy setPlacementStatus PLACED
+        eco_add eco_cells [list $name]
+        touch [list $feed]
+        puts "clock: [$inst getName] copies [$delay getName] of [[lindex $pair 1] getName]"
+        return $output
+    }
+    error "eco: no start gate for [$inst getName]"
+}
 
 # The tree net with room whose nearest input pin lies closest to the cell
 proc nearest_tree_net {inst nets} {
@@ -57,15 +88,17 @@ proc nearest_tree_net {inst nets} {
     return $best
 }
 
-# A clock gate cannot drive eight flops within the clock slew limit, so
-# each new gate drives a buffer of the tree's kind, which drives its flops.
-# The gate and its buffer then stand for two levels of the tree, and the
-# gate hangs on a net two levels above the leaves.
+# A new gate takes the clock of the nearest gate of the start database, so
+# that its enable has the time of the enables beside it (a gate two levels
+# above the register tree's leaves missed setup by 0.055 ns, run r19). A
+# clock gate cannot drive eight flops within the clock slew limit, so each
+# new gate drives a buffer of the tree's leaf kind, which drives its flops,
+# as a start gate drives its subtree.
 set clock_net [$block findNet ${eco_prefix}clock]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $eco_gate_cell} {
-        set net [nearest_tree_net $inst $grandparents]
+        set net [gate_clock $inst]
         set gated [pin_net $inst GCLK]
         set name [$inst getName]_buffer
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_gated_buffer_cell] $name]
