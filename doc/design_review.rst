@@ -268,10 +268,13 @@ was corrected for them (run r11), and pass on the RTL as it stands.
 
 The findings of the review of the trigger holdoff ECO of release 1.3 (block
 specification, section 13) are listed below, numbered on from section 2 and
-judged in the same way. None of the tests and checks in the last column has
-run yet. The bench runs are those of the interface specification (section
-8.6), and the layout rows name the checks of the ECO's sign-off
-configuration, ``signoff/trg_top_holdoff.toml``.
+judged in the same way. The bench runs are those of the interface
+specification (section 8.6), and the layout rows name the checks of the
+ECO's sign-off configuration, ``signoff/trg_top_holdoff.toml``. Every test
+and check in the last column passes (runs r19 and r20). The counter bench
+of row 32 runs in ``make holdoff_test`` and not as an extra bench, since
+the sign-off command's mutant build leaves the registers without names
+(run r19).
 
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | No. | Failing case                                 | Sev. | Fix                                  | Covered by                             |
@@ -301,11 +304,11 @@ configuration, ``signoff/trg_top_holdoff.toml``.
 |     | runs on the synthesized and ECO netlists,    |      | out of the low byte), with the       |                                        |
 |     | where the RTL path does not exist, a real    |      | holdoff cases folded into existing   |                                        |
 |     | holdoff at the largest H takes 4.3e9 cycles, |      | runs. The counter's upper bits are   |                                        |
-|     | and the bench already has the 12 runs that   |      | tested from forced states in an      |                                        |
-|     | its configuration allows, which must take    |      | extra bench of the ECO's             |                                        |
-|     | under 40 s together.                         |      | configuration                        |                                        |
-|     |                                              |      | (test=holdoff_counter), which does   |                                        |
-|     |                                              |      | not count at a release.              |                                        |
+|     | and the bench already has the 12 runs that   |      | tested from forced states in a bench |                                        |
+|     | its configuration allows, which must take    |      | of its own (test=holdoff_counter, in |                                        |
+|     | under 40 s together.                         |      | make holdoff_test), since the mutant |                                        |
+|     |                                              |      | build of sign-off leaves registers   |                                        |
+|     |                                              |      | without names (run r19).             |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | 33  | One clock gate on a 32-bit register breaks   | M    | One gate per eight flip-flops, each  | the electrical and slack checks of     |
 |     | the fanout limit. The electrical check and   |      | new gate hung one level above the    | signoff/trg_top_holdoff.toml and       |

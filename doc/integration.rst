@@ -125,16 +125,17 @@ floorplan as before. The change against release 1.2's top is listed below
 ============================ ==================================================
 Item                         Change
 ============================ ==================================================
-Cells added                  605: 134 scan flip-flops, 16 clock gates, 245
+Cells added                  693: 134 scan flip-flops, 16 clock gates, 245
                              logic cells and 15 buffers of the holdoff logic,
-                             16 clock buffers behind the new gates, and 179
-                             buffers of scan enable, electrical, setup and
-                             hold repair
+                             32 clock buffers before and behind the new
+                             gates, and 251 buffers of scan enable,
+                             electrical, setup and hold repair
 Cells removed, moved,        none
 resized
-Nets                         605 new, and 1,453 with new wires in all, of
-                             which 785 were touched by the ECO and the rest
-                             moved by the router around them
+Nets                         693 new, and 1,521 routed again in all by the
+                             sign-off command's count, of which 878 were
+                             touched by the ECO and the rest moved by the
+                             router around them
 Layers changed               Metal1 to Metal5 wires and vias of those nets,
                              and the device and contact layers under the new
                              cells. The ECO is not a metal-only change, since
@@ -384,7 +385,7 @@ reads the register back, or simply repeats the write, since shadow writes and
 a new target, and replaces the first if that is still pending.
 
 7.6 Trigger holdoff (release 1.3)
---------------------------------
+---------------------------------
 
 ``HOLDOFF`` (0x000D) is a shadow register like ``MODE`` and is applied in the
 same way (section 7.2). After a trigger, the events of the next H cycles are

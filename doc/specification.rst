@@ -1030,23 +1030,38 @@ The electrical check and the top's constraints hold every net, clocks
 included, to a fanout of 8, and the clock tree is built of clusters of 8.
 Each new 32-bit register (the two shadows, the applied H and the counter)
 therefore has one clock gate per byte, which makes 16 new gates, with their
-test enables on ``scan_mode``. A gate cannot drive eight flip-flops within
-the clock slew limit of 150 ps (316 ps at the typical corner, run r19), so
-each new gate drives its flip-flops through a buffer of the tree's leaf
-kind (sg13g2_buf_4). The gate and its buffer stand for two levels of the
-tree, so the gate hangs two levels above the leaves, on a net that feeds
-the buffers above existing leaf buffers, and its flip-flops and the free
-registers meet the same target. Hung on a leaf, a gate would clock its
-flip-flops a gate and a buffer late, against a hold slack of +0.052 ns at
-the top (run r18). The new flip-flops without a gate hang on existing
-leaves with room under the fanout of 8, or else on new leaf buffers. In the
-ECO layout the 16 gates hang on 4 such nets and the 6 free flip-flops on 6
-leaves, each the nearest with room, and no new leaf was needed. At the slow
-corner the merge's new gated flip-flops clock at 2.56 to 2.57 ns from the
-root, beside 2.52 to 2.55 ns at the free and gated flip-flops around them
-(run r19). The register file's new shadow clocks at 2.93 ns, 0.27 ns after
-the register file's other shadows (2.66 ns) and beside the copy of the write
-data that it takes (2.88 ns). Its paths meet setup and hold at sign-off.
+test enables on ``scan_mode``. Each new gate takes the clock of the
+nearest gate of the start database, through its own copy of that gate's
+last delay buffer fed from the same net, so that its enable has the time of
+the enables beside it and its flip-flops meet the target as that gate's
+registers do. Each net that feeds such a buffer takes at most two copies,
+so that its own delay hardly moves. A gate cannot drive eight flip-flops
+within the clock slew limit of 150 ps (316 ps at the typical corner, run
+r19), so each new gate drives its flip-flops through a buffer of the tree's
+leaf kind (sg13g2_buf_4), as a start gate drives its subtree. Hung on a
+leaf of the register tree, a gate would clock its flip-flops a gate and a
+buffer late, against a hold slack of +0.052 ns at the top (run r18). The
+new flip-flops without a gate hang on existing leaves with room under the
+fanout of 8, or else on new leaf buffers. In the ECO layout the 16 gates
+copy the delay buffers of 10 start gates, 7 in the merge configuration and
+3 in the register file's channel blocks, and the 6 free flip-flops hang on
+6 leaves, each the nearest with room. No new leaf was needed (run r19).
+
+The clock arrivals at the slow corner, from the root, are listed below for
+one flip-flop of each new register and the registers beside it (run r19).
+
+=========================== ========== ======================================
+New register                Arrival    Beside it
+=========================== ========== ======================================
+Register file's shadow      2.69 ns    register file's shadows, 2.66 ns
+Merge's shadow              2.43 ns    merge's shadows, 2.66 ns
+Applied H                   2.67 ns    applied limits, 2.70 ns
+Counter                     2.50 ns    select and busy registers, 2.52 ns
+=========================== ========== ======================================
+
+The merge's shadow clocks 0.23 ns early, because the start gate whose delay
+it copies drives a subtree of three buffers where the new gate drives one.
+Its only inputs are the held write data, and hold repair covers the paths.
 
 Every new flip-flop is a scan flip-flop on a ``clk_acq`` chain. They are
 shared out over chains 0 to 2 so that the chains stay within 1% of each
@@ -1073,15 +1088,15 @@ Logic gates                                about 300    245, and 15
                                                         buffers
 Clock gates                                16           16
 Cells of the holdoff logic                 about 450    410
-Cells added in all, repair included        about 550    605
-Cell area added                            about        13,356 um2
+Cells added in all, repair included        about 550    693
+Cell area added                            about        13,929 um2
                                            14,000 um2
-Placed utilization                         about 61.6%  61.62%
+Placed utilization                         about 61.6%  61.63%
 ========================================== ============ ================
 
-The rest are buffers: 16 behind the new clock gates, 3 for the scan
-enables, 53 of electrical repair, 78 of setup and hold repair on placement
-and 45 of hold repair after routing. The area counts each scan flip-flop at 63.5 um2, each
+The rest are buffers: 16 delay copies before and 16 leaf buffers behind
+the new clock gates, 3 for the scan enables, 52 of electrical repair, 77 of
+setup and hold repair on placement and 119 of hold repair after routing. The area counts each scan flip-flop at 63.5 um2, each
 clock gate at 30.8 um2 and each other cell at about 12 um2. The placed
 utilization is release 1.2's at placement (61.43%) with the cells that the
 ECO adds, over the same core.
@@ -1153,7 +1168,7 @@ orientation.
    start cells and the untouched nets held. The repair may only size the
    new cells and insert buffers.
 4. Reroute: the touched nets lose their wires and are routed again, hold is
-   repaired once more on the routed extraction with 0.05 ns in hand, and the
+   repaired once more on the routed extraction with 0.08 ns in hand, and the
    nets of that repair are routed again.
 5. Finish: the final database, netlist, parasitics and the GDS, merged as
    for the release.

@@ -11,7 +11,7 @@ section 13) and brought it to sign-off. Release 1.2's top was rebuilt from
 the frozen files, byte for byte (final DEF ``8ab0699d``, GDS ``3b58a10d``),
 and the ECO was grafted onto its final database in five saved stages. The
 ECO layout is proved equal to the patched RTL, and its sign-off run passes.
-Seven faults of the first attempts were found and mended on the way, as
+Eight faults of the first attempts were found and mended on the way, as
 below.
 
 1 Faults and fixes
@@ -95,11 +95,29 @@ check failed at the typical corner:
            fail slew/func/typ_1p20V_25C: 316.48 ps (at most 150), u_regs.u_file.holdoff[13]$_DFF_PP0_/CLK; 128 of 8294 pins over
 
 Each gate now drives its flops through a buffer of the tree's leaf kind
-(sg13g2_buf_4), and hangs two levels above the leaves, so that the gate and
-its buffer stand for two levels of the tree. The slew at those pins fell to
-0.10 to 0.12 ns at the slow corner, and the merge's gated flops clock within
-0.04 ns of the flops around them. The ECO then added 605 cells instead of
-639.
+(sg13g2_buf_4). The slew at those pins fell to 0.09 to 0.12 ns at the slow
+corner.
+
+**A new gate's enable missed setup.** With each gate and its buffer hung
+two levels above the leaves, sign-off found the merge's new shadow gates
+short on their enables, which come from the configuration registers in the
+west column, 1.2 mm away, and register file hold short by 0.005 ns:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.055428 ns (at least 0), u_control.bcast_cfg_addr[6]$_DFF_PP0_/Q
+        to u_merge.u_config.g_holdoff[3].u_gate_holdoff.u_cell/GATE; 4 of 20130 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.004604 ns (at least 0), u_regs.u_file.copy_wdata[24]$_DFF_P_/Q
+        to u_regs.u_file.holdoff[24]$_DFF_PP0_/D; 1 of 20064 endpoints miss
+
+The start gates beside them take the same enables at a later clock, at the
+end of their delay branches. Hung on those gates' own clock nets, the new
+gates slowed them and cut hold into their registers to 0.01 ns, on nets
+that the ECO may not repair. Each new gate now takes its clock through its
+own copy of the nearest start gate's last delay buffer, fed from the same
+net, with at most two copies on one net, and hold after routing is
+repaired with 0.08 ns in hand instead of 0.05 ns. Sign-off then gave
+setup +0.164 ns and hold +0.044 ns.
 
 2 Results
 =========
@@ -112,13 +130,16 @@ Item                                ECO layout
 =================================== ==========================================
 Holdoff logic                       410 cells: 134 flops, 16 clock gates,
                                     245 logic cells, 15 buffers
-Cells added in all                  605, none removed, moved or resized
-Nets touched by the ECO             785, of which 124 lost their wires
-Placed utilization                  61.62%, release 1.2's 61.43% with
-                                    13,356 um2 added
+Cells added in all                  693, none removed, moved or resized
+                                    (sign-off frozen check)
+Nets routed again                   1,521 by sign-off's count, 878 of them
+                                    touched by the ECO, 158 of those with
+                                    wires before
+Placed utilization                  61.63%, release 1.2's 61.43% with
+                                    13,929 um2 added
 Chains 0 to 3                       7,152, 7,184, 7,148 and 194 flops
-Setup, slow corner (flow)           +0.434 ns
-Hold, fast corner (flow)            +0.101 ns
+Setup, slow corner                  +0.164 ns (sign-off), +0.504 ns (flow)
+Hold, fast corner                   +0.044 ns (sign-off), +0.101 ns (flow)
 Equivalence with the patched RTL    EQUIVALENT, register by register
 Scan shift, every chain             PASS
 Floorplan and scan targets          0 of 6 checks failed
