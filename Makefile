@@ -42,7 +42,7 @@ CONFIGS     = $(LEVELS) trg_top_holdoff
 
 .PHONY: test ci model_test cases cases_check xcheck scan_mode function flow_all \
         early layout_checks signoff release ci_layout ci_flow_trg_top ci_route_trg_top ci_checks_trg_tile \
-        ci_flow_holdoff ci_route_holdoff \
+        ci_synth_holdoff ci_flow_holdoff ci_route_holdoff \
         $(foreach check,function early layout_checks release ci_own,$(addprefix $(check)_,$(CONFIGS)))
 
 # Model unit tests, the committed cases, the four-state reset check, the
@@ -138,9 +138,14 @@ ci:
 	$(MAKE) --no-print-directory -j 6 test holdoff_test function_trg_tile function_trg_top \
 	    function_trg_top_holdoff ci_layout
 
+# The ECO's synthesis runs beside the top's flow, so that only its layout
+# stages wait for the top's final database.
 ci_layout:
 	$(MAKE) --no-print-directory synth floorplan place cts route finish abstract LEVEL=trg_tile
-	$(MAKE) --no-print-directory -j 2 ci_checks_trg_tile ci_flow_trg_top
+	$(MAKE) --no-print-directory -j 3 ci_checks_trg_tile ci_flow_trg_top ci_synth_holdoff
+
+ci_synth_holdoff:
+	$(MAKE) --no-print-directory eco_cells LEVEL=trg_top_holdoff
 
 ci_flow_trg_top:
 	$(MAKE) --no-print-directory synth floorplan place LEVEL=trg_top
