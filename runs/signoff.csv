@@ -30,3 +30,20 @@ trg_top,setup_slack_ns,0.560538
 trg_top,synth_cells,27225
 trg_top,timed_endpoints,47888
 trg_top,wire_length_um,4.34197e+06
+trg_top_holdoff,bench_channel_samples_per_cycle,16
+trg_top_holdoff,bench_interpolated_per_threshold_cycle,6
+trg_top_holdoff,bench_trigger_latency_cycles,20
+trg_top_holdoff,cell_area_um2,882063
+trg_top_holdoff,core_area_um2,7.33634e+06
+trg_top_holdoff,die_area_um2,7.41523e+06
+trg_top_holdoff,excepted_endpoints,2586
+trg_top_holdoff,exceptions,27
+trg_top_holdoff,hold_slack_ns,0.043907
+trg_top_holdoff,max_delays_ns,39.666
+trg_top_holdoff,multicycles,3
+trg_top_holdoff,period_ns,6.666
+trg_top_holdoff,power_mw,329.942
+trg_top_holdoff,setup_slack_ns,0.163653
+trg_top_holdoff,synth_cells,27494
+trg_top_holdoff,timed_endpoints,48590
+trg_top_holdoff,wire_length_um,4.40656e+06
