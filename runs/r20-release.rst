@@ -140,7 +140,17 @@ ECO top's SDC gives sign-off's slack within 2 ps in every mode and corner:
    func   fast      2.425     2.427  -0.002     0.044     0.044  -0.000  met
    shift  fast      6.021     6.021  +0.000     0.044     0.044  -0.000  met
 
-7 Not run or open
+7 Continuous integration
+========================
+
+``.ci/run`` on a clean clone of ``9940f41``, with an empty HOME and nothing
+else running, passed (EXIT 0) in 24.2 minutes. It now also builds the
+patched copy, runs its tests and its benches with coverage and mutants,
+grafts the ECO, and runs the ECO's early, layout, floorplan, equivalence
+and scan shift checks. Run beside this run's make, on ``d5b2c24``, it took
+38.7 minutes.
+
+8 Not run or open
 =================
 
 The kit's extra DRC rules and the density check are left out at this size,
