@@ -27,9 +27,13 @@ foreach net [$block getNets] {
         lappend leaves $net
     }
 }
+set new_cells [dict create]
+foreach name [eco_list eco_cells] {
+    dict set new_cells $name 1
+}
 set start_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $eco_gate_cell && [lsearch -exact [eco_list eco_cells] [$inst getName]] < 0} {
+    if {[[$inst getMaster] getName] eq $eco_gate_cell && ![dict exists $new_cells [$inst getName]]} {
         lappend start_gates $inst
     }
 }
@@ -66,9 +70,9 @@ proc gate_clock {inst} {
     error "eco: no start gate for [$inst getName]"
 }
 
-# The tree net with room whose nearest input pin lies closest to the cell
-proc nearest_tree_net {inst nets} {
-    set here [iterm_xy [$inst findITerm CLK]]
+# The net with room for one more load whose nearest input pin lies closest
+# to a point
+proc nearest_net_with_room {here nets} {
     set best {}
     set best_distance 1e12
     foreach net $nets {
@@ -81,9 +85,6 @@ proc nearest_tree_net {inst nets} {
                 set best $net
             }
         }
-    }
-    if {$best eq {}} {
-        error "eco: no tree net with room for [$inst getName]"
     }
     return $best
 }
@@ -115,7 +116,10 @@ foreach iterm [$clock_net getITerms] {
         $buffer setPlacementStatus PLACED
         eco_add eco_cells [list $name]
     } else {
-        set net [nearest_tree_net $inst $leaves]
+        set net [nearest_net_with_room [iterm_xy [$inst findITerm CLK]] $leaves]
+        if {$net eq {}} {
+            error "eco: no tree net with room for [$inst getName]"
+        }
     }
     move_pin $iterm $net
     puts "clock: [$inst getName] on [$net getName]"
@@ -180,19 +184,7 @@ foreach net [$block getNets] {
 }
 
 proc scan_enable_buffer {chain middle} {
-    set best {}
-    set best_distance 1e12
-    foreach net $::enable_nets {
-        if {[input_count $net] >= $::clock_fanout_limit} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set gap [distance $middle [iterm_xy $iterm]]
-            if {$gap < $best_distance} {
-                set best_distance $gap
-                set best $net
-            }
-        }
-    }
+    set best [nearest_net_with_room $middle $::enable_nets]
     if {$best eq {}} {
         error "eco: no scan enable net with room"
     }
