@@ -40,9 +40,10 @@ r18    trg_tile 6     sign-off     +0.076  0      +0.046     0             0    
 r18    trg_top  6     sign-off     +0.561  0      +0.052     11 edges      0     868,134        SIGNOFF PASS, 30 checks, signed off
 r19    trg_top  6     ECO layout   +0.164  0      +0.044     n/a           0     882,063        holdoff ECO: 693 cells added, 0 moved
 r20    trg_top  6     ECO sign-off +0.164  0      +0.044     n/a           0     882,063        release 1.3, see record
+r21    trg_top  6     ECO layout   +0.164  0      +0.044     n/a           0     882,063        CI race on the patched copy fixed
 ====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
 
-The r06, r16, r17, r19 and r20 rows give the sign-off command's own slack after its extraction.
+The r06, r16, r17, r19, r20 and r21 rows give the sign-off command's own slack after its extraction.
 The ECO routes only the nets that it touches, so global routing's overflow
 of the whole top does not apply to its rows.
 Sign-off figures that the record check holds are in ``signoff.csv``, which
