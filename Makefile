@@ -650,12 +650,8 @@ ECO_FROZEN   = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv model/*.
 .PHONY: holdoff_tree holdoff_base holdoff_model_test holdoff_xcheck holdoff_scan_mode holdoff_counter \
         holdoff_test eco_cells
 
-# The lock keeps two makes from building the copy at once, since CI's layout
-# make synthesizes it while the test make runs its benches, and one would
-# delete the copy that the other is writing.
 holdoff_tree:
-	@mkdir -p build/holdoff
-	@flock build/holdoff/tree.lock $(STAMP) build/holdoff/stamps/tree.stamp \
+	@$(STAMP) build/holdoff/stamps/tree.stamp \
 	    --inputs $(ECO_FROZEN) $(ECO_PATCHES) \
 	    --outputs $(ECO_TREE)/rtl/trg_top.sv $(ECO_TREE)/tests/cases/trg_tb/workload/script.mem \
 	    -- sh -c 'rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/tests && \

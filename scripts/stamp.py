@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fcntl
 import hashlib
 import os
 import subprocess
@@ -40,6 +41,17 @@ def main():
     options = parser.parse_args(sys.argv[1:split])
     command = sys.argv[split + 1:]
 
+    # Two makes can ask for one step at once (CI's test and layout makes
+    # both need the ECO's patched copy), and the second would delete what
+    # the first is writing. So the step runs under a lock beside its stamp,
+    # and the second finds it up to date.
+    os.makedirs(os.path.dirname(options.stamp) or ".", exist_ok=True)
+    with open(options.stamp + ".lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return run_step(options, command)
+
+
+def run_step(options, command):
     missing = [path for path in options.inputs if not os.path.isfile(path)]
     if missing:
         sys.exit("stamp.py: missing inputs: " + " ".join(missing))
@@ -54,7 +66,6 @@ def main():
             return 0
 
     # The old stamp goes first, so that a step that fails runs again.
-    os.makedirs(os.path.dirname(options.stamp) or ".", exist_ok=True)
     if os.path.exists(options.stamp):
         os.remove(options.stamp)
     result = subprocess.run(command)
