@@ -32,11 +32,14 @@ failed. In run r20 the tile's flow outlasted the case generation, so the
 second make found the stamp in place. On this machine the tile was routed
 sooner.
 
-The copy is now built under ``flock`` on ``build/holdoff/tree.lock``.
-Two makes of ``holdoff_tree`` started 3 s apart in an empty build folder
-both ended with exit code 0: the first built the copy, and the second
-waited and printed ``tree: up to date``. CI installs util-linux, which
-holds ``flock``.
+Every stamped step now runs under a lock on a file beside its stamp
+(``scripts/stamp.py``), so a step that two makes ask for at once runs once
+and the second make finds it up to date. The lock was first put on this
+one step alone, and then moved into the stamp script, since CI's later ECO
+stages ask for the ECO's synthesis as well. Two makes of ``holdoff_tree``
+started 3 s apart in an empty build folder both ended with exit code 0:
+with the lock the second waited and printed ``tree: up to date``, and
+without it both ran the step, and the second began by deleting the copy.
 
 2 After the fix
 ===============
@@ -60,16 +63,21 @@ byte of the ECO layout:
 The equivalence and scan shift checks passed on all three layouts, and the
 ECO's layout run gave run r20's slack (setup +0.164 ns, hold +0.044 ns).
 
-=============== =========== ===========
-Item            Before      After
-=============== =========== ===========
-CI exit code    2           0
-CI time, alone  16.6 min    20.7 min
-=============== =========== ===========
+With the lock moved into the stamp script, a clean clone of ``3339bc9``
+passed ``.ci/run`` alone in 17.4 minutes, with the same six sums. The
+ECO's synthesis and the patched copy were each built once, and every later
+request printed ``up to date``.
+
+=============== =========== =========== ===========
+Item            Before      ``2fdb522`` ``3339bc9``
+=============== =========== =========== ===========
+CI exit code    2           0           0
+CI time, alone  16.6 min    20.7 min    17.4 min
+=============== =========== =========== ===========
 
 3 Not run
 =========
 
-``make signoff`` was not run again on ``2fdb522``. Its layouts equal run
+``make signoff`` was not run again on ``3339bc9``. Its layouts equal run
 r20's byte for byte, so release 1.3's sign-off figures stand as run r20
 gives them.
