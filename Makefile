@@ -11,7 +11,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 
-.PHONY: all help synth floorplan place cts route eco finish abstract picture images eco_image \
+.PHONY: all help synth floorplan place cts route eco finish abstract picture images \
         check_floorplan clean_level
 
 all: help
@@ -37,17 +37,16 @@ SIGNOFF_J  ?= 4
 # --record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 LEVELS      = trg_tile trg_top
-# Sign-off configurations: the levels and the holdoff ECO of the top
-CONFIGS     = $(LEVELS) trg_top_holdoff
+CONFIGS     = $(LEVELS)
 
 .PHONY: test ci model_test cases cases_check xcheck scan_mode function flow_all \
         early layout_checks signoff release ci_layout ci_flow_trg_top ci_route_trg_top ci_checks_trg_tile \
-        ci_synth_holdoff ci_flow_holdoff ci_route_holdoff \
+        counter_test \
         $(foreach check,function early layout_checks release ci_own,$(addprefix $(check)_,$(CONFIGS)))
 
 # Model unit tests, the committed cases, the four-state reset check, the
-# clock gates in scan mode
-test: model_test cases_check xcheck scan_mode
+# clock gates in scan mode, the holdoff counter from forced states
+test: model_test cases_check xcheck scan_mode counter_test
 
 model_test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -63,13 +62,10 @@ cases_check:
 	$(PYTHON) model/gen_cases.py --out $(CURDIR)/build/cases > /dev/null
 	diff -r --brief build/cases tests/cases
 
-# Both run on the tree at SOURCE_ROOT, which is the ECO's patched copy for
-# its own checks.
-SOURCE_ROOT    ?= .
 SCAN_MODE_LOGS ?= build/scan_mode
 
 xcheck:
-	cd $(SOURCE_ROOT) && $(SIM) -f tb/trg_top_rtl.f tb/trg_xcheck_tb.sv --top trg_xcheck_tb
+	$(SIM) -f tb/trg_top_rtl.f tb/trg_xcheck_tb.sv --top trg_xcheck_tb
 
 # The scan mode test of each testbench, with tb/trg_gate_check.sv bound into
 # every clock gate cell. The sign-off benches take no bind and at most twelve
@@ -82,37 +78,43 @@ scan_mode:
 	 for run in $(SCAN_MODE_RUNS); do \
 	     level=$${run%%:*}; bench=$${run#*:}; bench=$${bench%%:*}; name=$${run##*:}; \
 	     log=$(abspath $(SCAN_MODE_LOGS))/$$name.log; \
-	     ( cd $(SOURCE_ROOT) && $(SIM) -f tb/$${level}_rtl.f tb/trg_tb_pkg.sv tb/trg_gate_check.sv tb/$$bench.sv \
-	           --top $$bench +test=$$name ) > $$log 2>&1; \
+	     $(SIM) -f tb/$${level}_rtl.f tb/trg_tb_pkg.sv tb/trg_gate_check.sv tb/$$bench.sv \
+	           --top $$bench +test=$$name > $$log 2>&1; \
 	     grep -h -e "^$$name:" -e "gated clock held" -e "^BENCH" $$log; \
 	     tail -1 $$log | grep -qx "BENCH PASS" || status=1; \
 	 done; \
 	 if [ $$status -ne 0 ]; then echo "scan_mode: FAIL"; exit 1; fi; echo "scan_mode: PASS"
 
+# The holdoff counter's upper bits from forced states. A real holdoff
+# reaches them only after up to 4.3e9 cycles, and the sign-off command's
+# mutant build leaves the registers without names, so the bench that forces
+# them runs here and not among the sign-off benches.
+counter_test:
+	@mkdir -p build/counter
+	@$(SIM) -f tb/trg_top_rtl.f tb/trg_tb_pkg.sv tb/trg_holdoff_counter_tb.sv \
+	     --top trg_holdoff_counter_tb +test=holdoff_counter > build/counter/sim.log 2>&1; status=$$?; \
+	 grep -h "^holdoff_counter\|^BENCH" build/counter/sim.log; \
+	 if [ $$status -ne 0 ] || [ "$$(tail -1 build/counter/sim.log)" != "BENCH PASS" ]; then \
+	     echo "counter_test: FAIL"; exit 1; fi; echo "counter_test: PASS"
+
 # Benches, coverage and mutants of each configuration, each a target of its
 # own so that make -j runs them side by side
 function: $(addprefix function_,$(CONFIGS))
-
-function_trg_top_holdoff: holdoff_tree
 
 $(addprefix function_,$(CONFIGS)): function_%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/$*.function -j $(SIGNOFF_J)
 
-# Both levels at full size through detailed routing, the tile first, and
-# the holdoff ECO on the top's final database
+# Both levels at full size through detailed routing, the tile first
 flow_all:
 	$(MAKE) synth floorplan place cts route finish abstract LEVEL=trg_tile
 	$(MAKE) synth floorplan place cts route eco finish LEVEL=trg_top
-	$(MAKE) finish LEVEL=trg_top_holdoff
 
 # Constraints and taps on each placed layout
 early: $(addprefix early_,$(LEVELS))
 
-# The ECO's placed layout is that of its repair stage, before routing.
-EARLY_DEF_trg_tile        = build/trg_tile/place.def
-EARLY_DEF_trg_top         = build/trg_top/place.def
-EARLY_DEF_trg_top_holdoff = build/trg_top_holdoff/repair.def
+EARLY_DEF_trg_tile = build/trg_tile/place.def
+EARLY_DEF_trg_top  = build/trg_top/place.def
 
 $(addprefix early_,$(CONFIGS)): early_%:
 	$(SIGNOFF) signoff/$*.toml --early $(EARLY_DEF_$*) \
@@ -131,21 +133,13 @@ $(addprefix layout_checks_,$(CONFIGS)): layout_checks_%:
 # The landing check, as .ci/run calls it. The tests and the benches of every
 # configuration run beside the layout flow. Each level's checks start as
 # soon as the layout that they read is written: the tile's beside the top's
-# flow, the top's early checks beside its clock tree and routing, and its
-# own checks beside its layout checks and the ECO, whose checks follow in
-# the same way.
+# flow, and the top's early checks beside its clock tree and routing.
 ci:
-	$(MAKE) --no-print-directory -j 6 test holdoff_test function_trg_tile function_trg_top \
-	    function_trg_top_holdoff ci_layout
+	$(MAKE) --no-print-directory -j 5 test function_trg_tile function_trg_top ci_layout
 
-# The ECO's synthesis runs beside the top's flow, so that only its layout
-# stages wait for the top's final database.
 ci_layout:
 	$(MAKE) --no-print-directory synth floorplan place cts route finish abstract LEVEL=trg_tile
-	$(MAKE) --no-print-directory -j 3 ci_checks_trg_tile ci_flow_trg_top ci_synth_holdoff
-
-ci_synth_holdoff:
-	$(MAKE) --no-print-directory eco_cells LEVEL=trg_top_holdoff
+	$(MAKE) --no-print-directory -j 2 ci_checks_trg_tile ci_flow_trg_top
 
 ci_flow_trg_top:
 	$(MAKE) --no-print-directory synth floorplan place LEVEL=trg_top
@@ -153,15 +147,7 @@ ci_flow_trg_top:
 
 ci_route_trg_top:
 	$(MAKE) --no-print-directory cts route eco finish LEVEL=trg_top
-	$(MAKE) --no-print-directory -j 3 layout_checks_trg_top ci_own_trg_top ci_flow_holdoff
-
-ci_flow_holdoff:
-	$(MAKE) --no-print-directory repair LEVEL=trg_top_holdoff
-	$(MAKE) --no-print-directory -j 2 early_trg_top_holdoff ci_route_holdoff
-
-ci_route_holdoff:
-	$(MAKE) --no-print-directory finish LEVEL=trg_top_holdoff
-	$(MAKE) --no-print-directory -j 2 layout_checks_trg_top_holdoff ci_own_trg_top_holdoff
+	$(MAKE) --no-print-directory -j 2 layout_checks_trg_top ci_own_trg_top
 
 ci_checks_trg_tile:
 	$(MAKE) --no-print-directory -j 3 early_trg_tile layout_checks_trg_tile ci_own_trg_tile
@@ -171,24 +157,15 @@ $(addprefix ci_own_,$(CONFIGS)): ci_own_%:
 	$(MAKE) --no-print-directory equiv LEVEL=$*
 	$(MAKE) --no-print-directory scan_sim LEVEL=$*
 
-# Every level from a clean build to GDS, and the ECO on the top, the whole
-# sign-off run of each configuration, then the project's own checks on the
-# same layouts: the release top's and the ECO top's. The top's two runs go
-# side by side once the tile's whole run, which their levels checks read,
-# has ended; each writes its log beside its folder.
+# Every level from a clean build to GDS, the whole sign-off run of each
+# level, the tile's first, since the top's levels check reads it, then the
+# project's own checks on the same layouts.
 signoff: flow_all
 	@status=0; \
-	 $(SIGNOFF) signoff/trg_tile.toml --out $(SIGNOFF_OUT)/trg_tile -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	 pids=; \
-	 for config in trg_top trg_top_holdoff; do \
-	     $(SIGNOFF) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config -j $(SIGNOFF_J) $(SIGNOFF_ARGS) \
-	         > $(SIGNOFF_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	 for config in $(CONFIGS); do \
+	     $(SIGNOFF) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	 done; \
-	 for pid in $$pids; do wait $$pid || status=1; done; \
-	 cat $(SIGNOFF_OUT)/trg_top.log $(SIGNOFF_OUT)/trg_top_holdoff.log; \
 	 $(MAKE) --no-print-directory own_checks || status=1; \
-	 $(MAKE) --no-print-directory own_checks OWN_TOP=build/trg_top_holdoff \
-	     TOP_REPORT=$(SIGNOFF_OUT)/trg_top_holdoff/report.json || status=1; \
 	 for config in $(CONFIGS); do \
 	     $(MAKE) --no-print-directory check_floorplan LEVEL=$$config || status=1; \
 	     $(MAKE) --no-print-directory equiv LEVEL=$$config || status=1; \
@@ -196,7 +173,7 @@ signoff: flow_all
 	 done; \
 	 $(MAKE) --no-print-directory xcheck || status=1; \
 	 $(MAKE) --no-print-directory scan_mode || status=1; \
-	 $(MAKE) --no-print-directory holdoff_test || status=1; \
+	 $(MAKE) --no-print-directory counter_test || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
 
 # The release bars on the layouts that make signoff built and signed off.
@@ -239,8 +216,7 @@ SYNTH_PARAMS_trg_top     =
 SYNTH_BLACKBOXES_trg_top = trg_tile
 BLOCK_LIBS_trg_top       = $(wildcard build/trg_tile/views/trg_tile_slow.lib)
 
-# A level may override these in flow/<level>/config.mk. The ECO level
-# builds the top's module under a name of its own.
+# A level may override these in flow/<level>/config.mk.
 TOP_MODULE ?= $(LEVEL)
 -include flow/$(LEVEL)/config.mk
 
@@ -342,15 +318,6 @@ images:
 	done
 	convert build/trg_top/reports/finish.png -resize $(IMAGE_WIDTH_trg_top)x -colors 256 doc/images/trg_top.png
 	convert build/trg_tile/reports/finish.png -resize $(IMAGE_WIDTH_trg_tile)x -colors 256 doc/images/trg_tile.png
-
-# The ECO's cells marked in red on the top's placement, at 3 um a pixel
-ECO_IMAGE_WIDTH = 900
-eco_image:
-	@env BUILD=build/trg_top_holdoff PICTURE_UM_PER_PIXEL=3.0 $(VIEW) -log build/trg_top_holdoff/logs/eco_picture.log \
-	    scripts/eco_picture.tcl > /dev/null || { tail -20 build/trg_top_holdoff/logs/eco_picture.log; exit 1; }
-	@convert build/trg_top_holdoff/reports/eco_placement.png -fill red -stroke red \
-	    -draw "$$(awk '{printf "circle %s,%s %.1f,%s ", $$1, $$2, $$1 + 2.5, $$2}' build/trg_top_holdoff/reports/eco_marks.txt)" \
-	    -resize $(ECO_IMAGE_WIDTH)x -colors 256 doc/images/trg_top_holdoff.png
 
 # ----------------------------------------------------------------------------
 # Views of a hardened level
@@ -581,8 +548,7 @@ HANDOFF          ?= build/handoff
 HANDOFF_MODES     = func shift
 HANDOFF_CORNERS   = slow typ fast
 SIGNOFF_CORNERS   = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
-# Release 1.3 hands off the top with the holdoff ECO.
-HANDOFF_TOP      ?= trg_top_holdoff
+HANDOFF_TOP      ?= trg_top
 HANDOFF_ARGS      = --out $(HANDOFF) --build build --signoff $(SIGNOFF_OUT) --top-config $(HANDOFF_TOP) \
                     $(addprefix --corner ,$(SIGNOFF_CORNERS))
 HANDOFF_TIMER     = $(PNR) $(PNR_LOG)
@@ -635,85 +601,3 @@ check_handoff:
 	     --out $(READBACK)/readback.rpt || status=1; \
 	 echo "check_handoff: $$(( $$(date +%s) - start )) s"; \
 	 if [ $$status -ne 0 ]; then echo "check_handoff: FAIL"; exit 1; fi; echo "check_handoff: PASS"
-
-# ============================================================================
-# Trigger holdoff ECO
-# ============================================================================
-
-# The ECO's RTL, model and testbench are the frozen files with the patches
-# of eco/holdoff applied, in a copy of the tree. Its cases are written by the
-# patched generator. The layout starts from the top's final database.
-ECO_TREE     = build/holdoff/tree
-ECO_PATCHES  = $(sort $(wildcard eco/holdoff/*.patch))
-ECO_FROZEN   = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv model/*.py)) tests/test_model.py
-
-.PHONY: holdoff_tree holdoff_base holdoff_model_test holdoff_xcheck holdoff_scan_mode holdoff_counter \
-        holdoff_test eco_cells
-
-holdoff_tree:
-	@$(STAMP) build/holdoff/stamps/tree.stamp \
-	    --inputs $(ECO_FROZEN) $(ECO_PATCHES) \
-	    --outputs $(ECO_TREE)/rtl/trg_top.sv $(ECO_TREE)/tests/cases/trg_tb/workload/script.mem \
-	    -- sh -c 'rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/tests && \
-	              cp -r rtl tb model $(ECO_TREE)/ && cp tests/test_model.py $(ECO_TREE)/tests/ && \
-	              for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done && \
-	              cd $(ECO_TREE) && $(PYTHON) model/gen_cases.py --out $$(pwd -P)/tests/cases > /dev/null'
-
-holdoff_model_test: holdoff_tree
-	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py
-
-holdoff_xcheck: holdoff_tree
-	$(MAKE) --no-print-directory xcheck SOURCE_ROOT=$(ECO_TREE)
-
-holdoff_scan_mode: holdoff_tree
-	$(MAKE) --no-print-directory scan_mode SOURCE_ROOT=$(ECO_TREE) SCAN_MODE_LOGS=build/holdoff/scan_mode
-
-# The holdoff counter from forced states, which the sign-off command's
-# mutant build cannot run, since it leaves the registers without names
-holdoff_counter: holdoff_tree
-	@mkdir -p build/holdoff/counter
-	@( cd $(ECO_TREE) && $(SIM) -f tb/trg_top_rtl.f tb/trg_tb_pkg.sv tb/trg_holdoff_counter_tb.sv \
-	      --top trg_holdoff_counter_tb +test=holdoff_counter ) > build/holdoff/counter/sim.log 2>&1; status=$$?; \
-	 grep -h "^holdoff_counter\|^BENCH" build/holdoff/counter/sim.log; \
-	 if [ $$status -ne 0 ] || [ "$$(tail -1 build/holdoff/counter/sim.log)" != "BENCH PASS" ]; then \
-	     echo "holdoff_counter: FAIL"; exit 1; fi; echo "holdoff_counter: PASS"
-
-# The model tests, the four-state reset check, the scan mode tests and the
-# counter bench of the patched copy
-holdoff_test: holdoff_model_test holdoff_xcheck holdoff_scan_mode holdoff_counter
-
-# The release's top, whose final database the ECO starts from
-holdoff_base:
-	$(MAKE) --no-print-directory finish LEVEL=trg_top
-
-# The ECO's logic, synthesized alone and written as lists that the graft
-# stage reads
-ECO_LOGIC   = eco/holdoff/trg_holdoff_eco.sv
-ECO_SDC     = flow/trg_top_holdoff/eco_cells.sdc
-# Synthesis names a one-bit register without the index that the patched
-# RTL's wider register gives it.
-# Units of the ECO's cells, by the registers and outputs that each drives
-ECO_UNITS   = register+port=host_addr0_new \
-              register+file=u_regs__u_file__*,cfg_write_new,access_rdata_new* \
-              merge+configuration=u_merge__u_config__*,write_any,held_new*,held_count_new*,shadow_write_new* \
-              merge+output=u_merge__*,select_valid_new
-ECO_RENAMES = u_merge.u_config.held=u_merge.u_config.held[4] \
-              u_merge.u_config.held_count=u_merge.u_config.held_count[4]
-
-eco_cells: synth
-	@mkdir -p $(BUILD)/eco_cells
-	@$(STAMP) $(BUILD)/stamps/eco_cells.stamp \
-	    --inputs $(ECO_LOGIC) $(ECO_SDC) tools/synth.tcl tools/tools.mk scripts/eco_graft.py $(CELL_LIB) $(BUILD)/synth.v \
-	    --values "$(ECO_RENAMES)" \
-	    --outputs $(BUILD)/eco_cells.tcl \
-	    -- env SYNTH_TOP=trg_holdoff_eco SYNTH_RTL="$(ECO_LOGIC)" SYNTH_PARAMS= SYNTH_BLACKBOXES= \
-	       SYNTH_LIBS="$(CELL_LIB)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" SYNTH_SDC=$(ECO_SDC) \
-	       SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_NETLIST=$(BUILD)/eco_cells/netlist.v \
-	       SYNTH_REPORTS=$(BUILD)/eco_cells THREADS=$(THREADS) \
-	       sh -c '$(SYNTH) > $(BUILD)/eco_cells/synth.log 2>&1 || { tail -30 $(BUILD)/eco_cells/synth.log; exit 1; }; \
-	              $(PYTHON) scripts/eco_graft.py $(BUILD)/eco_cells/netlist.v --names $(BUILD)/synth.v \
-	                  --rename $(ECO_RENAMES) --prefix eco_holdoff_ --out $(BUILD)/eco_cells.tcl'
-	@$(PYTHON) scripts/cell_count.py --lef $(CELL_LEF) --top trg_holdoff_eco $(BUILD)/eco_cells/netlist.v \
-	    | tee $(BUILD)/reports/eco_cells_count.rpt
-	@$(PYTHON) scripts/eco_units.py $(BUILD)/eco_cells/netlist.v $(foreach unit,$(ECO_UNITS),--unit "$(subst +, ,$(unit))") \
-	    | tee $(BUILD)/reports/eco_cells_units.rpt

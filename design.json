@@ -42,14 +42,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=runt_width+config_flight",
+      "+test=runt_width+config_flight+holdoff_apply",
       "+test=pattern",
       "+test=gaps",
       "+test=deskew",
-      "+test=log",
-      "+test=arm",
-      "+test=reset_acq",
-      "+test=reset_reg",
+      "+test=log+holdoff_burst",
+      "+test=arm+holdoff_arm",
+      "+test=reset_acq+holdoff_reset",
+      "+test=reset_reg+holdoff_reset",
       "+test=overrun+random",
       "+test=mbist",
       "+test=mbist_reset"

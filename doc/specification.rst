@@ -957,40 +957,24 @@ its BIST pins in test and is a black box to scan. Neither are the A_DLY and
 B_DLY ties, the functional clock and enable gates of the wrappers, nor the
 log macros' port B write path, which the design never uses.
 
-13 Trigger holdoff ECO
-======================
+13 Trigger holdoff
+=================
 
-Release 1.3 adds a trigger holdoff to the top as a functional ECO on
-release 1.2's routed layout. After a trigger for an event of cycle c, no
-event of cycles c + 1 to c + H triggers, where H is the value of the shadow
-register ``HOLDOFF`` applied for cycle c. H = 0 gives the behaviour of
-release 1.2. The rules, the outcome of each request during a holdoff and the
-bench cases are defined in the interface specification (section 8.6). The
-ports and the tile do not change.
+Release 1.3 added a trigger holdoff to the top. After a trigger for an event
+of cycle c, no event of cycles c + 1 to c + H triggers, where H is the value
+of the shadow register ``HOLDOFF`` applied for cycle c. H = 0 gives the
+behaviour of release 1.2. The rules, the outcome of each request during a
+holdoff and the bench cases are defined in the interface specification
+(section 8.6). The ports and the tile do not change.
 
-13.1 Start and patch
---------------------
+Release 1.3 made the change as a functional ECO on release 1.2's routed top,
+with the RTL, model and testbench changes as patches that make applied to a
+copy of the tree. Release 1.4 folds those patches into the tree, and the top
+is implemented again from RTL (section 14). The folded RTL is byte for byte
+release 1.3's patched copy, and its synthesized netlist was proved equal to
+that copy's RTL by the equivalence check (run r22).
 
-The ECO starts from release 1.2's final top database, which make rebuilds
-from the frozen files, with release 1.2's tile byte for byte. What the ECO
-keeps of that database is listed below.
-
-=================== ==========================================================
-Kept                Rule
-=================== ==========================================================
-Ports and pins      every port, pin shape, layer and position, and the pin
-                    order
-Outline             the L of section 7.2
-Placement           every start cell at its place and orientation, and none
-                    removed or moved
-=================== ==========================================================
-
-The changes to the RTL, the model and the testbench are patches under
-``eco/holdoff/``. Make applies them to a copy of the tree, so the frozen
-files stay as they are (section 14). The copy is synthesized, and its
-netlist is the reference for the equivalence check of the ECO layout.
-
-13.2 Logic
+13.1 Logic
 ----------
 
 ``HOLDOFF`` takes the path of ``MODE`` and the pattern registers. The
@@ -1023,195 +1007,34 @@ the applied H and sets busy when H is not 0, and busy then stays set for H
 cycles. The AND stands in front of the existing trigger register, so the
 trigger latency stays 20 and no output register moves.
 
-13.3 Clock gating and scan
---------------------------
-
-The electrical check and the top's constraints hold every net, clocks
-included, to a fanout of 8, and the clock tree is built of clusters of 8.
 Each new 32-bit register (the two shadows, the applied H and the counter)
-therefore has one clock gate per byte, which makes 16 new gates, with their
-test enables on ``scan_mode``. Each new gate takes the clock of the
-nearest gate of the start database, through its own copy of that gate's
-last delay buffer fed from the same net, so that its enable has the time of
-the enables beside it and its flip-flops meet the target as that gate's
-registers do. Each net that feeds such a buffer takes at most two copies,
-so that its own delay hardly moves. A gate cannot drive eight flip-flops
-within the clock slew limit of 150 ps (316 ps at the typical corner, run
-r19), so each new gate drives its flip-flops through a buffer of the tree's
-leaf kind (sg13g2_buf_4), as a start gate drives its subtree. Hung on a
-leaf of the register tree, a gate would clock its flip-flops a gate and a
-buffer late, against a hold slack of +0.052 ns at the top (run r18). The
-new flip-flops without a gate hang on existing leaves with room under the
-fanout of 8, or else on new leaf buffers. In the ECO layout the 16 gates
-copy the delay buffers of 10 start gates, 7 in the merge configuration and
-3 in the register file's channel blocks, and the 6 free flip-flops hang on
-6 leaves, each the nearest with room. No new leaf was needed (run r19).
+has one clock gate per byte, so that no gate drives more than the tree's
+cluster of eight flip-flops. The 134 new flip-flops are scan flip-flops on
+the ``clk_acq`` chains.
 
-The clock arrivals at the slow corner, from the root, are listed below for
-one flip-flop of each new register and the registers beside it (run r19).
-
-=========================== ========== ======================================
-New register                Arrival    Beside it
-=========================== ========== ======================================
-Register file's shadow      2.69 ns    register file's shadows, 2.66 ns
-Merge's shadow              2.43 ns    merge's shadows, 2.66 ns
-Applied H                   2.67 ns    applied limits, 2.70 ns
-Counter                     2.50 ns    select and busy registers, 2.52 ns
-=========================== ========== ======================================
-
-The merge's shadow clocks 0.23 ns early, because the start gate whose delay
-it copies drives a subtree of three buffers where the new gate drives one.
-Its only inputs are the held write data, and hold repair covers the paths.
-
-Every new flip-flop is a scan flip-flop on a ``clk_acq`` chain. They are
-shared out over chains 0 to 2 so that the chains stay within 1% of each
-other: the register file's 32 go into chain 2, the applied H and the apply
-marks (35) into chain 0 and the rest of the merge's (67) into chain 1, each
-group at the link nearest its middle. Chains 0 to 2 then hold 7,152, 7,184
-and 7,148 flip-flops, 0.5% apart (7,117, 7,117 and 7,116 in release 1.2).
-Each group's scan enables hang on a buffer of their own, fed from the
-nearest net of the scan enable tree that has room.
-
-13.4 Size
+13.2 Test
 ---------
 
-The flip-flops added are the two 32-bit shadows, the 32-bit applied H, the
-32-bit counter, the busy flag, the fifth bit of the hold counter with its
-held flag, and three apply-mark stages, 134 in all. The estimate is given
-below with the figures of the ECO layout (run r19).
-
-========================================== ============ ================
-Item                                       Estimate     Measured
-========================================== ============ ================
-Scan flip-flops                            about 135    134
-Logic gates                                about 300    245, and 15
-                                                        buffers
-Clock gates                                16           16
-Cells of the holdoff logic                 about 450    410
-Cells added in all, repair included        about 550    693
-Cell area added                            about        13,929 um2
-                                           14,000 um2
-Placed utilization                         about 61.6%  61.63%
-========================================== ============ ================
-
-The rest are buffers: 16 delay copies before and 16 leaf buffers behind
-the new clock gates, 3 for the scan enables, 52 of electrical repair, 77 of
-setup and hold repair on placement and 119 of hold repair after routing. The area counts each scan flip-flop at 63.5 um2, each
-clock gate at 30.8 um2 and each other cell at about 12 um2. The placed
-utilization is release 1.2's at placement (61.43%) with the cells that the
-ECO adds, over the same core.
-
-The holdoff logic by unit is given below, as ``make eco_cells`` counts it.
-A gate belongs to the first unit, in the table's order, whose registers or
-takeover pins it drives.
-
-==================== ========= =========== ======= ======= =====
-Unit                 Flip-flop Clock gate  Logic   Buffer  All
-==================== ========= =========== ======= ======= =====
-Register port        0         0           7       0       7
-Register file        32        4           39      5       80
-Merge configuration  66        8           38      0       112
-Merge output         36        4           161     10      211
-All                  134       16          245     15      410
-==================== ========= =========== ======= ======= =====
-
-The patched copy synthesizes to 27,516 cells against release 1.2's 27,247,
-269 more: 134 flip-flops, 16 clock gates and 157 logic cells more, and 38
-buffers fewer. The holdoff counter takes most of the logic, since its
-decrement is built for 4 ns (section 13.5).
-
-13.5 Layout
------------
-
-The layout's change is a netlist of the holdoff logic alone, written by
-hand in ``eco/holdoff/trg_holdoff_eco.sv`` and synthesized by itself. It
-reads registers of the routed top by their names and takes over a few pins
-of it, each with the new value computed from the old one, so no start cell
-is changed or left without a load. Its registers take the names that the
-patched copy's synthesis gives them, and the equivalence check proves the
-ECO netlist equal to the patched RTL, register by register. The takeovers
-are listed below.
-
-============================== ==================================================
-Pin of the routed top          New driver
-============================== ==================================================
-Decode gates of address bit 0  bit 0 cleared for 0x000D, so the register port
-in the register port           decodes it as 0x000C, a ``clk_acq`` register; the
-                               register file still takes the whole address
-D of ``bcast_cfg_valid`` and   the configuration write, with 0x000D added
-enable of its clock gate
-D of ``access_rdata``          read data with the holdoff shadow at 0x000D
-Enables of the hold and shadow the write decode and the held-write timing of
-gates of the merge             the five-bit hold counter
-configuration; D of ``held``
-and ``held_count``
-Logic inputs of                ``select_valid`` and not busy
-``select_valid``
-============================== ==================================================
-
-The logic is synthesized for a 4 ns clock, since its cells go into free
-sites among the top's cells, where its wires run longer than synthesis
-estimates. At 6.666 ns the counter's borrow chain took 8.4 ns after
-placement (run r19).
-
-The ECO layout is made in the stages below from the start database, and a
-database is saved after each. Every stage checks at its end that each of
-the 45,425 start cells stands where it stood, with its cell and
-orientation.
-
-1. Graft: the new cells are made, connected and placed in free sites at the
-   mean of the cells that they connect to, with every start cell held.
-2. Hookup: the new gates and flip-flops are hung on the clock tree and the
-   new flip-flops stitched into the chains (section 13.3), and the touched
-   nets get electrical repair.
-3. Repair: setup and hold are repaired on placement estimates, with the
-   start cells and the untouched nets held. The repair may only size the
-   new cells and insert buffers.
-4. Reroute: the touched nets lose their wires and are routed again, hold is
-   repaired once more on the routed extraction with 0.08 ns in hand, and the
-   nets of that repair are routed again.
-5. Finish: the final database, netlist, parasitics and the GDS, merged as
-   for the release.
-
-13.6 Sign-off
--------------
-
-The ECO is signed off with a configuration of its own,
-``signoff/trg_top_holdoff.toml``. It includes the top's locked limits
-unchanged, and its ``[frozen]`` section names release 1.2's final database
-and keeps ports, pins, pin order, outline and placement. Its own goals are
-listed below.
-
-======================== ======================================
-Figure                   Limit
-======================== ======================================
-``cells_added``          at most 1,000
-``cells_removed``        at most 0
-``cells_moved``          at most 0
-``nets_rerouted``        at most 2,000
-Placed utilization       61% to 62% (section 7.2)
-======================== ======================================
-
-The scan mode test runs as an extra bench and does not count at a release.
-``test=holdoff_counter``, which forces states of the counter that the bench
-would take 4.3e9 cycles to reach, runs in ``make holdoff_test`` on the
-patched RTL, not as an extra bench: the sign-off command's mutant build
-flattens the design and leaves its registers without names, so a bench that
-reaches a register does not build there (run r19). The project's own checks
-run on the ECO layout as on the release: flat timing against the tile's
-models, the clock latency through the hierarchy (section 8.2), the IR-drop
-split, the outline, the floorplan and scan targets, the trigger latency, the
-scan shift, the four-state reset check, the scan mode test and the
-equivalence check.
+The holdoff cases are folded into the existing runs of the top's bench, as
+the interface specification lists them. The counter's upper bits, which a
+real holdoff reaches only after up to 4.3e9 cycles, are tested from forced
+counter states by ``tb/trg_holdoff_counter_tb.sv`` in ``make counter_test``,
+which ``make test`` and ``make signoff`` run. It is not a bench of the
+sign-off command, because the command's mutant build flattens the design
+and leaves its registers without names, so a bench that reaches a register
+does not build there (run r19).
 
 14 RTL freeze
 =============
 
-The RTL is frozen for release 1.2 from commit ``b57e968``, which completes
-the memory test of section 12. Release 1.1 left the 18 SRAMs untestable, and
-a chip cannot add test logic inside a hardened partition, which is the
-written reason for changing the RTL frozen before it. The earlier freezes
-are below.
+For release 1.4 the RTL is release 1.3's patched copy, with the holdoff
+patches folded into ``rtl/`` and proved equivalent to that copy before any
+other change (section 13). A later change of RTL needs a reason from a
+report. The RTL was frozen for release 1.2 from commit ``b57e968``, which
+completes the memory test of section 12. Release 1.1 left the 18 SRAMs
+untestable, and a chip cannot add test logic inside a hardened partition,
+which is the written reason for changing the RTL frozen before it. The
+earlier freezes are below.
 
 The RTL was first frozen at commit ``b9812e2`` with N = 8, and again at commit
 ``f0cf34d``, which sets the default of N to 6 so that both outlines meet their
@@ -1220,9 +1043,8 @@ commit that corrects the register port for review rows 5 and 9 (run r11):
 the ``clk_reg`` acknowledge synchronizer is cleared as soon as ``clk_acq``
 enters reset, and a ``LOG_CLEAR`` access leaves the count copy at 0. That
 commit is named in the run records and the README.
-The files under ``rtl/`` stay as they are there, and a later functional
-change is made as an ECO, with a patch in ``eco/`` that the flow applies to
-a copy and a sign-off configuration of its own. The outlines at the freeze of
+Release 1.3's holdoff was made as an ECO on the frozen files, with a patch
+that the flow applied to a copy and a sign-off configuration of its own. The outlines at the freeze of
 release 1.1, measured on the routed layouts (runs r08 and r09), are below.
 Section 7.2 gives the top's outline for release 1.2.
 

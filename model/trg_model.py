@@ -48,12 +48,14 @@ class ChannelConfig:
 
 @dataclass
 class MergeConfig:
-    """Applied settings of the merge (MODE, PATTERN_TABLE, PATTERN_MIN/MAX)."""
+    """Applied settings of the merge (MODE, PATTERN_TABLE, PATTERN_MIN/MAX,
+    HOLDOFF)."""
     continuous: bool = False
     pattern_enable: bool = False
     table: int = 0
     pattern_min: int = 0
     pattern_max: int = 0
+    holdoff: int = 0
 
 
 @dataclass
@@ -145,7 +147,8 @@ class Result:
     channel k's feeder delivers on cycle c, and pattern[c] the merge's
     qualified pattern event of cycle c as (lane, frac) or None, armed or not.
     armed_after[c] is the engine's armed state at the end of cycle c, and
-    log holds the records from the last accepted memory test on.
+    log holds the records from the last accepted memory test on. held lists
+    the events that would have triggered but for a holdoff, as Trigger.
     """
     bundles: list
     triggers: list
@@ -154,6 +157,7 @@ class Result:
     words: list = field(default_factory=list)
     pattern: list = field(default_factory=list)
     armed_after: list = field(default_factory=list)
+    held: list = field(default_factory=list)
 
 
 # -----------------------------------------------------------------------------
@@ -192,7 +196,8 @@ def _merge_config(config):
         pattern_enable=bool(config.pattern_enable),
         table=config.table & 0xFFFF,
         pattern_min=config.pattern_min & 0xFFFFFFFF,
-        pattern_max=config.pattern_max & 0xFFFFFFFF)
+        pattern_max=config.pattern_max & 0xFFFFFFFF,
+        holdoff=config.holdoff & 0xFFFFFFFF)
 
 
 def _config(config):
@@ -471,11 +476,15 @@ def feeder(samples, commands_for_channel, cycles=None, channel=0, tests=()):
 # -----------------------------------------------------------------------------
 
 class MergeModel:
-    """Pattern, arm state and trigger selection, stepped one cycle at a time."""
+    """Pattern, arm state, trigger selection and holdoff, stepped one cycle
+    at a time. holdoff_last is the last cycle whose events the holdoff keeps
+    from triggering, and held the event that it kept in the last step."""
 
     def __init__(self):
         self.armed = False
         self.pattern_start = None
+        self.holdoff_last = -1
+        self.held = None
 
     def pattern_step(self, cycle, bundles, cmd, config):
         """The earliest qualified pattern event of the cycle as (lane, frac)."""
@@ -525,6 +534,7 @@ class MergeModel:
 
     def step(self, cycle, bundles, cmd, config):
         """Returns (trigger or None, pattern event or None) of the cycle."""
+        self.held = None
 
         # arm and stop
         if cmd & CMD_ARM:
@@ -552,6 +562,14 @@ class MergeModel:
         else:
             kind = KIND_RUNT if bundle.qual_kind < QUAL_POSITIVE_WIDTH else KIND_WIDTH
             trigger = Trigger(cycle, lane, frac, kind, source, bundle.overrun)
+
+        # A held-off event leaves the engine armed in single mode. The
+        # holdoff takes the H applied on the trigger's own cycle, so an apply
+        # during a holdoff leaves its end where it was.
+        if cycle <= self.holdoff_last:
+            self.held = trigger
+            return None, pattern_event
+        self.holdoff_last = cycle + config.holdoff
 
         if not config.continuous:
             self.armed = False
@@ -625,6 +643,7 @@ def simulate(samples, commands, n=N_DEFAULT, cycles=None, tests=()):
     triggers = []
     patterns = []
     armed_after = []
+    held = []
     for cycle in range(cycles):
         if cycle in applied:
             current = applied[cycle]
@@ -641,6 +660,8 @@ def simulate(samples, commands, n=N_DEFAULT, cycles=None, tests=()):
         armed_after.append(merge.armed)
         if trigger is not None:
             triggers.append(trigger)
+        if merge.held is not None:
+            held.append(merge.held)
 
     # An accepted start empties the log. No trigger comes while a test waits
     # or runs, so the log holds the triggers after the last start.
@@ -648,7 +669,8 @@ def simulate(samples, commands, n=N_DEFAULT, cycles=None, tests=()):
     logged = [trigger for trigger in triggers if trigger.cycle > cleared]
     log = [trigger.record() for trigger in logged[:LOG_DEPTH]]
     return Result(bundles=bundles, triggers=triggers, log=log, armed=merge.armed,
-                  words=[channel[:cycles] for channel in words], pattern=patterns, armed_after=armed_after)
+                  words=[channel[:cycles] for channel in words], pattern=patterns, armed_after=armed_after,
+                  held=held)
 
 
 # -----------------------------------------------------------------------------

@@ -121,6 +121,8 @@ module trg_merge (
   logic [31:0] pattern_max;
   logic        continuous;
   logic        order_apply;
+  logic        event_apply;
+  logic [31:0] holdoff_cycles;
 
   trg_merge_config u_config (
     .clk_acq        (clk_acq),
@@ -131,11 +133,13 @@ module trg_merge (
     .cfg_data       (cfg_data),
     .apply_table    (north_apply),
     .apply_limits   (order_apply),
+    .apply_holdoff  (event_apply),
     .pattern_table  (pattern_table),
     .pattern_enable (pattern_enable),
     .pattern_min    (pattern_min),
     .pattern_max    (pattern_max),
-    .continuous     (continuous)
+    .continuous     (continuous),
+    .holdoff_cycles (holdoff_cycles)
   );
 
   // ==========================================================================
@@ -394,6 +398,7 @@ module trg_merge (
   logic [15:0]      scan_first_carried;
   logic [15:0]      scan_second_measured;
   logic [32:0]      scan_carried_duration;
+  logic             scan_apply;
   logic             scan_arm;
   logic             scan_stop;
   logic             scan_continuous;
@@ -415,6 +420,7 @@ module trg_merge (
       scan_first_carried    <= '0;
       scan_second_measured  <= '0;
       scan_carried_duration <= '0;
+      scan_apply            <= 1'b0;
       scan_arm              <= 1'b0;
       scan_stop             <= 1'b0;
       scan_continuous       <= 1'b0;
@@ -434,6 +440,7 @@ module trg_merge (
       scan_first_carried    <= first_carried;
       scan_second_measured  <= order_fall_second;
       scan_carried_duration <= carried_duration;
+      scan_apply            <= order_apply;
       scan_arm              <= order_arm;
       scan_stop             <= order_stop;
       scan_continuous       <= order_continuous;
@@ -486,6 +493,7 @@ module trg_merge (
 
   logic [15:0]      compare_event;
   logic [15:0][4:0] compare_event_frac;
+  logic             compare_apply;
   logic             compare_arm;
   logic             compare_stop;
   logic             compare_continuous;
@@ -501,6 +509,7 @@ module trg_merge (
     if (!rst_acq_n) begin
       compare_event        <= '0;
       compare_event_frac   <= '0;
+      compare_apply        <= 1'b0;
       compare_arm          <= 1'b0;
       compare_stop         <= 1'b0;
       compare_continuous   <= 1'b0;
@@ -514,6 +523,7 @@ module trg_merge (
     end else begin
       compare_event        <= lane_event;
       compare_event_frac   <= lane_event_frac;
+      compare_apply        <= scan_apply;
       compare_arm          <= scan_arm;
       compare_stop         <= scan_stop;
       compare_continuous   <= scan_continuous;
@@ -563,6 +573,7 @@ module trg_merge (
     if (!rst_acq_n) begin
       event_valid        <= 1'b0;
       event_offset       <= '0;
+      event_apply        <= 1'b0;
       event_arm          <= 1'b0;
       event_stop         <= 1'b0;
       event_continuous   <= 1'b0;
@@ -576,6 +587,7 @@ module trg_merge (
     end else begin
       event_valid        <= pattern_valid;
       event_offset       <= pattern_offset;
+      event_apply        <= compare_apply;
       event_arm          <= compare_arm;
       event_stop         <= compare_stop;
       event_continuous   <= compare_continuous;
@@ -639,10 +651,11 @@ module trg_merge (
   logic engine_armed;
   logic armed_start;
   logic trigger;
+  logic holdoff_busy;
 
-  // ARM on the same cycle as STOP wins
+  // ARM on the same cycle as STOP wins. Events are held off after a trigger.
   assign armed_start = select_arm | (~select_stop & engine_armed);
-  assign trigger     = armed_start & select_valid;
+  assign trigger     = armed_start & select_valid & ~holdoff_busy;
 
   always_ff @(posedge clk_acq or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
@@ -667,5 +680,47 @@ module trg_merge (
   end
 
   assign armed = engine_armed;
+
+  // --------------------------------------------------------------------------
+  // Trigger holdoff
+  // --------------------------------------------------------------------------
+
+  // The count is loaded with the applied holdoff at a trigger and counts the
+  // held-off cycles down. One clock gate per byte keeps every gated clock
+  // within the tree's fanout limit of eight.
+  logic [31:0] holdoff_count;
+  logic [31:0] holdoff_next;
+  logic        holdoff_step;
+  logic [3:0]  clk_holdoff;
+
+  assign holdoff_step = trigger | holdoff_busy;
+  assign holdoff_next = holdoff_busy ? holdoff_count - 32'd1 : holdoff_cycles;
+
+  for (genvar part = 0; part < 4; part++) begin : g_holdoff
+    trg_clock_gate u_gate_holdoff (
+      .clk         (clk_acq),
+      .enable      (holdoff_step),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_holdoff[part])
+    );
+
+    always_ff @(posedge clk_holdoff[part] or negedge rst_acq_n) begin
+      if (!rst_acq_n) begin
+        holdoff_count[8*part +: 8] <= '0;
+      end else begin
+        holdoff_count[8*part +: 8] <= holdoff_next[8*part +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_acq or negedge rst_acq_n) begin
+    if (!rst_acq_n) begin
+      holdoff_busy <= 1'b0;
+    end else if (holdoff_busy) begin
+      holdoff_busy <= holdoff_count != 32'd1;
+    end else begin
+      holdoff_busy <= trigger & (holdoff_cycles != '0);
+    end
+  end
 
 endmodule

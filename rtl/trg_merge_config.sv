@@ -11,11 +11,13 @@ module trg_merge_config (
   input  logic [31:0] cfg_data,
   input  logic        apply_table,
   input  logic        apply_limits,
+  input  logic        apply_holdoff,
   output logic [15:0] pattern_table,
   output logic        pattern_enable,
   output logic [31:0] pattern_min,
   output logic [31:0] pattern_max,
-  output logic        continuous
+  output logic        continuous,
+  output logic [31:0] holdoff_cycles
 );
 
   // --------------------------------------------------------------------------
@@ -26,13 +28,14 @@ module trg_merge_config (
   localparam logic [7:0] ADDR_PATTERN_TABLE = 8'h06;
   localparam logic [7:0] ADDR_PATTERN_MIN   = 8'h07;
   localparam logic [7:0] ADDR_PATTERN_MAX   = 8'h08;
+  localparam logic [7:0] ADDR_HOLDOFF       = 8'h0D;
 
-  logic [3:0]  write;
-  logic [3:0]  held;
-  logic [3:0]  held_count;
+  logic [4:0]  write;
+  logic [4:0]  held;
+  logic [4:0]  held_count;
   logic [31:0] held_data;
   logic        held_due;
-  logic [3:0]  shadow_write;
+  logic [4:0]  shadow_write;
   logic        clk_held;
   logic        clk_mode;
   logic        clk_table;
@@ -47,17 +50,20 @@ module trg_merge_config (
   assign write[1] = cfg_valid & (cfg_addr == ADDR_PATTERN_TABLE);
   assign write[2] = cfg_valid & (cfg_addr == ADDR_PATTERN_MIN);
   assign write[3] = cfg_valid & (cfg_addr == ADDR_PATTERN_MAX);
+  assign write[4] = cfg_valid & (cfg_addr == ADDR_HOLDOFF);
 
   // Tile 0 takes a write into the apply of cycle c when it arrives by edge
   // c - 1, and the banks below sample the shadows 13 and 15 edges after
-  // edge c. Each write is held that long, so that both see the same writes.
-  // One write is held at a time, which the spacing of register handshakes
-  // allows, and a second write pushes the first through at once.
-  localparam logic [3:0] HOLD_MODE   = 4'd13;
-  localparam logic [3:0] HOLD_LIMITS = 4'd15;
+  // edge c, and the applied holdoff 18 edges after. Each write is held that
+  // long, so that all see the same writes. One write is held at a time,
+  // which the spacing of register handshakes allows, and a second write
+  // pushes the first through at once.
+  localparam logic [4:0] HOLD_MODE    = 5'd13;
+  localparam logic [4:0] HOLD_LIMITS  = 5'd15;
+  localparam logic [4:0] HOLD_HOLDOFF = 5'd18;
 
   assign held_due     = (held_count == '0) | (|write);
-  assign shadow_write = held & {4{held_due}};
+  assign shadow_write = held & {5{held_due}};
 
   always_ff @(posedge clk_acq or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
@@ -65,9 +71,11 @@ module trg_merge_config (
       held_count <= '0;
     end else if (|write) begin
       held       <= write;
-      held_count <= (write[2] | write[3]) ? HOLD_LIMITS - 4'd1 : HOLD_MODE - 4'd1;
+      held_count <= write[4]             ? HOLD_HOLDOFF - 5'd1 :
+                    (write[2] | write[3]) ? HOLD_LIMITS - 5'd1  :
+                                            HOLD_MODE - 5'd1;
     end else if (held_count != '0) begin
-      held_count <= held_count - 4'd1;
+      held_count <= held_count - 5'd1;
     end else begin
       held <= '0;
     end
@@ -148,6 +156,28 @@ module trg_merge_config (
     end
   end
 
+  // One clock gate per byte keeps every gated clock within the tree's
+  // fanout limit of eight.
+  logic [31:0] shadow_holdoff;
+  logic [3:0]  clk_holdoff;
+
+  for (genvar part = 0; part < 4; part++) begin : g_holdoff
+    trg_clock_gate u_gate_holdoff (
+      .clk         (clk_acq),
+      .enable      (shadow_write[4]),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_holdoff[part])
+    );
+
+    always_ff @(posedge clk_holdoff[part] or negedge rst_acq_n) begin
+      if (!rst_acq_n) begin
+        shadow_holdoff[8*part +: 8] <= '0;
+      end else begin
+        shadow_holdoff[8*part +: 8] <= held_data[8*part +: 8];
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Applied registers
   // --------------------------------------------------------------------------
@@ -192,6 +222,27 @@ module trg_merge_config (
     end else begin
       pattern_min <= shadow_min;
       pattern_max <= shadow_max;
+    end
+  end
+
+  // The applied holdoff is loaded as the apply bundle enters the select
+  // registers, so the trigger of each cycle uses the value applied for it.
+  logic [3:0] clk_applied_holdoff;
+
+  for (genvar part = 0; part < 4; part++) begin : g_applied_holdoff
+    trg_clock_gate u_gate_applied_holdoff (
+      .clk         (clk_acq),
+      .enable      (apply_holdoff),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_applied_holdoff[part])
+    );
+
+    always_ff @(posedge clk_applied_holdoff[part] or negedge rst_acq_n) begin
+      if (!rst_acq_n) begin
+        holdoff_cycles[8*part +: 8] <= '0;
+      end else begin
+        holdoff_cycles[8*part +: 8] <= shadow_holdoff[8*part +: 8];
+      end
     end
   end
 

@@ -125,7 +125,7 @@ module trg_regs_file (
   assign write_strobe = taken && copy_we;
   assign read_strobe  = taken && !copy_we;
 
-  assign is_common_shadow = copy_addr[7:4] == 4'h0 && copy_addr[3:0] >= 4'h5 && copy_addr[3:0] <= 4'h8;
+  assign is_common_shadow = copy_addr[7:4] == 4'h0 && ((copy_addr[3:0] >= 4'h5 && copy_addr[3:0] <= 4'h8) || copy_addr[3:0] == 4'hD);
   assign is_channel       = copy_addr[7:4] >= 4'h1 && copy_addr[7:4] <= 4'h4 && copy_addr[3:0] <= 4'h6;
 
   logic mbist_accept;
@@ -222,6 +222,35 @@ module trg_regs_file (
   end
 
   // --------------------------------------------------------------------------
+  // Holdoff shadow
+  // --------------------------------------------------------------------------
+
+  // One clock gate per byte keeps every gated clock within the tree's
+  // fanout limit of eight.
+  logic [31:0] holdoff;
+  logic        holdoff_load;
+  logic [3:0]  holdoff_clk;
+
+  assign holdoff_load = write_strobe && copy_addr == 8'h0D;
+
+  for (genvar part = 0; part < 4; part++) begin : g_holdoff
+    trg_clock_gate u_gate (
+      .clk         (clk_acq),
+      .enable      (holdoff_load),
+      .test_enable (scan_mode),
+      .gated_clk   (holdoff_clk[part])
+    );
+
+    always_ff @(posedge holdoff_clk[part] or negedge rst_acq_n) begin
+      if (!rst_acq_n) begin
+        holdoff[8*part +: 8] <= '0;
+      end else begin
+        holdoff[8*part +: 8] <= copy_wdata[8*part +: 8];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Channel blocks
   // --------------------------------------------------------------------------
 
@@ -259,6 +288,7 @@ module trg_regs_file (
       4'h8:    common_value = pattern_max;
       4'h9:    common_value = {23'd0, log_count};
       4'hC:    common_value = mbist_status;
+      4'hD:    common_value = holdoff;
       default: common_value = '0;
     endcase
   end

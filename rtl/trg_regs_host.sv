@@ -126,7 +126,7 @@ module trg_regs_host (
 
   assign is_id          = host_addr == 16'h0000;
   assign is_log         = host_addr[15:9] == 7'b0001_000;
-  assign is_common      = host_addr[15:4] == 12'h000 && host_addr[3:0] != 4'h0 && host_addr[3:0] <= 4'hC;
+  assign is_common      = host_addr[15:4] == 12'h000 && host_addr[3:0] != 4'h0 && host_addr[3:0] <= 4'hD;
   assign is_channel     = host_addr[15:8] == 8'h00 && host_addr[7:4] >= 4'h1 && host_addr[7:4] <= 4'h4 && host_addr[3:0] <= 4'h6;
   assign is_acq         = is_common || is_channel;
   assign is_count_clear = (host_addr == 16'h000A || host_addr == 16'h000B) && host_we;

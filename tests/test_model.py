@@ -513,6 +513,129 @@ def test_log_full_at_256():
 
 
 # -----------------------------------------------------------------------------
+# Holdoff
+# -----------------------------------------------------------------------------
+
+def runts(count, before=2):
+    """A runt ending at (c, 2, 20) in each of count cycles from cycle 7 + before."""
+    return [flat(0)] * before + [RUNT] * count + [flat(0)]
+
+
+def holdoff_config(holdoff, continuous=True):
+    return config([RUNT_CFG], continuous=continuous, holdoff=holdoff)
+
+
+def cycles_of(events):
+    return [event.cycle for event in events]
+
+
+def test_holdoff_zero_is_release():
+    # H = 0 gives a trigger in every armed cycle, as test_continuous_stop_and_arm_over_stop
+    result = block([runts(6)], [Command(0, apply=True, arm=True, config=holdoff_config(0))])
+    assert cycles_of(result.triggers) == [9, 10, 11, 12, 13, 14]
+    assert result.held == []
+
+    # H is 32 bits wide, so 2^32 is applied as 0 and 2^32 + 3 as 3
+    result = block([runts(6)], [Command(0, apply=True, arm=True, config=holdoff_config(1 << 32))])
+    assert cycles_of(result.triggers) == [9, 10, 11, 12, 13, 14]
+    result = block([runts(6)], [Command(0, apply=True, arm=True, config=holdoff_config((1 << 32) + 3))])
+    assert cycles_of(result.triggers) == [9, 13]
+
+
+def test_holdoff_one():
+    # The trigger of cycle c holds off cycle c + 1 alone.
+    result = block([runts(7)], [Command(0, apply=True, arm=True, config=holdoff_config(1))])
+    assert cycles_of(result.triggers) == [9, 11, 13, 15]
+    assert cycles_of(result.held) == [10, 12, 14]
+    assert result.log == [trigger.record() for trigger in result.triggers]
+
+
+def test_holdoff_255_and_256():
+    # Cycle c + H is the last held off and c + H + 1 triggers, across the
+    # carry out of the low byte at 256.
+    for holdoff in (255, 256):
+        result = block([runts(2 * holdoff + 4)], [Command(0, apply=True, arm=True, config=holdoff_config(holdoff))])
+        assert cycles_of(result.triggers) == [9, 9 + holdoff + 1, 9 + 2 * (holdoff + 1)]
+        assert cycles_of(result.held)[:2] == [10, 11]
+        assert 9 + holdoff in cycles_of(result.held)
+        assert len(result.log) == 3
+
+
+def test_holdoff_largest():
+    # H = 2^32 - 1 holds off every later event of a run.
+    result = block([runts(300)], [Command(0, apply=True, arm=True, config=holdoff_config(WIDE))])
+    assert cycles_of(result.triggers) == [9]
+    assert len(result.held) == 299
+    assert result.armed is True
+
+
+def test_holdoff_counts_cycles_without_samples():
+    # Runts in cycles 9 to 11 and from 17, no samples in cycles 12 to 16. With
+    # H = 8 the holdoff of cycle 9 ends after cycle 17, and cycle 18 triggers.
+    # Counting valid cycles only would hold off up to cycle 22.
+    channel0 = [flat(0)] * 2 + [RUNT] * 3 + [INVALID] * 5 + [RUNT] * 8 + [flat(0)]
+    result = block([channel0], [Command(0, apply=True, arm=True, config=holdoff_config(8))])
+    assert result.bundles[0][17].restart == 1 and result.bundles[0][17].qual_valid == 1
+    assert cycles_of(result.triggers) == [9, 18]
+    assert cycles_of(result.held) == [10, 11, 17] + list(range(19, 25))
+
+
+def test_holdoff_single_mode():
+    # H = 4 in single mode. The trigger of cycle 9 disarms and holds off
+    # cycles 10 to 13. An ARM on 11 arms the engine, the held-off events of
+    # 11 to 13 leave it armed, and cycle 14 triggers. An ARM on 19, the first
+    # cycle after the next holdoff, triggers at once.
+    commands = [Command(0, apply=True, config=holdoff_config(4, continuous=False)), Command(9, arm=True),
+                Command(11, arm=True), Command(19, arm=True)]
+    result = block([runts(14)], commands)
+    assert cycles_of(result.triggers) == [9, 14, 19]
+    assert cycles_of(result.held) == [11, 12, 13]
+    assert result.armed_after[10] is False
+    assert all(result.armed_after[cycle] for cycle in (11, 12, 13))
+    assert result.armed_after[14] is False and result.armed_after[18] is False
+    assert result.armed is False
+
+    # An ARM on the last held-off cycle arms, and the next cycle triggers.
+    commands = [Command(0, apply=True, config=holdoff_config(4, continuous=False)), Command(9, arm=True),
+                Command(13, arm=True)]
+    result = block([runts(14)], commands)
+    assert cycles_of(result.triggers) == [9, 14]
+    assert cycles_of(result.held) == [13]
+
+
+def test_holdoff_apply_changes_h():
+    # H = 10 from cycle 0. An APPLY on 14 sets H = 2 during the holdoff of
+    # cycle 9, which still ends after cycle 19. Cycles 20, 23 and 26 then
+    # trigger with H = 2. An APPLY on 27 sets H = 10 during the holdoff of
+    # 26, which ends after 28, and the trigger of 29 holds off to 39.
+    commands = [Command(0, apply=True, arm=True, config=holdoff_config(10)),
+                Command(14, apply=True, config=holdoff_config(2)),
+                Command(27, apply=True, config=holdoff_config(10))]
+    result = block([runts(38)], commands)
+    assert cycles_of(result.triggers) == [9, 20, 23, 26, 29, 40]
+
+
+def test_holdoff_runs_through_stop_and_arm():
+    # H = 6. STOP on 11 and ARM on 13 leave the holdoff of cycle 9 running
+    # up to 15, so 16 is the next trigger.
+    commands = [Command(0, apply=True, arm=True, config=holdoff_config(6)), Command(11, stop=True),
+                Command(13, arm=True)]
+    result = block([runts(10)], commands)
+    assert cycles_of(result.triggers) == [9, 16]
+    assert cycles_of(result.held) == [10, 13, 14, 15, 17, 18]
+
+
+def test_holdoff_keeps_measurements():
+    # Channel 0 triggers on cycle 9 with H = 3. Channel 1's runt starts at
+    # (12, 15, 11), inside the holdoff, and ends at (13, 0, 20), after it.
+    channel0 = [flat(0), flat(0), RUNT, flat(0), flat(0), flat(0), flat(0), flat(0)]
+    channel1 = [flat(0)] * 6 + [word(30, 0), flat(0)]
+    cfg = config([RUNT_CFG, RUNT_CFG], continuous=True, holdoff=3)
+    result = block([channel0, channel1], [Command(0, apply=True, arm=True, config=cfg)])
+    assert result.triggers == [Trigger(9, 2, 20, 0, 0, 0), Trigger(13, 0, 20, 0, 1, 0)]
+
+
+# -----------------------------------------------------------------------------
 # Feeder and deskew
 # -----------------------------------------------------------------------------
 
