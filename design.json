@@ -47,7 +47,7 @@
       "+test=gaps",
       "+test=deskew",
       "+test=log+holdoff_burst",
-      "+test=arm+holdoff_arm",
+      "+test=arm+holdoff_arm+holdoff_mbist",
       "+test=reset_acq+holdoff_reset",
       "+test=reset_reg+holdoff_reset",
       "+test=overrun+random",

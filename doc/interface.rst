@@ -587,9 +587,10 @@ Case                                                      Bench run
 ========================================================= ==============================
 H = 0 in every run, with release 1.2's results            every run
 A burst in continuous mode at H = 1, 255 and 256          test=log+holdoff_burst
-The start of a holdoff at H = 2^32 - 1                    test=arm+holdoff_arm
-Single mode with an ``ARM`` inside and just after the     test=arm+holdoff_arm
-holdoff
+The start of a holdoff at H = 2^32 - 1                    test=arm+holdoff_arm+
+                                                          holdoff_mbist
+Single mode with an ``ARM`` inside and just after the     test=arm+holdoff_arm+
+holdoff                                                   holdoff_mbist
 An ``APPLY`` that changes H during a holdoff              test=runt_width+config_flight+
                                                           holdoff_apply
 A ``HOLDOFF`` write taken after the apply's edge          test=runt_width+config_flight+
@@ -598,6 +599,9 @@ A ``HOLDOFF`` write taken after the apply's edge          test=runt_width+config
 first ``clk_reg`` cycle after the reset ends
 ``rst_reg_n`` alone in mid-holdoff, then an access in     test=reset_reg+holdoff_reset
 the first ``clk_reg`` cycle after the reset ends
+``MBIST_CTRL`` starts in a holdoff, ignored while armed    test=arm+holdoff_arm+
+and accepted after ``STOP``, then an ``ARM`` after the    holdoff_mbist
+test and inside the holdoff
 Counter states with each upper bit set                    test=holdoff_counter
 ========================================================= ==============================
 

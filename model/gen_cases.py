@@ -3548,6 +3548,83 @@ def build_holdoff_reset(n):
     return case
 
 
+# H of test=holdoff_mbist, which outlasts the memory test that starts within
+# it. The ARM after the test comes about 9,800 cycles after the trigger.
+HOLDOFF_MBIST = 10000
+
+
+def build_holdoff_mbist(n):
+    rng = random.Random(1305)
+    case = TopCase("holdoff_mbist", n)
+    script = case.script
+    holdoff = HOLDOFF_MBIST
+
+    # holdoff from the first trigger
+    arm = script.command(apply=True, arm=True, config=holdoff_config(holdoff))
+    script.read(HOLDOFF, holdoff)
+    first = arm + 10
+    last = first + holdoff
+
+    # A start while armed is ignored. It comes well clear of the trigger, so
+    # that the armed engine alone refuses it, and the log keeps its record.
+    refused = test_cycle(script)
+    refused_start = script.mbist_write(model.MBIST_START | refused & 0xFFFF,
+                                       wait=first + 2 * model.MBIST_QUIET_CYCLES)
+    script.read(LOG, 0)
+    script.read(MBIST_STATUS, 0)
+    script.read(STATUS, 0b001, 0b011)
+    script.read(MBIST_STATUS, 0, wait=refused + 100)
+    script.log_dump(1, 0)
+
+    # STOP, then a start that is accepted and runs to done
+    stopped = script.command(stop=True)
+    script.read(STATUS, 0, 0b011, wait=stopped + 40)
+    test = script.mbist_start(test_cycle(script))
+    script.read(MBIST_STATUS, 1)
+    script.read(STATUS, 0)
+    script.mbist_end(model.mbist_status(done=True), complete=True)
+    script.read(MBIST_STATUS, model.mbist_status(done=True))
+    script.read(LOG_COUNT, 0)
+    script.read(STATUS, 0)
+
+    # ARM after the test, still within the holdoff. Events up to its last
+    # cycle are held off, and the first event after it triggers.
+    rearm = script.command(arm=True)
+    held = [first + 40, stopped - 1, rearm, rearm + 100, last - 1, last, last + 2]
+    if rearm + 100 >= last - 1:
+        raise ValueError("holdoff_mbist: the test and the ARM run past the holdoff")
+    script.wait(last + 60)
+    script.log_dump(1, 1)
+    script.read(STATUS, 0b001, 0b011)
+    case.segment.edges = script.time + 100
+
+    # Samples rest flat below lower, so that the long runs are held in one line.
+    painters = [Painter(stream) for stream in case.segment.streams]
+    for painter in painters:
+        painter.hold(L, case.segment.edges, lambda c, l: LOW)
+    for cycle in [first, last + 1] + held:
+        positive_pulse(painters[0], cycle, rng.randint(0, 7))
+    case.finish()
+
+    # intent
+    check_tests(case)
+    expect_cycles(case, 0, case.segment.edges, [first, last + 1])
+    expect_trigger(case, last + 1, channel=0, kind=model.KIND_WIDTH)
+    expect_held(case, held)
+    result = case.segment.result
+    window = range(refused_start, refused_start + ACQ_ACCESS + 1)
+    since = refused_start - first
+    value = model.MBIST_START | refused & 0xFFFF
+    if not all(result.armed_after[cycle] for cycle in window) or \
+            model.mbist_accepts(value, running=False, armed=True, pending=False, since=since) or \
+            not model.mbist_accepts(value, running=False, armed=False, pending=False, since=since):
+        raise ValueError("holdoff_mbist: the start within the holdoff is not refused by the armed engine alone")
+    if not model.mbist_accepts(model.MBIST_START | test.first, running=False, armed=False, pending=False,
+                               since=test.reached - first):
+        raise ValueError("holdoff_mbist: the start after the STOP would be refused")
+    return case
+
+
 # =============================================================================
 # Tile cases
 # =============================================================================
@@ -4419,6 +4496,7 @@ TOP_RUNS = {
     "holdoff_arm": build_holdoff_arm,
     "holdoff_apply": build_holdoff_apply,
     "holdoff_reset": build_holdoff_reset,
+    "holdoff_mbist": build_holdoff_mbist,
 }
 
 TILE_RUNS = {

@@ -884,6 +884,24 @@ def test_log_emptied_at_the_start():
     assert len(result.triggers) == 4
 
 
+def test_holdoff_runs_through_a_test():
+    # The trigger of cycle 17 holds off cycles 18 to 3017 with H = 3000. The
+    # engine is stopped on 100 and a test accepted at 150 runs from cycle
+    # 200. An ARM on 1700 leaves the events of 1757 and 3017 held off, and
+    # 3018 triggers. The log holds that trigger alone.
+    settings = ChannelConfig(lower=-40, upper=40, qualify=4, width_min=0, width_max=WIDE)
+    samples = [flat(-90)] * 3100
+    for edge in (10, 1750, 3010, 3011):
+        samples[edge] = word(-90, 90, 90, -90)
+    commands = [Command(0, apply=True, arm=True, config=config([settings], continuous=True, holdoff=3000)),
+                Command(100, stop=True), Command(1700, arm=True)]
+    result = simulate([samples] + [[flat(-90)] * len(samples)] * 3, commands, n=N_WORKED,
+                      tests=[model.MemoryTest(reached=150, first=200)])
+    assert cycles_of(result.triggers) == [17, 3018]
+    assert cycles_of(result.held) == [1757, 3017]
+    assert result.log == [result.triggers[1].record()]
+
+
 def test_register_port_during_a_test():
     records = [0x1111_2222_3333_4444, 0x5555_6666_7777_8888]
     port = model.RegisterPort()
