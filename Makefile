@@ -20,6 +20,7 @@ help:
 	@echo "make synth|floorplan|place|cts|route|finish LEVEL=trg_tile|trg_top"
 	@echo "make eco LEVEL=trg_top           fast-corner hold repair of the routed top"
 	@echo "make abstract LEVEL=trg_tile      tile LEF and timing views"
+	@echo "make fit_parasitics               wire and via values fitted to sign-off"
 	@echo "make picture LEVEL=... STAGE=...  layout picture of a stage"
 	@echo "make check_floorplan LEVEL=...    floorplan and scan targets"
 	@echo "make handoff                      hand-off views, after make signoff"
@@ -174,6 +175,7 @@ signoff: flow_all
 	 $(MAKE) --no-print-directory xcheck || status=1; \
 	 $(MAKE) --no-print-directory scan_mode || status=1; \
 	 $(MAKE) --no-print-directory counter_test || status=1; \
+	 $(MAKE) --no-print-directory check_hold_cells || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
 
 # The release bars on the layouts that make signoff built and signed off.
@@ -331,7 +333,7 @@ ABSTRACT_FROM ?= finish
 abstract: $(ABSTRACT_FROM)
 	@mkdir -p $(BUILD)/views $(BUILD)/logs
 	@for corner in $(VIEW_CORNERS); do \
-	    lef=; [ $$corner = slow ] && lef="$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).chains"; \
+	    lef=; [ $$corner = slow ] && lef="$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).chains $(BUILD)/views/$(LEVEL).clock"; \
 	    $(STAMP) $(BUILD)/stamps/abstract_$$corner.stamp \
 	        --inputs $(FLOW_COMMON) $(FLOW_LEVEL) flow/$(LEVEL)/abstract.tcl tools/timing.tcl \
 	                 $(FUNC_SDC) $(BUILD)/$(ABSTRACT_FROM).odb \
@@ -342,6 +344,28 @@ abstract: $(ABSTRACT_FROM)
 	           sh -c "$(PNR) $(PNR_LOG) $(BUILD)/logs/abstract_$$corner.log flow/$(LEVEL)/abstract.tcl > /dev/null \
 	                  || { tail -30 $(BUILD)/logs/abstract_$$corner.log; exit 1; }" || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Parasitics fitted to sign-off
+# ----------------------------------------------------------------------------
+
+# Samples the routed layout of each level and fits the flow's wire and via
+# values to the parasitics of a sign-off run of that layout. The result,
+# flow/common/parasitics.tcl, is committed with the script that wrote it.
+FIT_SIGNOFF_trg_tile ?= $(SIGNOFF_OUT)/trg_tile
+FIT_SIGNOFF_trg_top  ?= $(SIGNOFF_OUT)/trg_top
+
+.PHONY: fit_parasitics
+fit_parasitics:
+	@for level in $(LEVELS); do \
+	    mkdir -p build/$$level/logs; \
+	    env LEVEL=$$level BUILD=build/$$level THREADS=$(THREADS) \
+	        sh -c '$(PNR) $(PNR_LOG) build/'$$level'/logs/parasitic_samples.log scripts/parasitic_samples.tcl > /dev/null' \
+	        || { tail -20 build/$$level/logs/parasitic_samples.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/fit_parasitics.py \
+	    $(foreach level,$(LEVELS),--level $(level) build/$(level)/final.def $(FIT_SIGNOFF_$(level)) build/$(level)/rcfit) \
+	    --lef $(TECH_LEF) --out flow/common/parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -362,6 +386,37 @@ check_floorplan:
 
 clean_level:
 	rm -rf $(BUILD)
+
+# Cell area by purpose, hold cells by class, and power by group, from each
+# level's final layout and the instance power of its whole sign-off run.
+# The top counts each tile at the power of the tile's own run.
+BREAKDOWN_RUN_trg_tile ?= $(SIGNOFF_OUT)/trg_tile
+BREAKDOWN_RUN_trg_top  ?= $(SIGNOFF_OUT)/trg_top
+BREAKDOWN_LEFS = $(TECH_LEF) $(CELL_LEF) $(PDK_IHP)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+                 $(PDK_IHP)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/trg_tile/views/trg_tile.lef
+
+.PHONY: breakdown check_hold_cells
+breakdown:
+	@for level in $(LEVELS); do \
+	    run=$(BREAKDOWN_RUN_trg_tile); [ $$level = trg_top ] && run=$(BREAKDOWN_RUN_trg_top); \
+	    $(PYTHON) scripts/breakdown.py --level $$level --def build/$$level/final.def --lef $(BREAKDOWN_LEFS) \
+	        --power $$run/power/instances.tsv --groups $$run/power/clocks.log \
+	        --out build/$$level/reports/breakdown.rpt || exit 1; \
+	done
+
+# Hold buffers and delay cells of each level, at most half of release 1.3's
+# count on the folded design (run r22: 1,097 in the tile, 4,215 at the top).
+# A miss that signoff/pending lists stays open and does not fail.
+HOLD_CELLS_trg_tile = 548
+HOLD_CELLS_trg_top  = 2107
+check_hold_cells:
+	@status=0; for level in $(LEVELS); do \
+	    $(PYTHON) scripts/breakdown.py --level $$level --def build/$$level/final.def --lef $(BREAKDOWN_LEFS) \
+	        --hold-limit $$( [ $$level = trg_top ] && echo $(HOLD_CELLS_trg_top) || echo $(HOLD_CELLS_trg_tile) ) \
+	        --pending signoff/pending --out build/$$level/reports/hold_cells.rpt > /dev/null || status=1; \
+	    tail -1 build/$$level/reports/hold_cells.rpt; \
+	 done; \
+	 if [ $$status -ne 0 ]; then echo "check_hold_cells: FAIL"; exit 1; fi; echo "check_hold_cells: PASS"
 
 # ============================================================================
 # Equivalence and scan shift checks

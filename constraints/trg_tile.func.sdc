@@ -47,27 +47,27 @@ set_max_fanout 8 [current_design]
 
 # Every port meets a register of the top or of a neighbouring tile across a
 # short wire. Budgets count from the mean clock arrival at the tile's own
-# registers. Between the two ends of a path lie:
-#   late or early launch against the capture mean   0.4 ns (pins 0.2, port registers 0.2)
-#   5% OCV on up to 5.1 ns of unshared clock        0.5 ns
-#   wire across the 20 um channel                   0.1 ns
-# so the launching side's data is valid from -0.9 ns to its own path plus
-# 1.0 ns, and 6.466 ns (period less setup uncertainty) are shared by the
-# launching path A, those 1.0 ns and the capturing path B.
+# registers, and follow from the design values of the clock plan
+# (flow/common/clock_plan.tcl): tile pins within 0.05 ns of each other and
+# at most 1.8 ns from the root, port registers within 0.10 ns of their mean
+# and that mean at most 1.2 ns from the pin, and the top's registers at the
+# ports from 0.10 ns early to 0.60 ns late against it. OCV is 5% of the
+# clock path that the two ends do not share, taken whole:
 #
-# Broadcast and scan, tile to tile: the capturing side must pad 0.9 ns of
-# hold at the fast corner, which costs about 2.2 ns at the slow corner, so B
-# gets the larger share:
-#   A = 2.166 ns (clock to output and the timebase increment)
-#   B = 3.266 ns (input buffer, hold padding, setup)
-#   input delay  -max A + 1.0 = 3.2 ns, -min -0.9 ns
-#   output delay -max B + 1.0 = 4.3 ns, -min 0 ns
-# Top to tile and tile to top: the top's registers at the tile ports sit
-# within 0.1 ns of the tile's mean, so hold needs -0.6 ns, and each side
-# keeps 2.666 ns: 3.8 ns each way. The reset leaves the top from one
-# synchronizer for all four tiles and is timed for recovery and removal. It
-# gets 3.0 ns, so that the tile keeps 3.466 ns for its reset tree and its
-# removal padding.
+#   launch from                     early  late   OCV    wire   hold   setup
+#   neighbour tile (west inputs)    0.15   0.15   0.24   0.10   0.39   0.49
+#   top register (south, reset,     0.10   0.60   0.27   0.10   0.37   0.97
+#     tile 0's west inputs)
+#
+# where OCV is 5% of 3.0 ns of launching clock and 1.8 ns of capturing pin
+# path for a tile launch, and of 3.6 ns and 1.8 ns for a top launch. Every
+# input gets -0.4 ns for hold. The maximum delays keep release 1.3's split
+# of the 6.466 ns (period less setup uncertainty) with spare:
+#   west in 3.2, east out 4.3: 2.166 + 0.49 + 3.266 = 5.922 ns, 0.54 spare
+#   south in 3.8, north out 3.8: 2.666 + 0.97 + 2.666 = 6.302 ns, 0.16 spare
+# The reset leaves the top from one synchronizer for all four tiles and is
+# timed for recovery and removal. It gets 3.0 ns, so that the tile keeps
+# 3.466 ns for its reset tree and its removal padding.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_acq]
@@ -81,15 +81,15 @@ set north [get_ports {xing_* qual_*}]
 
 # Samples from the feeder south of the tile
 set_input_delay {*}$outside -max 3.8 $south
-set_input_delay {*}$outside -min -0.6 $south
+set_input_delay {*}$outside -min -0.4 $south
 
 # Synchronized reset from the top
 set_input_delay {*}$outside -max 3.0 [get_ports rst_acq_n]
-set_input_delay {*}$outside -min -0.6 [get_ports rst_acq_n]
+set_input_delay {*}$outside -min -0.4 [get_ports rst_acq_n]
 
 # Broadcast and scan from tile k-1, or from the top for tile 0
 set_input_delay {*}$outside -max 3.2 $west
-set_input_delay {*}$outside -min -0.9 $west
+set_input_delay {*}$outside -min -0.4 $west
 
 # Broadcast and scan to tile k+1
 set_output_delay {*}$outside -max 4.3 $east

@@ -57,10 +57,10 @@ set east  [get_ports {bcast_out_* scan_out[*]}]
 set north [get_ports {xing_* qual_*}]
 
 set_input_delay {*}$outside -max 3.8 $south
-set_input_delay {*}$outside -min -0.6 $south
+set_input_delay {*}$outside -min -0.4 $south
 
 set_input_delay {*}$outside -max 3.2 $west
-set_input_delay {*}$outside -min -0.9 $west
+set_input_delay {*}$outside -min -0.4 $west
 
 set_output_delay {*}$outside -max 4.3 $east
 set_output_delay {*}$outside -min 0.0 $east

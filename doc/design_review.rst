@@ -321,3 +321,60 @@ the sign-off command's mutant build leaves the registers without names
 |     | target, with the top's hold slack at +0.052  |      |                                      |                                        |
 |     | ns (run r18).                                |      |                                      |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+
+4 Power and area recovery
+=========================
+
+The findings of the review of the power and area recovery of release 1.4
+(block specification, section 15) are listed below, numbered on from
+section 3 and judged in the same way. Release 1.4 folds the holdoff into
+the RTL, so the counter bench of row 32 now runs in ``make counter_test``,
+which ``make test`` and ``make signoff`` call, and the rows of section 3
+that name the ECO's configuration are covered by the top's own
+configuration from this release on.
+
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| No. | Failing case                                 | Sev. | Fix                                  | Covered by                             |
++=====+==============================================+======+======================================+========================================+
+| 34  | An early capture clock for the sample inputs | M    | No register is clocked early on      | the breakdown at the fast corner (run  |
+|     | takes hold from the SRAM data pins. The      |      | purpose in this release, the tile's  | r22) and the hold classes of run r23;  |
+|     | sample registers of each feeder drive the    |      | tree builder included, whose skew    | sign-off slack at the fast corner      |
+|     | A_DIN pins of its upper SRAMs directly, with |      | bound is set to 0. The sample inputs |                                        |
+|     | +0.11 ns of hold at the slow corner and      |      | are classified like every other      |                                        |
+|     | +0.04 ns at the fast one under the 1.40 ns   |      | class.                               |                                        |
+|     | advance. Clocked 0.4 ns early at the slow    |      |                                      |                                        |
+|     | corner, they leave A_DIN at -0.07 ns and     |      |                                      |                                        |
+|     | -0.02 ns, and the padding moves from 129     |      |                                      |                                        |
+|     | input pins to about 256 pins a feeder.       |      |                                      |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 35  | The top's clock check did not measure the    | M    | The tile's budgets come from design  | scripts/check_clock_latency.tcl with   |
+|     | top's registers at the tile ports (feeder    |      | values of the clock plan with margin | the bounds of                          |
+|     | outputs, merge transport, broadcast source,  |      | (flow/common/clock_plan.tcl), the    | flow/common/clock_plan.tcl, which      |
+|     | chain flops feeding tile 0, reset            |      | top's clock check measures those     | fails on the baseline top (its port    |
+|     | synchronizer), which run r03 put 0.14 ns     |      | registers and takes every design     | registers 0.61 ns late, run r22); the  |
+|     | early to 0.24 ns late against the tile mean. |      | value as its bound, and the tile's   | tile's abstract, which refused a tile  |
+|     | A south budget from 0.003 + 0.088 ns plus    |      | abstract refuses port registers      | with port registers 0.125 ns from      |
+|     | OCV misses that and pads up to 516 nets, and |      | outside the plan before it writes a  | their mean (run r22)                   |
+|     | measured figures move by about 10 ps from    |      | view (block specification, section   |                                        |
+|     | run to run.                                  |      | 8.3).                                |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 36  | Placement and global routing cannot judge    | M    | Setup and congestion are judged at   | runs r22 and r23: every class figure   |
+|     | hold, area or power. The top repaired only   |      | placement and global routing, hold   | comes from layouts through the eco     |
+|     | setup at placement, the clocks are ideal     |      | and area only through the post-route | stage, and power from a tile run in    |
+|     | until the tree stands, the post-route hold   |      | hold stage, and power only with the  | the same build                         |
+|     | stage added 863 of 4,132 hold buffers in run |      | tile's run in the same build.        |                                        |
+|     | r17, and a top run alone counts the tiles at |      |                                      |                                        |
+|     | 0 mW.                                        |      |                                      |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 37  | A 320 mW target is out of reach of the       | M    | The target is at most 323 mW, the    | the breakdown's power by group (run    |
+|     | classes first named. It asks for 9.94 mW,    |      | clock network is a class of the      | r22) and the release run's power       |
+|     | while the west-input delay cells return      |      | breakdown, and the breakdown         | figure                                 |
+|     | about 0.2 mW and halving the top's hold      |      | estimates each class before changes  |                                        |
+|     | cells 2 to 8 mW.                             |      | are made.                            |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
+| 38  | Release 1.3 would fail its own sign-off at   | M    | The README says that release 1.3's   | none needed; the README states it      |
+|     | its measured commit, because this release's  |      | layouts rebuild from its measured    |                                        |
+|     | lock holds the counter bench at tb/, which   |      | commit and that its sign-off there   |                                        |
+|     | release 1.3 keeps only inside its patch.     |      | compares the locked limits of its    |                                        |
+|     |                                              |      | time.                                |                                        |
++-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+

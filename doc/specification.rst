@@ -581,74 +581,93 @@ enters on the west edge and feeds the register block and port B of the log.
 8.2 Skew and insertion budgets
 ------------------------------
 
-The specification (Targets) allows 0.8 ns of skew across tile port registers,
-2.7 ns of insertion in the tile and 5.1 ns through the hierarchy. The skew is
-divided as below.
+The specification (Targets) allows 0.8 ns of skew across tile port
+registers, 2.7 ns of insertion in the tile and 5.1 ns through the
+hierarchy. The clock plan gives the tree design values inside those limits,
+and the tile's port budgets are derived from them (section 8.3). The values
+are kept in ``flow/common/clock_plan.tcl``. The top's clock check
+(``make check_clock_latency``) holds every top layout to them at the slow
+corner, and the tile's abstract refuses to write its views when its port
+registers miss them. They are listed below.
 
-============================== ================================================ ======
-Level                          Rule                                             Share
-============================== ================================================ ======
-Top, tile clock pins           within 0.2 ns of each other, at most 2.4 ns      0.2 ns
-                               from the root
-Tile, port registers           within 0.2 ns of the tile's port-register        0.4 ns
-                               mean, which is at most 2.5 ns from the pin
-Top, registers at tile ports   within 0.1 ns of the pin arrival plus the        0.2 ns
-                               tile's port-register mean
-Total                                                                           0.8 ns
-============================== ================================================ ======
+============================== ============================================ ==========
+Item                           Design value                                 Limit of
+                                                                            the spec
+============================== ============================================ ==========
+Tile clock pins                within 0.05 ns of each other, at most        0.8 ns,
+                               1.8 ns from the root                         5.1 ns
+Tile port registers            within 0.10 ns of their mean, which is at    2.7 ns
+                               most 1.2 ns from the pin
+Top registers at tile ports    from 0.10 ns early to 0.60 ns late against   5.1 ns
+                               the pin arrival plus the tile's
+                               port-register mean
+============================== ============================================ ==========
 
-A tile register then lies at most 2.7 ns from its pin and 5.1 ns from the
-root, and two port registers in different tiles differ by at most 0.6 ns. The
-port-register mean is held to 2.5 ns, not 2.7 ns, so that its upper window
-stays inside the tile's insertion limit. The tile's skew limit of 0.6 ns
-applies to all its registers.
+Two port registers in different tiles then differ by at most 0.25 ns. The
+top's registers at the ports are the feeders' output registers, the merge's
+transport registers, the broadcast source and the chain flops that feed
+tile 0, and the reset synchronizer. The top's tree delays the tile pins so
+that the tile's port-register mean, which the tile's abstract measures on
+its routed extraction and writes to ``trg_tile.clock`` beside its views,
+meets the mean of those registers. The registers' own tree leaves them
+later than that by up to its skew, so the late bound is the wider one.
+Release 1.3 took the tile's latency as a fixed 0.93 ns against a port mean
+of 0.80 ns, which left the top's port registers 0.23 to 0.61 ns late (run
+r22). No register is clocked early or late on purpose: the tile's tree
+builder has no skew bound to spend on timing.
 
 8.3 Boundary budgets
 --------------------
 
 Paths between tiles, and between a tile and the top, are budgeted from the
-mean clock arrival at the registers. A path from one tile to the next must
-allow the window above and 5% OCV on the clock path that its two ends do not
-share, which is up to 5.1 ns on each side. The setup budget is below.
+mean clock arrival at the tile's registers. The launching register may lie
+early or late against the capturing tile's mean by the design values of
+section 8.2, and 5% OCV is added on the clock path that the two ends do not
+share, taken whole: 3.0 ns of launching clock (pin and port-register mean)
+and 1.8 ns of capturing pin path for a tile launch, and 3.6 ns and 1.8 ns
+for a top launch. The capturing tile's own clock path is derated in its own
+timing. The terms are below, in ns, at the slow corner, where the clock
+paths are longest. At the fast corner the same paths are shorter, so the
+same budgets hold there with room, and scan shift uses the same tree and
+edges at 40 ns.
 
-============================================== =========
-Item                                           Budget
-============================================== =========
-Period                                         6.666 ns
-Setup uncertainty                              0.2 ns
-Late launch against the capture mean           0.4 ns
-OCV on the unshared clock path                 0.5 ns
-Wire across a 20 um channel                    0.1 ns
-Inside the launching tile                      2.666 ns
-Inside the capturing tile                      2.666 ns
-Spare                                          0.134 ns
-============================================== =========
+====================================== ======= ======= ====== ====== ====== ======
+Launch                                 Early   Late    OCV    Wire   Hold   Setup
+====================================== ======= ======= ====== ====== ====== ======
+Neighbouring tile (west inputs)        0.15    0.15    0.24   0.10   0.39   0.49
+Top register (south inputs, reset,     0.10    0.60    0.27   0.10   0.37   0.97
+tile 0's west inputs)
+====================================== ======= ======= ====== ====== ====== ======
 
-The south and north ports (samples in, crossings out) split the two inner
-shares evenly and get a maximum delay of 3.8 ns. The west inputs need 0.9 ns
-of hold padding at the fast corner (the launch can be 0.4 ns early and OCV
-adds 0.5 ns), which costs about 2.2 ns at the slow corner, so the capturing
-tile gets the larger share of the broadcast and scan paths: 2.166 ns for the
-launching tile and 3.266 ns for the capturing one. The budgets in the tile's
-constraints are listed below.
+The early column is the pin spread and the port register's distance from
+its mean for a tile launch, and the top's early bound for a top launch.
+Hold needs the early terms and OCV, and setup the late terms, OCV and the
+wire across a 20 um channel. Every input gets -0.4 ns for hold, which
+covers both kinds of launch. The maximum delays keep release 1.3's split of
+the 6.466 ns that remain of the period after the setup uncertainty, as
+below.
 
 ======================================= ============== ==============
 Ports                                   Minimum (ns)   Maximum (ns)
 ======================================= ============== ==============
-``smp_data``, ``smp_valid`` (in)        -0.6           3.8
-``rst_acq_n`` (in, recovery, removal)   -0.6           3.0
-``bcast_in_``, ``scan_in`` (in)         -0.9           3.2
+``smp_data``, ``smp_valid`` (in)        -0.4           3.8
+``rst_acq_n`` (in, recovery, removal)   -0.4           3.0
+``bcast_in_``, ``scan_in`` (in)         -0.4           3.2
 ``bcast_out_``, ``scan_out`` (out)      0.0            4.3
 ``xing_``, ``qual_`` (out)              0.0            3.8
 ======================================= ============== ==============
 
-The south inputs come from top registers within 0.1 ns of the tile's mean
-and need -0.6 ns for hold. The reset leaves one synchronizer in the top for
-all four tiles and gets 3.0 ns, which leaves the tile 3.466 ns for its reset
-tree and removal padding; 3.8 ns had missed recovery by 0.30 ns. Hold is
-repaired inside the tile, which leaves the short tile-to-tile wires free of
-delay cells. The top is timed with the tile's Liberty models, and flat
-timing of the boundary paths must agree with the models to within 100 ps.
+A west path takes 2.166 ns in the launching tile, 0.49 ns of window and
+3.266 ns in the capturing tile, 5.922 ns in all, which leaves 0.54 ns. A
+south or north path takes 2.666 ns on each side and 0.97 ns of window,
+6.302 ns, which leaves 0.16 ns. The reset leaves one synchronizer in the top
+for all four tiles and gets 3.0 ns, which leaves the tile 3.466 ns for its
+reset tree and removal padding. The top is timed with the tile's Liberty
+models, and flat timing of the boundary paths must agree with the models to
+within 100 ps. Release 1.3 budgeted -0.9 ns on the west inputs and -0.6 ns
+on the south inputs and the reset, from the specification's outer limits
+of 0.8 ns of skew and 5.1 ns of unshared clock. That padded each west input
+with about 2.3 ns of delay cells at the slow corner.
 
 8.4 Tile timing views
 ---------------------
@@ -958,7 +977,7 @@ B_DLY ties, the functional clock and enable gates of the wrappers, nor the
 log macros' port B write path, which the design never uses.
 
 13 Trigger holdoff
-=================
+==================
 
 Release 1.3 added a trigger holdoff to the top. After a trigger for an event
 of cycle c, no event of cycles c + 1 to c + H triggers, where H is the value

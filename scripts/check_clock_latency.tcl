@@ -10,15 +10,14 @@ set start  [clock milliseconds]
 set stage  [open_hierarchy flat $corner]
 file mkdir $checks
 
-# Limits in ns
-set limits {
+# Limits of the specification, and the clock plan's design values
+source flow/common/clock_plan.tcl
+set limits [dict merge {
     port_insertion  5.1
     port_skew       0.8
     tile_insertion  2.7
     tile_skew       0.6
-    pin_insertion   2.4
-    pin_spread      0.2
-}
+} $clock_plan]
 
 # Ports that reach every register or none in functional mode
 set quiet_ports {clk_acq rst_acq_n scan_en scan_mode}
@@ -109,6 +108,25 @@ proc port_registers {tile} {
     lsort -unique $found
 }
 
+# The top's registers at a tile's ports: those that drive its inputs and
+# those that its outputs reach, outside every tile. The reset synchronizer
+# counts among them, since its output feeds the tile's reset pin.
+proc top_port_registers {tile} {
+    set found {}
+    foreach pin [get_pins $tile/*] {
+        set port [get_property $pin name]
+        if {$port in {clk_acq scan_en scan_mode}} continue
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        foreach name [trace_registers $net [expr {[get_property $pin direction] ne "input"}]] {
+            if {![string match u_tile* $name]} {
+                lappend found $name
+            }
+        }
+    }
+    lsort -unique $found
+}
+
 # -----------------------------------------------------------------------------
 # Measure
 # -----------------------------------------------------------------------------
@@ -117,6 +135,10 @@ proc port_registers {tile} {
 set pin_arrivals {}
 set port_arrivals {}
 set tile_rows {}
+set tile_port_deviation 0.0
+set tile_port_mean 0.0
+set top_port_offsets {}
+set top_rows {}
 foreach tile $tiles {
     set loads [leaf_pins [get_nets $tile/clk_acq] input]
     if {![llength $loads]} {
@@ -139,13 +161,37 @@ foreach tile $tiles {
     if {![llength $ports]} {
         error "no port register was found in $tile"
     }
+    set own_ports {}
     foreach name $ports {
         if {![dict exists $register_clocks $name]} {
             error "port register $name has no rising clk_acq clock"
         }
-        lappend port_arrivals [clock_arrival [dict get $register_clocks $name]]
+        set arrival [clock_arrival [dict get $register_clocks $name]]
+        lappend port_arrivals $arrival
+        lappend own_ports [expr {$arrival - $pin_arrival}]
     }
-    lappend tile_rows [list $tile $pin_arrival [llength $own] {*}[spread $own] [llength $ports]]
+    lassign [spread $own_ports] port_low port_high port_mean
+    set tile_port_mean [expr {max($tile_port_mean, $port_mean)}]
+    set tile_port_deviation [expr {max($tile_port_deviation, $port_high - $port_mean, $port_mean - $port_low)}]
+    lappend tile_rows [list $tile $pin_arrival [llength $own] {*}[spread $own] [llength $ports] $port_mean]
+
+    # Top registers against the pin arrival plus the tile's port-register mean
+    set target [expr {$pin_arrival + $port_mean}]
+    set names [top_port_registers $tile]
+    if {![llength $names]} {
+        error "no register of the top was found at the ports of $tile"
+    }
+    set offsets {}
+    foreach name $names {
+        if {![dict exists $register_clocks $name]} {
+            error "top register $name at $tile has no rising clk_acq clock"
+        }
+        set offset [expr {[clock_arrival [dict get $register_clocks $name]] - $target}]
+        lappend offsets $offset
+        lappend top_port_offsets [list $offset $name $tile]
+    }
+    lassign [spread $offsets] low high
+    lappend top_rows [list $tile [llength $names] $target $low $high]
 }
 
 # -----------------------------------------------------------------------------
@@ -158,10 +204,23 @@ lappend lines [format "%-24s %s" "top stage" $stage]
 lappend lines [format "%-24s %s" "corner" $corner]
 lappend lines ""
 lappend lines "Tiles, ns from the root (pin) and from the tile's clock pin (registers):"
-lappend lines [format "%-8s %8s %10s %10s %10s %10s %10s" tile pin registers earliest latest mean "port regs"]
+lappend lines [format "%-8s %8s %10s %10s %10s %10s %10s %10s" tile pin registers earliest latest mean "port regs" "port mean"]
 foreach row $tile_rows {
-    lassign $row tile pin_arrival count low high mean ports
-    lappend lines [format "%-8s %8.3f %10d %10.3f %10.3f %10.3f %10d" $tile $pin_arrival $count $low $high $mean $ports]
+    lassign $row tile pin_arrival count low high mean ports port_mean
+    lappend lines [format "%-8s %8.3f %10d %10.3f %10.3f %10.3f %10d %10.3f" $tile $pin_arrival $count $low $high $mean $ports $port_mean]
+}
+lappend lines ""
+lappend lines "Top registers at the tile ports, ns against the pin arrival plus the tile's port-register mean:"
+lappend lines [format "%-8s %10s %10s %10s %10s" tile registers target earliest latest]
+foreach row $top_rows {
+    lassign $row tile count target low high
+    lappend lines [format "%-8s %10d %10.3f %+10.3f %+10.3f" $tile $count $target $low $high]
+}
+set top_port_offsets [lsort -real -index 0 $top_port_offsets]
+lappend lines "Earliest and latest top registers:"
+foreach row [concat [lrange $top_port_offsets 0 2] [lrange $top_port_offsets end-2 end]] {
+    lassign $row offset name tile
+    lappend lines [format "  %+.3f ns  %s (%s)" $offset $name $tile]
 }
 
 proc judge {name value limit} {
@@ -189,6 +248,12 @@ lappend lines [judge "tile registers, insertion from the pin" $tile_insertion [d
 lappend lines [judge "tile registers, skew within a tile" $tile_skew [dict get $limits tile_skew]]
 lappend lines [judge "tile clock pins, insertion from the root" $pin_high [dict get $limits pin_insertion]]
 lappend lines [judge "tile clock pins, spread" [expr {$pin_high - $pin_low}] [dict get $limits pin_spread]]
+lappend lines [judge "tile port registers, mean from the pin" $tile_port_mean [dict get $limits tile_port_mean]]
+lappend lines [judge "tile port registers, from their mean" $tile_port_deviation [dict get $limits tile_port]]
+lappend lines [judge "top registers at tile ports, early" \
+    [expr {-[lindex $top_port_offsets 0 0]}] [dict get $limits top_port_early]]
+lappend lines [judge "top registers at tile ports, late" \
+    [lindex $top_port_offsets end 0] [dict get $limits top_port_late]]
 
 lappend lines ""
 lappend lines [format "%-24s %s" "run time" [elapsed $start]]

@@ -12,8 +12,8 @@ if {[info exists ::env(TILE_BUILD)] && $::env(TILE_BUILD) ne ""} {
 set checks     $top_build/checks
 set tiles      {u_tile0 u_tile1 u_tile2 u_tile3}
 
-# Stages of the top that have a clock tree, latest first
-set top_stages {final finish route cts}
+# Routed stages of the top, latest first
+set top_stages {final finish route}
 
 proc need_file {path} {
     if {![file exists $path]} {
@@ -27,7 +27,7 @@ proc top_stage {} {
     if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
         set stage $::env(STAGE)
         if {$stage ni $::top_stages} {
-            error "stage $stage of the top has no clock tree, so it cannot be timed (stages: $::top_stages)"
+            error "stage $stage of the top is not routed, so it cannot be timed (stages: $::top_stages)"
         }
         need_file $::top_build/$stage.v
         return $stage
@@ -51,6 +51,40 @@ proc top_parasitics {stage} {
         return $::top_build/final.spef
     }
     return $::checks/$stage.spef
+}
+
+# Nominal parasitics are read at a corner with the corner's capacitance
+# scale in the SPEF header, as sign-off and the flow read them. The scales
+# come from the flow's fitted values, read without their commands.
+proc extraction_scales {} {
+    set reader [interp create]
+    $reader eval {
+        proc set_layer_rc {args} {}
+        proc set_wire_rc {args} {}
+        set ::scenes {}
+    }
+    set handle [open flow/common/parasitics.tcl]
+    $reader eval [read $handle]
+    close $handle
+    set scales [$reader eval {set ::extraction_scale}]
+    interp delete $reader
+    return $scales
+}
+
+proc corner_spef {nominal corner} {
+    set handle [open $nominal]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "corner_spef: $nominal is not a nominal extraction"
+    }
+    set scale [dict get [extraction_scales] $corner]
+    file mkdir $::checks
+    set scaled $::checks/[file rootname [file tail $nominal]]_[file tail [file dirname $nominal]]_$corner.spef
+    set handle [open $scaled w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $handle
+    return $scaled
 }
 
 # Libraries of one corner: cells and SRAMs, and the tile's timing view when
@@ -101,11 +135,15 @@ proc open_hierarchy {view corner {mode func} {sdc ""}} {
     }
     source tools/timing.tcl
 
-    read_spef $top_spef
+    if {[info exists ::env(TIMING_PARASITICS)] && $::env(TIMING_PARASITICS) ne ""} {
+        read_spef $top_spef
+    } else {
+        read_spef [corner_spef $top_spef $corner]
+    }
     if {$view eq "flat"} {
-        need_file $::tile_build/final.spef
+        set tile_spef [corner_spef [need_file $::tile_build/final.spef] $corner]
         foreach tile $::tiles {
-            read_spef -path $tile $::tile_build/final.spef
+            read_spef -path $tile $tile_spef
         }
     }
 

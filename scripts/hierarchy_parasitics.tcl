@@ -18,20 +18,11 @@ if {[file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
     exit 0
 }
 
-# One corner is enough: the platform's wire values and extraction rules are
-# the same at every corner.
-set corners {slow}
+# The nominal extraction, which the checks scale to each corner
 read_db $database
 read_libraries
-source $platform/setRC.tcl
-
 file mkdir [file dirname $spef]
-if {$stage in {route finish final}} {
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -for_timing
-    write_spef $spef
-} else {
-    estimate_parasitics -placement -spef_file $spef
-}
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
 need_file $spef
 puts "wrote $spef from $database"

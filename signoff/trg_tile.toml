@@ -48,9 +48,9 @@ plusargs = ["+test=tile_scan_mode"]
 # Port budgets of the tile
 # ----------------------------------------------------------------------------
 
-# Derived in constraints/trg_tile.func.sdc from the clock plan: the launching
-# and capturing registers of a boundary path lie within 0.4 ns of each
-# other's mean, with 5% OCV on the unshared clock and the channel wire.
+# Derived in constraints/trg_tile.func.sdc from the design values of the
+# clock plan, with 5% OCV on the clock path that the two ends do not share
+# and the channel wire.
 
 [[timing.port]]
 name     = "*"
@@ -59,19 +59,19 @@ load_ff  = 10
 
 [[timing.port]]
 name     = "smp_*"
-input_ns = [-0.6, 3.8]
+input_ns = [-0.4, 3.8]
 
 [[timing.port]]
 name     = "rst_acq_n"
-input_ns = [-0.6, 3.0]
+input_ns = [-0.4, 3.0]
 
 [[timing.port]]
 name     = "bcast_in_*"
-input_ns = [-0.9, 3.2]
+input_ns = [-0.4, 3.2]
 
 [[timing.port]]
 name     = "scan_in*"
-input_ns = [-0.9, 3.2]
+input_ns = [-0.4, 3.2]
 
 [[timing.port]]
 name      = "scan_out*"
@@ -88,3 +88,17 @@ output_ns = [0.0, 3.8]
 [[timing.port]]
 name      = "qual_*"
 output_ns = [0.0, 3.8]
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.4
+# ----------------------------------------------------------------------------
+
+# The tile's cells 2% under release 1.3's 412,453 um2 (run r20), and the
+# outline that the floorplan sizes for 67% to 68% after placement
+[[goal]]
+figure = "cell_area_um2"
+max    = 404204
+
+[[goal]]
+figure = "die_area_um2"
+max    = 594670

@@ -99,9 +99,43 @@ proc read_constraints {} {
             }
         }
     }
-    source $::platform/setRC.tcl
+    source flow/common/parasitics.tcl
 }
 set scenes {}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The routed metal is extracted at the nominal corner and read back at each
+# scene with its corner's capacitance scale in the SPEF header, as sign-off
+# scales its own extraction. Extraction hands estimates over to the rules,
+# so the fitted values are set again for the nets that later steps change.
+proc extract_level_parasitics {} {
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    source flow/common/parasitics.tcl
+    set folder $::build/extraction
+    file mkdir $folder
+    write_spef $folder/nominal.spef
+    set handle [open $folder/nominal.spef]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "extract_level_parasitics: no *C_UNIT 1 PF line in $folder/nominal.spef"
+    }
+    set written {}
+    foreach scene $::scenes {
+        set corner [lindex [split $scene _] end]
+        if {$corner ni $written} {
+            set handle [open $folder/$corner.spef w]
+            puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text \
+                "*C_UNIT [dict get $::extraction_scale $corner] PF"]
+            close $handle
+            lappend written $corner
+        }
+        read_spef -corner $scene $folder/$corner.spef
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Tracks

@@ -13,10 +13,53 @@ set corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 open_stage $::env(VIEW_SOURCE)
 source tools/timing.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_level_parasitics
 
 file mkdir $build/views
+
+# Port registers against the clock plan, before any view is written. Their
+# mean from the clock pin goes to the top's clock tree, which delays the
+# tile pins so that this mean meets the top's registers at the ports.
+if {$corner eq "slow"} {
+    source flow/common/clock_plan.tcl
+    set arrivals {}
+    dict for {pin arrival} [dict get [::clock_arrival::sinks clk_acq] func_slow] {
+        dict set arrivals [get_full_name [$pin instance]] $arrival
+    }
+    set registers {}
+    foreach port [get_ports *] {
+        if {[get_name $port] in {clk_acq rst_acq_n scan_en scan_mode}} continue
+        if {[get_property $port direction] eq "input"} {
+            set cells [get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            set cells [get_fanin -to $port -startpoints_only -only_cells]
+        }
+        foreach cell $cells {
+            set name [get_full_name $cell]
+            if {[dict exists $arrivals $name]} {
+                dict set registers $name [dict get $arrivals $name]
+            }
+        }
+    }
+    set values [dict values $registers]
+    if {[llength $values] < 100} {
+        error "abstract: only [llength $values] port registers were found"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set deviation [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+    puts [format "port registers: %d, mean %.3f ns from the pin, within %.3f ns of it" \
+        [llength $values] $mean $deviation]
+    if {$mean > [dict get $clock_plan tile_port_mean] || $deviation > [dict get $clock_plan tile_port]} {
+        error [format "abstract: port registers at %.3f ns within %.3f ns miss the clock plan (%.2f and %.2f ns)" \
+            $mean $deviation [dict get $clock_plan tile_port_mean] [dict get $clock_plan tile_port]]
+    }
+    set handle [open $build/views/trg_tile.clock w]
+    puts $handle [format "port_register_mean %.4f" $mean]
+    puts $handle [format "port_register_deviation %.4f" $deviation]
+    puts $handle "port_registers [llength $values]"
+    close $handle
+}
+
 write_timing_model -scene func_$corner -library_name trg_tile_$corner -cell_name trg_tile \
     $build/views/trg_tile_$corner.lib
 

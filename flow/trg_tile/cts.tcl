@@ -12,10 +12,13 @@ open_stage place
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The library's fanout limit of 8 binds clock nets too, and the skew bound
-# keeps the builder from spending skew on timing.
+# The library's fanout limit of 8 binds clock nets too. No register is
+# clocked early or late on purpose: with a bound of 0.30 ns the builder
+# spent up to 0.20 ns of skew on timing, which put the port registers 0.125
+# ns from their mean against the clock plan's 0.10 ns, and took 991 buffers
+# where a balanced tree takes 565 (run r22).
 set clock_cluster_size 8
-set clock_max_skew     0.30
+set clock_max_skew     0.0
 
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew

@@ -8,7 +8,6 @@ source flow/trg_tile/config.tcl
 
 set ::clock_tree_built 1
 open_stage route
-set_extraction_rules_file $platform/rcx_patterns.rules
 
 check_placement
 global_connect
@@ -22,7 +21,9 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -for_timing
+# final.spef holds the nominal extraction, and $build/extraction the copy
+# of each corner that the timer reads.
+extract_level_parasitics
 write_spef $build/final.spef
 
 # The layout takes the cells' own GDS. It has no density fill yet, since the

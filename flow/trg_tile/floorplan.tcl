@@ -14,6 +14,22 @@ open_stage synth
 # Outline
 # ----------------------------------------------------------------------------
 
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set synth_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_twin $master]} {
+        set master [dict get $scan_twin $master]
+    }
+    set master [[ord::get_db] findMaster $master]
+    set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+}
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_rows  [expr {int(ceil($cell_growth * $synth_area / $target_utilization / $core_width / $row_height))}]
+set die_height [expr {$core_rows * $row_height + 2 * $core_margin_y}]
+puts [format "outline %.2f x %.2f um, %d rows, for %.0f um2 of synthesized cells" \
+    $die_width $die_height $core_rows $synth_area]
+
 set core_top   [expr {$die_height - $core_margin_y}]
 set core_right [expr {$die_width - $core_margin_x}]
 initialize_floorplan -site CoreSite \

@@ -13,8 +13,13 @@ open_stage floorplan
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The placer's own repair passes buffered for the limits and for timing at
+# half-spread places, and are left to the repair after placement: without
+# them the tile's repair buffers fell from 29,272 to 21,308 um2 (run r23).
+# At the top the repair after placement needed as many buffers, so its
+# placer keeps them.
 set place_density 0.72
-global_placement -timing_driven -virtual_cts -density $place_density
+global_placement -timing_driven -virtual_cts -keep_resize_below_overflow 0 -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains

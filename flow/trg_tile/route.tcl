@@ -8,7 +8,6 @@ source flow/trg_tile/config.tcl
 
 set ::clock_tree_built 1
 open_stage cts
-set_extraction_rules_file $platform/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Input diodes
@@ -42,9 +41,14 @@ detailed_placement
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Metal2 runs over the cells' Metal1 pins and is kept the lightest.
-set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
-foreach {layer adjustment} $route_adjustments {
+# The global-route estimate follows the extraction rules here, as before the
+# fit. With the fitted layer values, which read the tile's clock nets 43%
+# high, the route stage found 79 setup misses down to -0.355 ns where the
+# rules found 11 down to -0.215 ns, and its repair resized 2,574 cells and
+# left four gcell edges over capacity (run r23). The rules' residual against
+# sign-off sets the tile's margins.
+set_extraction_rules_file $platform/rcx_patterns.rules
+foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete -force $build/reports/route_congestion.rpt
@@ -84,7 +88,7 @@ check_antennas -report_file $build/reports/route_antenna.rpt
 # ----------------------------------------------------------------------------
 
 save_stage route
-extract_parasitics -for_timing
+extract_level_parasitics
 report_stage route
 add_to_summary route "congested gcells" [congested_places $build/reports/route_congestion.rpt]
 report_clock_tree route

@@ -140,25 +140,28 @@ set scan_first_stages  {*stage1*}
 # -----------------------------------------------------------------------------
 
 set place_density        0.70
-# Sign-off's extraction takes the slow corner's capacitance at 1.12 times
-# the nominal that the flow extracts, which put the 3.8 mm reset net to
-# tile 3 0.23 ns behind the flow's figure and 8 ps short (run r10). Setup is
-# repaired with 0.30 ns in hand.
-set setup_margin         0.30
-# Sign-off's extraction read an input path from smp_ch2_data 50 ps worse in
-# hold at the fast corner than the flow did after routing, so hold is
-# repaired with 0.10 ns in hand.
-set hold_margin          0.10
+# Neighbouring constant pins of a macro share a tie cell up to this fanout,
+# the design's fanout limit.
+set tie_fanout           8
+# Repair margins cover what sign-off finds beyond the flow's own view once
+# the flow's parasitics are fitted to sign-off's (flow/common/parasitics.tcl):
+# the worst residual of the routed extraction or the 95% bound of the
+# global-route estimate, whichever is larger (run r22). Before the fit, the
+# flow read the slow corner's capacitance 12% low and repaired setup with
+# 0.30 ns and hold with 0.10 ns in hand.
+set setup_margin         0.08
+set hold_margin          0.05
 set trial_route_fanout   1000
-# The same factor of 1.12 on capacitance put a feeder net at 337 fF against
-# the 300 fF limit after the flow had left it under (run r16), so capacitance
-# repair at global routing keeps 15% in hand.
+# Capacitance and slew repair on the global-route estimate keep 15% in
+# hand. That estimate reads the most loaded nets 18% low on average and 44%
+# at the 95th percentile, so the eco stage repairs both limits once more on
+# the routed extraction, whose residual asks 7% for the load and 5% for the
+# slew (run r22).
 set cap_margin           15
-# Slew repair keeps 15% in hand as well, because sign-off's larger
-# capacitance also slows the edges. In run r16, 82 pins missed the slew
-# limit, the worst the scan enable of u_control.bcast_cfg_data[8] at 4.40 ns
-# against 2.507 ns, all behind buffers placed away from their loads (run r17).
 set slew_margin          15
+set eco_cap_margin        7
+set eco_slew_margin       5
+set eco_hold_margin    0.01
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -188,9 +191,23 @@ set clock_cluster_size   8
 set clock_max_skew       0.25
 set trunk_below_tiles   12.0
 
-# The tile's mean clock latency from its pin to its registers at the slow
-# corner, as the tile's own clock tree report gives it (0.87 to 1.00 ns).
-set tile_internal_latency 0.93
+# The mean clock latency from the tile's pin to its port registers at the
+# slow corner, which the tile's abstract measures on its routed extraction.
+# The tile pins are delayed so that this mean meets the top's registers at
+# the ports. A fixed 0.93 ns from the tile's tree report, against a port
+# mean of 0.80 ns, left those registers 0.23 to 0.61 ns late (run r22).
+proc tile_clock_figure {name} {
+    set handle [open $::tile_views/trg_tile.clock]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach line $lines {
+        if {[lindex $line 0] eq $name} {
+            return [lindex $line 1]
+        }
+    }
+    error "no $name in $::tile_views/trg_tile.clock"
+}
+set tile_internal_latency [tile_clock_figure port_register_mean]
 
 # The SRAMs take their clock this far ahead of their feeder's registers, to
 # meet the macro's input hold without delay cells. Advances of 0.7 and 1.2 ns

@@ -16,18 +16,41 @@ source flow/trg_top/procs.tcl
 # marked untouchable.
 set ::clock_tree_built 1
 open_stage route
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_level_parasitics
 report_stage eco_before
 
 # -----------------------------------------------------------------------------
-# Hold repair on the routed database
+# Electrical and hold repair on the routed database
 # -----------------------------------------------------------------------------
 
-set eco_hold_margin 0.05
 remove_fillers
 global_route -start_incremental
+retap_srams [tiles_in_broadcast_order $tile_master]
+
+# The scan enable and test mode nets are held constant in both modes, so
+# the timer gives them no edges and repair never sees their slews, which
+# sign-off checks: 17 scan enable pins missed the 2.507 ns limit by up to
+# 0.20 ns (run r23). Their case is lifted for this repair of the limits and
+# then put back as each mode's constraints give it.
+set test_ports [get_ports {scan_en scan_mode}]
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $test_ports
+}
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value $test_ports
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Repair gives every constant pin of a macro a tie of its own, which put
+# 2,048 tie cells on the SRAMs' mask pins alone (14,900 um2, run r22), and
+# splits shared ties again at every later repair. So neighbouring pins of a
+# macro share their ties here, after the last repair, and the router joins
+# them below.
+share_macro_ties sg13g2_tiehi $tie_fanout
+share_macro_ties sg13g2_tielo $tie_fanout
 detailed_placement
 global_route -end_incremental
 
@@ -47,5 +70,5 @@ check_antennas -report_file $build/reports/eco_antenna.rpt
 # -----------------------------------------------------------------------------
 
 save_stage eco
-extract_parasitics -for_timing
+extract_level_parasitics
 report_stage eco

@@ -661,9 +661,11 @@ proc delay_branch {input target reference} {
 # Buffers of the tree below a root buffer, with their places (um) and the
 # arrival at their outputs: {inst x y arrival} for each
 proc clock_tree_drivers {root_name} {
-    set found {}
     set root [[ord::get_db_block] findInst [lindex [lmap inst [clock_cells_named $root_name] {$inst getName}] 0]]
-    set nets [list [[$root findITerm X] getNet]]
+    set output [$root findITerm X]
+    lassign [iterm_centre $output] x y
+    set found [list [list $root $x $y [mean_arrival [list [get_pins "[$root getName]/X"]]]]]
+    set nets [list [$output getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -803,4 +805,122 @@ proc module_cluster {patterns fanout_limit} {
         }
     }
     return $members
+}
+
+# Tie cells of one kind that feed pins of one macro are shared by up to
+# fanout_limit neighbouring pins, in the order of the pins along the macro's
+# edge. The tie kept is the one nearest the middle of its group.
+proc share_macro_ties {tie_master fanout_limit} {
+    set block [ord::get_db_block]
+    set removed 0
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set tied {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] eq $tie_master} {
+                    lassign [iterm_centre $iterm] x y
+                    lappend tied [list [expr {$x + $y}] $iterm [$other getInst]]
+                }
+            }
+        }
+        set tied [lsort -real -index 0 $tied]
+        for {set first 0} {$first < [llength $tied]} {incr first $fanout_limit} {
+            set group [lrange $tied $first [expr {$first + $fanout_limit - 1}]]
+            set kept [lindex $group [expr {[llength $group] / 2}] 2]
+            set kept_net [[$kept findITerm [tie_output $kept]] getNet]
+            foreach member $group {
+                lassign $member position iterm tie
+                if {$tie eq $kept} continue
+                set net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $kept_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr removed
+            }
+        }
+    }
+    puts "share_macro_ties: $removed $tie_master cells removed"
+}
+
+proc tie_output {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+            return [$mterm getName]
+        }
+    }
+    error "no output on [$inst getName]"
+}
+
+# Moves each SRAM tap to the tree buffer whose arrival, plus the tap's own
+# delay, comes nearest to the SRAM advance ahead of its registers on the
+# parasitics in hand, counting distance as tap_tree does.
+proc retap_srams {tiles} {
+    set block [ord::get_db_block]
+    set drivers [clock_tree_drivers clk_acq_registers]
+    set taps {}
+    set index 0
+    foreach tile $tiles {
+        lappend taps clk_acq_feeder$index u_feeder$index.
+        incr index
+    }
+    lappend taps clk_acq_log u_log.
+    set tap_nets {}
+    foreach net [$block getNets] {
+        if {[regexp {^(clk_acq_(feeder\d|log))_net} [$net getName] -> tap]} {
+            dict set tap_nets $tap $net
+        }
+    }
+    foreach {tap prefix} $taps {
+        if {![dict exists $tap_nets $tap]} {
+            error "retap_srams: no net of the tap $tap"
+        }
+        set buffer ""
+        foreach iterm [[dict get $tap_nets $tap] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            error "retap_srams: the net of the tap $tap has no driver"
+        }
+        set name [$buffer getName]
+        set target [expr {[mean_arrival [top_register_pins clk_acq $prefix]] - $::sram_advance}]
+        set input [$buffer findITerm A]
+        set current [$input getNet]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+        set own [expr {[mean_arrival $loads] - [mean_arrival [list [get_pins $name/A]]]}]
+        lassign [iterm_centre $input] x y
+        set best $current
+        set best_cost 1e9
+        foreach driver $drivers {
+            lassign $driver inst dx dy arrival
+            set net [[$inst findITerm X] getNet]
+            if {$net ne $current && [load_count $net] >= $::clock_fanout_limit} continue
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            set cost [expr {abs($arrival + $own - $target) + $::tap_distance_cost * $distance / 100.0}]
+            if {$cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        set before [expr {[mean_arrival $loads] - $target}]
+        if {$best ne $current} {
+            # The hand-built clock cells are kept from repair, so the tap is
+            # freed for the move alone.
+            $buffer setDoNotTouch 0
+            $input disconnect
+            $input connect $best
+            $buffer setDoNotTouch 1
+        }
+        puts [format "retap_srams: %s %.3f ns from its target, moved to %s" $name $before [$best getName]]
+    }
 }

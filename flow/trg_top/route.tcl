@@ -9,7 +9,6 @@ source flow/trg_top/procs.tcl
 
 set ::clock_tree_built 1
 open_stage cts
-set_extraction_rules_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set tiles [tiles_in_broadcast_order $tile_master]
@@ -92,6 +91,13 @@ file delete -force $build/reports/route_congestion.rpt
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# The clock tree stage sets the SRAM taps on placement estimates, which left
+# them 0.43 to 0.64 ns short of the advance once routed, and their A_DIN pins
+# took 1,594 hold cells (run r23). So the taps are set again here, on the
+# global routes, and once more on the extraction in the eco stage.
+retap_srams $tiles
+estimate_parasitics -global_routing
 report_stage groute
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -130,7 +136,7 @@ check_antennas -report_file $build/reports/route_antenna.rpt
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage route
-extract_parasitics -for_timing
+extract_level_parasitics
 report_stage route
 report_outline route
 add_to_summary route "congested gcells" [congested_places $build/reports/route_congestion.rpt]
