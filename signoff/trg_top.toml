@@ -22,3 +22,22 @@ gds   = "build/trg_top/final.gds"
 top      = "trg_tb"
 files    = ["tb/trg_sram_pkg.sv", "tb/trg_tb_pkg.sv", "tb/trg_gate_check.sv", "tb/trg_tb.sv"]
 plusargs = ["+test=scan_mode"]
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.4
+# ----------------------------------------------------------------------------
+
+# Against release 1.3 (run r20): power about 2% under 329.94 mW, the top's
+# cells 5% under 882,063 um2, and the L's bounding box at the outline that
+# the floorplan sizes for 61% to 62% after placement
+[[goal]]
+figure = "power_mw"
+max    = 323
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 837960
+
+[[goal]]
+figure = "die_area_um2"
+max    = 7341516
