@@ -110,39 +110,41 @@ by more than 2% of the 6.666 ns period, the tolerance of the run record. The
 tile's netlist is read with its own parasitics in the same way. The report
 is ``build/handoff/check/readback.rpt``.
 
-2.3 Release 1.3, the holdoff ECO
---------------------------------
+2.3 Release 1.4
+---------------
 
-Release 1.3 adds the trigger holdoff (section 7.6) as a functional ECO on
-release 1.2's routed top. The tile and its views are release 1.2's, byte for
-byte. The top's views of release 1.3 (GDS, netlist, parasitics and SDC) are
-written from the ECO layout, ``build/trg_top_holdoff/``, and its sign-off run,
-``build/signoff/trg_top_holdoff/``. The ports, pins, outline and the place of
-every cell of release 1.2 are unchanged, so the block drops into the chip's
-floorplan as before. The change against release 1.2's top is listed below
-(run r20).
+Release 1.4 has release 1.3's function, registers and ports: its RTL is
+release 1.3's patched copy, folded into the tree, and both levels are laid
+out again from it with a smaller outline, less padding and a tile tree
+without skew on purpose. What changes for the chip is listed below (runs
+r23 and r24).
 
 ============================ ==================================================
-Item                         Change
+Item                         Release 1.4 against release 1.3
 ============================ ==================================================
-Cells added                  693: 134 scan flip-flops, 16 clock gates, 245
-                             logic cells and 15 buffers of the holdoff logic,
-                             32 clock buffers before and behind the new
-                             gates, and 251 buffers of scan enable,
-                             electrical, setup and hold repair
-Cells removed, moved,        none
-resized
-Nets                         693 new, and 1,521 routed again in all by the
-                             sign-off command's count, of which 878 were
-                             touched by the ECO and the rest moved by the
-                             router around them
-Layers changed               Metal1 to Metal5 wires and vias of those nets,
-                             and the device and contact layers under the new
-                             cells. The ECO is not a metal-only change, since
-                             it adds cells.
-Scan chains                  0 to 2 hold 7,152, 7,184 and 7,148 flip-flops
-                             (7,117, 7,117 and 7,116 in release 1.2)
+Tile outline                 920.00 x 646.38 um (608,580 um2 before, now
+                             594,670 um2), 169 rows
+Top outline                  3,900.00 x 1,882.44 um bounding box (7,415,226
+                             um2 before, now 7,341,516 um2), an L of 6.845
+                             mm2; the notch stays 1,910 x 260 um
+Pin positions                same edges, layers and order; the pins on the
+                             top's north edge follow its lower height, and
+                             the tile's west and east pins keep identical
+                             offsets on its lower edges
+Tile views                   new LEF, GDS, netlist and Liberty at every
+                             corner; the tile's input budgets are -0.4 ns
+                             for hold (section 8.3 of the block
+                             specification)
+Power, typical corner        328.2 mW on the workload (329.94 mW), an
+                             estimate
+Function                     unchanged: release 1.3's RTL, the same bench
+                             and cases, and one more case (a memory test
+                             started within a holdoff)
 ============================ ==================================================
+
+Release 1.3 made the holdoff as an ECO on release 1.2's routed top. Its
+layouts rebuild from its measured commit, where its hand-off views were
+written from the ECO layout.
 
 3 Outline, pins and layers
 ==========================

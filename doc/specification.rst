@@ -1077,3 +1077,223 @@ L-shaped outline                     6.830 mm2
 Tile die                             920.00 x 661.50 um
 Tile die area (``die_area_um2``)     608,580 um2
 ==================================== ============================
+
+15 Power and area recovery (release 1.4)
+========================================
+
+Release 1.4 keeps release 1.3's function and recovers area and power that
+budgets and margins set before the layout existed had spent. The folded
+design was first built with release 1.3's settings, and every cell of both
+layouts was sorted by purpose and every hold cell by class
+(``scripts/breakdown.py``, run r22). Each change of the release names its
+class and is measured against that breakdown (run r23).
+
+15.1 Breakdown
+--------------
+
+The baseline's largest classes are listed below, in cells, um2 and mW at
+the typical corner on the workload.
+
+======================================== ============================
+Class                                    Baseline (run r22)
+======================================== ============================
+Tile hold cells (inputs only)            1,097 / 16,103 / 0.58
+Tile clock network                       776 / 10,961 / 7.39
+Top repair buffers (limits, placement)   9,416 / 75,501 / 8.37
+Top hold cells                           4,215 / 48,239 / 2.90
+Top tie cells (one per macro pin)        2,465 / 17,890 / 0
+Top clock network                        2,339 / 46,601 / 21.07
+Power, top and four tiles                330.67 mW
+======================================== ============================
+
+15.2 Parasitics fitted to sign-off
+----------------------------------
+
+Sign-off extracts the routed DEF once, at the nominal corner, with IHP's
+pattern rules and the cut resistances of the technology LEF (20 ohm for each
+cut of ``Via1`` to ``Via4``). It reads the slow and fast corners from that one
+extraction by scaling every capacitance by 1.12 and 0.88 in the SPEF header.
+Resistance is the same at every corner. The flow takes its wire and via
+values from ``flow/common/parasitics.tcl``, which ``make fit_parasitics``
+writes from the routed tile and top and a sign-off run of each. Estimates
+price every scene with its corner's values, and the routed extraction is
+read back at every scene with its corner's capacitance scale, as sign-off
+reads its own. The platform's values priced every corner alike, and the
+database held 2 ohm for each cut, a tenth of the LEF's value, so the flow's
+extraction gave 20% to 29% of sign-off's net resistance.
+
+Table 1 lists the fitted values. The global-route estimate prices each layer,
+signal and clock nets alike, with one wire resistance for all layers. The
+placement estimate prices signal and clock wires apart.
+
+.. table:: Table 1. Fitted values by corner
+
+   ============================== ============ ============ ============
+   Value                          Slow         Typical      Fast
+   ============================== ============ ============ ============
+   Metal2, global route           0.1524 fF/um 0.1361 fF/um 0.1197 fF/um
+   Metal3, global route           0.1820 fF/um 0.1625 fF/um 0.1430 fF/um
+   Metal4, global route           0.1732 fF/um 0.1546 fF/um 0.1361 fF/um
+   Metal5, global route           0.1619 fF/um 0.1446 fF/um 0.1272 fF/um
+   Wire resistance, global route  0.370 ohm/um 0.370 ohm/um 0.370 ohm/um
+   Signal wire, placement         0.1812 fF/um 0.1618 fF/um 0.1423 fF/um
+   Clock wire, placement          0.1476 fF/um 0.1318 fF/um 0.1160 fF/um
+   Signal wire resistance         1.002 ohm/um 1.002 ohm/um 1.002 ohm/um
+   Clock wire resistance          1.474 ohm/um 1.474 ohm/um 1.474 ohm/um
+   Extraction capacitance scale   1.1190       0.9991       0.8792
+   ============================== ============ ============ ============
+
+The global-route estimate counts 7 to 17 um more wire on a net than the
+router lays, and puts about 1.8 times the routed length on Metal2, so its
+Metal2 value lies well below sign-off's own figure per routed micron (0.136
+against 0.166 fF/um at the typical corner) and it reads short nets high. The
+flow's extraction matches sign-off's on large nets, and its scales are
+0.9991 times sign-off's 1.12, 1.00 and 0.88. It adds about 0.08 fF a pin,
+which leaves the smallest nets up to 24% high.
+
+15.3 Residual of the fit
+------------------------
+
+The residual is sign-off's slack less the flow's on the 100 endpoints that
+sign-off finds worst, with the flow timing the same routed database in its
+own scenes. Its mean, the bound that 95% of the endpoints meet and the worst
+value are given in ns, for the routed extraction before and after the fit in
+Table 2. A negative value is time that the flow does not see.
+
+.. table:: Table 2. Residual of the routed extraction (ns)
+
+   ======= ============ ========================= =========================
+   Level   Check        Before                    After
+   ======= ============ ========================= =========================
+   Tile    Setup, slow  -0.017 / -0.052 / -0.063  +0.012 / +0.005 / +0.002
+   Tile    Hold, fast   -0.011 / -0.033 / -0.036  +0.000 / -0.004 / -0.006
+   Tile    Hold, slow   +0.047 / -0.009 / -0.024  +0.049 / -0.003 / -0.004
+   Top     Setup, slow  -0.112 / -0.319 / -0.442  +0.060 / +0.013 / -0.066
+   Top     Hold, fast   -0.078 / -0.144 / -0.149  -0.001 / -0.003 / -0.009
+   Top     Hold, slow   -0.003 / -0.050 / -0.084  -0.001 / -0.006 / -0.012
+   ======= ============ ========================= =========================
+
+With sign-off's own parasitics read into the flow's timer, the residual in
+functional mode is under 2 ps at the top and within +5 ps at the tile. In
+shift mode the flow reads hold at the tile's fast corner 24 ps better than
+sign-off on every endpoint, and one setup endpoint of the top 64 ps better.
+That part is the timer's, and the margins below count it.
+
+Setup and hold are repaired on the global-route estimate in the route stage,
+and the top repairs hold once more on the extraction. Table 3 gives the
+residual of that estimate after the fit, and of the load on the 100 most
+loaded drivers and the slew at the 100 slowest pins at the slow corner, as
+sign-off's figure over the flow's, less one.
+
+.. table:: Table 3. Residual of the global-route estimate after the fit
+
+   ======= =================== ========================= =========================
+   Level   Check               Global route              Extraction
+   ======= =================== ========================= =========================
+   Tile    Setup, slow (ns)    +0.085 / +0.017 / -0.010  Table 2
+   Tile    Hold, fast (ns)     -0.019 / -0.053 / -0.065  Table 2
+   Tile    Hold, slow (ns)     +0.009 / -0.016 / -0.042  Table 2
+   Top     Setup, slow (ns)    +0.342 / -0.071 / -0.416  Table 2
+   Top     Hold, fast (ns)     -0.004 / -0.046 / -0.110  Table 2
+   Top     Hold, slow (ns)     +0.016 / -0.024 / -0.030  Table 2
+   Tile    Load, slow (%)      +15.4 / +33.7 / +40.1     +0.8 / +2.2 / +3.2
+   Top     Load, slow (%)      +18.2 / +44.2 / +52.9     +0.3 / +2.1 / +6.6
+   Tile    Slew, slow (%)      +15.7 / +35.2 / +39.0     +1.3 / +4.1 / +4.1
+   Top     Slew, slow (%)      +31.4 / +60.2 / +111.7    +3.2 / +4.8 / +90.1
+   ======= =================== ========================= =========================
+
+For the load and slew the middle figure is the 95th percentile and the last
+the largest. The slews leave out the pins of nets that case analysis holds
+constant in both modes, chiefly the scan enable trees (3,781 pins in the
+tile, 10,510 in the top). The flow's timer gives them no transition, while
+sign-off reads up to 2.25 ns against the limit of 2.507 ns in the top, so no
+margin covers them. The largest slew at the extraction (+90%) is the
+timer's alone.
+
+15.4 Repair margins
+-------------------
+
+A margin must cover the time or load that sign-off finds beyond the flow's
+view where the flow last repairs it. It is the larger of the worst residual
+of the extraction and the 95% bound of the global-route estimate, rounded up
+to 10 ps or 1%, and for the load and slew limits m = x / (1 + x), where x is
+sign-off's excess. Functional mode binds setup: shift-mode setup slack is
+4.36 ns or more at sign-off. The margins in use are listed in Table 4.
+
+.. table:: Table 4. Repair margins
+
+   ============================ ======================================= ========= =========
+   Margin                       Derivation                              Tile      Top
+   ============================ ======================================= ========= =========
+   Setup, slow corner           tile: rules' estimate 0.014; top:       0.02 ns   0.08 ns
+                                max(0.066, 0.071)
+   Hold, fast and slow corners  tile: rules' estimate 0.060; top:       0.06 ns   0.05 ns
+                                max(0.009, 0.046)
+   Hold, top extraction (eco)   worst 0.009                             (none)    0.01 ns
+   Capacitance, route stage     release 1.3's value, see below          (none)    15%
+   Slew, route stage            release 1.3's value, see below          (none)    15%
+   Capacitance, eco stage       extraction 0.066 / 1.066                (none)    7%
+   Slew, eco stage              extraction 0.048 / 1.048                (none)    5%
+   ============================ ======================================= ========= =========
+
+The setup margin of the top falls from 0.30 ns to 0.08 ns, because the fitted
+flow reads the slow corner's capacitance as sign-off does. The load and slew
+margins that the global-route estimate asks are larger than the 15% in use,
+because that estimate under-reads the largest nets by 18% on average. The
+flow therefore keeps 15% at the route stage and repairs both limits once
+more in the eco stage on the routed extraction, with 7% for the load and 5%
+for the slew, which cover that extraction's residual (the 95th percentile
+for the slew, whose largest value is the timer's).
+
+The tile's route stage keeps the extraction rules' own global-route
+estimate. With the fitted layer values, which read the tile's clock nets
+43% high because they are fitted on signal nets, the route stage found 79
+setup misses down to -0.355 ns where the rules found 11 down to -0.215 ns,
+and its repair resized 2,574 cells and left four gcell edges over capacity
+(run r23). The rules' estimate misses sign-off by 0.014 ns of setup at the
+slow corner and 0.060 ns of hold at the fast corner on 95% of the worst 100
+endpoints, so the tile repairs with 0.02 ns and 0.06 ns in hand. Its
+extraction, views and every later timing use the fitted values.
+
+15.5 Changes and results
+------------------------
+
+The changes are listed below with the class that each recovers. Figures
+are those of run r23.
+
+==================================== ============================== =================================
+Change                               Class                          Before and after
+==================================== ============================== =================================
+Tile budgets from the clock plan     tile input padding             1,097 to 457 hold cells
+(section 8.3)
+Tile tree with no skew on purpose    tile clock network             7.39 to 6.51 mW
+Placer's repair left to the repair   tile repair buffers            27,817 to 21,308 um2
+after placement (tile)
+Neighbouring macro pins share ties   top tie cells                  2,465 to 328 cells
+Margins from the fit (section 15.4)  top setup and hold repair      0.30 to 0.08 ns setup margin
+SRAM taps set again on routed        top SRAM data input padding    not recovered: 726 to 1,454
+parasitics                                                          cells, taps at 1.0 of 1.40 ns
+Scan enable limits repaired with     sign-off slew check            17 pins over the limit to none
+their case lifted
+==================================== ============================== =================================
+
+The tile meets its targets: 399,230 um2 (2% under is 404,204 um2), 457 hold
+cells (548 allowed) and 36.58 mW. The top does not. Its hold cells grew to
+5,194, because the flow now reads the fast corner as sign-off does, and
+because the SRAM taps reach only 1.0 ns of the 1.40 ns advance once routed,
+where the tap's own delay across its macros leaves no tree buffer early
+enough. The top's cells take 875,300 um2 against 837,960 um2, and the block
+takes 328.2 mW against 323 mW, where the top's registers (47 mW) and clock
+network (21 mW) hold most of what is left. The feeders' word registers load
+every second cycle and have no clock gate, and gating them would change the
+RTL. These three misses stand in ``signoff/pending`` with their attempts.
+
+15.6 Outlines
+-------------
+
+The tile's floorplan sets its rows from the synthesized cells, flops counted
+as their scan twins, grown 1.083 times for what placement adds, at 67.5%.
+That gives 169 rows, a 920.00 x 646.38 um die (594,670 um2) and 67.4% after
+placement. The top's outline follows from its own cells and the smaller
+tile: 3,900.00 x 1,882.44 um (7,341,516 um2), an L of 6.845 mm2, 61.6% after
+placement, with the 1,910 x 260 um notch and 19.84 um channels.

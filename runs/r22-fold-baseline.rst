@@ -2,9 +2,9 @@
 .. r22-fold-baseline.rst : holdoff folded into the RTL, baseline and breakdown
 .. ===========================================================================
 
-=================================================
+====================================================
 r22 Holdoff folded into the RTL, baseline, breakdown
-=================================================
+====================================================
 
 1 Fold
 ======
@@ -62,24 +62,25 @@ power of the sign-off power check. Its totals equal the sign-off figures
 (412,453 um2 and 37.454 mW for the tile). The cell area by purpose is given
 below.
 
-=================== ========== ========== ========== ===========
-Purpose             Tile um2   Tile mW    Top um2    Top mW
-=================== ========== ========== ========== ===========
-Flip-flops          212,653    24.056     527,346    47.560
-Logic               143,673    3.650      166,743    3.344
-Repair buffers      27,817     1.776      75,501     8.367
-Hold cells          16,103     0.581      48,239     2.902
-Clock buffers       10,714     7.374      43,711     20.341
-Tie cells           0          0          17,890     0
-Antenna diodes      1,246      0          6,102      0
-Clock gates         247        0.018      2,498      0.240
-SRAMs                                     (1.000 mm2) 98.101
-=================== ========== ========== ========== ===========
+=================== ========== ========== =========== ===========
+Purpose             Tile um2   Tile mW    Top um2     Top mW
+=================== ========== ========== =========== ===========
+Flip-flops          212,653    24.056     527,346     47.560
+Logic               143,673    3.650      166,743     3.344
+Repair buffers      27,817     1.776      75,501      8.367
+Hold cells          16,103     0.581      48,239      2.902
+Clock buffers       10,714     7.374      43,711      20.341
+Tie cells           0          0          17,890      0
+Antenna diodes      1,246      0          6,102       0
+Clock gates         247        0.018      2,498       0.240
+SRAMs                                     1,000,359   98.101
+=================== ========== ========== =========== ===========
 
-The repair buffers of the top are mostly setup repair's (7,771 cells,
-60,392 um2, 5.49 mW), made with the top's 0.30 ns setup margin, and the
-tie cells are one for each constant pin of a macro (2,048 on the feeder
-SRAMs' mask pins). Power by group is given below.
+The repair buffers of the top are mostly those that the placer's own repair
+passes insert for the slew, load and fanout limits during global placement
+(7,771 cells, 60,392 um2, 5.49 mW), and the tie cells are one for each
+constant pin of a macro (2,048 on the feeder SRAMs' mask pins). Power by
+group is given below.
 
 =================== ========== ==========
 Group               Tile mW    Top mW
@@ -116,9 +117,11 @@ Top: other                                      150    1,545    0.026
 
 The estimates below decided the order of the changes.
 
-- Repair margins (top setup 0.30 ns, hold 0.10 ns): most of setup repair's
-  60,392 um2 and 5.5 mW, and the share of every top hold class that the
-  0.10 ns margin alone pads, about half.
+- Repair margins (top setup 0.30 ns, hold 0.10 ns): the repair that the
+  margins alone ask, and the share of every top hold class that the 0.10 ns
+  margin pads, about half.
+- The placer's limit buffers (60,392 um2, 5.5 mW): those that the repair
+  after placement, on the final places, would not need.
 - Tile port budgets (-0.9 ns west, -0.6 ns south and reset): most of the
   tile's 1,097 hold cells, 16,103 um2 a tile, and 0.55 mW a tile in the
   sample inputs.
