@@ -38,14 +38,16 @@ def need(path):
 
 def signoff_report(folder, config, level):
     """The whole sign-off run of a level's configuration, which must have
-    passed."""
+    passed, or left open only the misses that signoff/pending lists (OPEN).
+    An open level is handed off from its best routed layout, and the
+    manifest names its verdict."""
     path = need(os.path.join(folder, config, "report.json"))
     with open(path) as handle:
         report = json.load(handle)
     if report.get("top") != level:
         raise CannotHandOff(f"{path} is the run of {report.get('top')!r}, not {level}")
-    if report.get("verdict") != "PASS":
-        raise CannotHandOff(f"{path} says {report.get('verdict')}, and only a passing run is handed off")
+    if report.get("verdict") not in ("PASS", "OPEN"):
+        raise CannotHandOff(f"{path} says {report.get('verdict')}, and only a passing or open run is handed off")
     return report
 
 
