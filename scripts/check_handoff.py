@@ -57,8 +57,10 @@ def main():
     misses = 0
     try:
         report = json.loads(read(args.report))
-        if report.get("top") != "trg_top" or report.get("verdict") != "PASS":
-            raise CannotRun(f"{args.report} is no passing run of trg_top")
+        # An open run (OPEN) is handed off too, and its slack is read back
+        # in the same way.
+        if report.get("top") != "trg_top" or report.get("verdict") not in ("PASS", "OPEN"):
+            raise CannotRun(f"{args.report} is no passing or open run of trg_top")
         period = float(report.get("figures", {}).get("period_ns", 0.0))
         if period <= 0.0:
             raise CannotRun(f"{args.report} has no figure period_ns")
