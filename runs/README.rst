@@ -41,9 +41,15 @@ r18    trg_top  6     sign-off     +0.561  0      +0.052     11 edges      0    
 r19    trg_top  6     ECO layout   +0.164  0      +0.044     n/a           0     882,063        holdoff ECO: 693 cells added, 0 moved
 r20    trg_top  6     ECO sign-off +0.164  0      +0.044     n/a           0     882,063        release 1.3, see record
 r21    trg_top  6     ECO layout   +0.164  0      +0.044     n/a           0     882,063        CI race on the patched copy fixed
+r22    trg_tile 6     sign-off     +0.076  0      +0.046     0             0     412,453        holdoff folded; baseline, breakdown
+r22    trg_top  6     sign-off     +0.280  0      +0.043     4 edges       0     888,031        baseline at release 1.3's settings
+r23    trg_tile 6     sign-off     +0.162  0      +0.065     0             0     399,230        budgets, tree, fit: 457 hold cells
+r23    trg_top  6     sign-off     +0.834  0      +0.075     37 edges      0     875,300        ties, fit, taps: 328.2 mW, misses open
+r24    trg_tile 6     sign-off     +0.162  0      +0.065     0             0     399,228        SIGNOFF PASS, 28 checks, release 1.4
+r24    trg_top  6     sign-off     +0.834  0      +0.075     37 edges      0     875,306        SIGNOFF OPEN (goals), not signed off
 ====== ======== ===== ============ ======= ====== ========== ============= ===== ============== ===================================
 
-The r06, r16, r17, r19, r20 and r21 rows give the sign-off command's own slack after its extraction.
+The r06, r16, r17, r19 to r24 rows give the sign-off command's own slack after its extraction.
 The ECO routes only the nets that it touches, so global routing's overflow
 of the whole top does not apply to its rows.
 Sign-off figures that the record check holds are in ``signoff.csv``, which
