@@ -273,7 +273,12 @@ Advance     Left, slow    Left, fast
 
 Each tap takes its clock from an existing buffer of the register tree, so it
 lands within about 0.35 ns of its target (1.07 to 1.54 ns after the clock
-tree of run r17). The pins under a tap that lands short take a hold buffer
+tree of run r17). Release 1.4 sets the taps again on the global routes and
+on the routed extraction, from the register tree's root down, and read with
+the fitted parasitics they reach only 0.95 to 1.04 ns: the tap's own delay
+across its four macros leaves no buffer of the register tree early enough.
+The ``A_DIN`` pins then take 1,454 hold cells, against 726 in run r22
+(section 15.5). The pins under a tap that lands short take a hold buffer
 each. Before repair, 130 ``A_DIN`` pins missed hold at the fast corner and 68
 at the slow (run r17), where taps 0.37 to 0.88 ns ahead had needed 2,085
 hold buffers into the SRAMs (run r03). At sign-off the least ``A_DIN`` hold
@@ -390,6 +395,11 @@ estimate of 3,000 scan flip-flops and 19,000 other cells came to 399,500 um2,
 which the measured placement matches. The die stays under the 620,000 um2 of
 the tile's limits.
 
+From release 1.4 the floorplan script computes the rows itself from the
+synthesized area, with the growth of 1.083 that placement showed once the
+tile's input padding fell, for 67.5%: 169 rows, a 920.00 x 646.38 um die
+(594,670 um2) and 67.44% after placement (section 15.6, run r24).
+
 7.2 Top outline and utilization
 -------------------------------
 
@@ -429,7 +439,9 @@ of 1.35 that the floorplan script applies to the synthesized area.
 With the memory test the top synthesizes to 27,247 cells of 576,288 um2.
 The outline grows to 3,900 x 1,901.34 um, a bounding box of 7,415,226 um2
 within the top's limit of 7,496,000 um2 and an L of 6.919 mm2 under 7 mm2,
-and the placed utilization is 61.43% (run r17). The
+and the placed utilization is 61.43% (run r17). With release 1.4's smaller
+tile the outline is 3,900 x 1,882.44 um, a bounding box of 7,341,516 um2
+and an L of 6.845 mm2, at 61.42% after placement (run r24). The
 outline is an L, with the notch at the southeast corner for the deserializer,
 and stays under the 7 mm2 limit of the specification (Function) and the
 7,496,000 um2 bounding box of the top's limits. Coordinates below are in um from
