@@ -651,6 +651,23 @@ Top register (south inputs, reset,     0.10    0.60    0.27   0.10   0.37   0.97
 tile 0's west inputs)
 ====================================== ======= ======= ====== ====== ====== ======
 
+The same terms at the fast corner and in scan shift are below. The tree
+runs at about 0.44 of its slow delay at the fast corner (section 5.3), so
+the clock paths, the OCV on them and the spreads shrink by that factor. The
+early and late terms are kept at their slow values, since the clock plan
+bounds them at the slow corner only. Scan shift uses the same tree and
+edges, so its hold terms are those of the functional mode at each corner,
+and its setup has 40 ns.
+
+=================================== ====== ====== ====== ========= ========
+Launch, corner or mode              Early  OCV    Hold   Budget    Left
+=================================== ====== ====== ====== ========= ========
+Neighbouring tile, slow             0.15   0.24   0.39   0.40      0.01
+Neighbouring tile, fast             0.15   0.11   0.26   0.40      0.14
+Top register, slow                  0.10   0.27   0.37   0.40      0.03
+Top register, fast                  0.10   0.12   0.22   0.40      0.18
+=================================== ====== ====== ====== ========= ========
+
 The early column is the pin spread and the port register's distance from
 its mean for a tile launch, and the top's early bound for a top launch.
 Hold needs the early terms and OCV, and setup the late terms, OCV and the
