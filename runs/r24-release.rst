@@ -113,8 +113,10 @@ LEF (``6879d214...``) and three Liberty views, and the top's GDS
 changes the flow, with an empty HOME and nothing else running, passed in
 14.5 minutes (871 s, EXIT 0). Its layouts have the sums above. A second
 rehearsal on commit ``6d19f3a``, beside the release run, passed in 11.0
-minutes (658 s, EXIT 0). The commits between them change documents, the
-tool notes, the pictures and the hand-off scripts, which CI does not run.
+minutes (658 s, EXIT 0), and a third on commit ``6ae6afc``, alone, in 10.7
+minutes (642 s, EXIT 0). The commits after ``c620334`` change documents,
+the tool notes, the pictures and the hand-off scripts, which CI does not
+run.
 
 5 Not run
 =========
