@@ -75,15 +75,9 @@ proc corner_spef {nominal corner} {
     set handle [open $nominal]
     set text [read $handle]
     close $handle
-    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
-        error "corner_spef: $nominal is not a nominal extraction"
-    }
-    set scale [dict get [extraction_scales] $corner]
     file mkdir $::checks
     set scaled $::checks/[file rootname [file tail $nominal]]_[file tail [file dirname $nominal]]_$corner.spef
-    set handle [open $scaled w]
-    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $handle
+    write_corner_spef $text $nominal [dict get [extraction_scales] $corner] $scaled
     return $scaled
 }
 

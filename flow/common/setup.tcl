@@ -120,21 +120,26 @@ proc extract_level_parasitics {} {
     set handle [open $folder/nominal.spef]
     set text [read $handle]
     close $handle
-    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
-        error "extract_level_parasitics: no *C_UNIT 1 PF line in $folder/nominal.spef"
-    }
     set written {}
     foreach scene $::scenes {
         set corner [lindex [split $scene _] end]
         if {$corner ni $written} {
-            set handle [open $folder/$corner.spef w]
-            puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text \
-                "*C_UNIT [dict get $::extraction_scale $corner] PF"]
-            close $handle
+            write_corner_spef $text $folder/nominal.spef [dict get $::extraction_scale $corner] $folder/$corner.spef
             lappend written $corner
         }
         read_spef -corner $scene $folder/$corner.spef
     }
+}
+
+# Writes a corner's copy of a nominal SPEF, given as its text, with the
+# corner's capacitance scale in place of the unit
+proc write_corner_spef {text nominal scale path} {
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "$nominal is not a nominal extraction: it has no *C_UNIT 1 PF line"
+    }
+    set handle [open $path w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $handle
 }
 
 # ----------------------------------------------------------------------------

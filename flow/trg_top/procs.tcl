@@ -688,19 +688,9 @@ proc clock_tree_drivers {root_name} {
 proc tap_tree {buffer target drivers} {
     set input [$buffer findITerm A]
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins "[$buffer getName]/X"]] -filter "direction == input"]
-    set own [expr {[mean_arrival $loads] - [mean_arrival [list [get_pins "[$buffer getName]/A"]]]}]
-    lassign [iterm_centre $input] x y
-    set ranked {}
-    foreach driver $drivers {
-        lassign $driver inst dx dy arrival
-        set net [[$inst findITerm X] getNet]
-        if {[load_count $net] >= $::clock_fanout_limit} continue
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        lappend ranked [list [expr {abs($arrival + $own - $target) + $::tap_distance_cost * $distance / 100.0}] $net]
-    }
     set best ""
     set best_gap 1e9
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::tap_candidates - 1}]] {
+    foreach candidate [lrange [rank_tap_nets $buffer $target $drivers] 0 [expr {$::tap_candidates - 1}]] {
         set net [lindex $candidate 1]
         $input disconnect
         $input connect $net
@@ -715,6 +705,26 @@ proc tap_tree {buffer target drivers} {
         $input disconnect
         $input connect $best
     }
+}
+
+# Tree nets that could feed a tap buffer, best first: {cost net} each, the
+# cost being the distance of the tap's loads from the target arrival plus
+# the wire to the net's driver. A net at the fanout limit is left out,
+# unless it is the one that feeds the tap now.
+proc rank_tap_nets {buffer target drivers {current ""}} {
+    set input [$buffer findITerm A]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins "[$buffer getName]/X"]] -filter "direction == input"]
+    set own [expr {[mean_arrival $loads] - [mean_arrival [list [get_pins "[$buffer getName]/A"]]]}]
+    lassign [iterm_centre $input] x y
+    set ranked {}
+    foreach driver $drivers {
+        lassign $driver inst dx dy arrival
+        set net [[$inst findITerm X] getNet]
+        if {$net ne $current && [load_count $net] >= $::clock_fanout_limit} continue
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        lappend ranked [list [expr {abs($arrival + $own - $target) + $::tap_distance_cost * $distance / 100.0}] $net]
+    }
+    lsort -real -index 0 $ranked
 }
 
 proc load_count {net} {
@@ -862,7 +872,7 @@ proc tie_output {inst} {
 
 # Moves each SRAM tap to the tree buffer whose arrival, plus the tap's own
 # delay, comes nearest to the SRAM advance ahead of its registers on the
-# parasitics in hand, counting distance as tap_tree does.
+# parasitics in hand, ranked as tap_tree ranks them.
 proc retap_srams {tiles} {
     set block [ord::get_db_block]
     set drivers [clock_tree_drivers clk_acq_registers]
@@ -897,20 +907,10 @@ proc retap_srams {tiles} {
         set input [$buffer findITerm A]
         set current [$input getNet]
         set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
-        set own [expr {[mean_arrival $loads] - [mean_arrival [list [get_pins $name/A]]]}]
-        lassign [iterm_centre $input] x y
         set best $current
-        set best_cost 1e9
-        foreach driver $drivers {
-            lassign $driver inst dx dy arrival
-            set net [[$inst findITerm X] getNet]
-            if {$net ne $current && [load_count $net] >= $::clock_fanout_limit} continue
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            set cost [expr {abs($arrival + $own - $target) + $::tap_distance_cost * $distance / 100.0}]
-            if {$cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
+        set ranked [rank_tap_nets $buffer $target $drivers $current]
+        if {[llength $ranked]} {
+            set best [lindex $ranked 0 1]
         }
         set before [expr {[mean_arrival $loads] - $target}]
         if {$best ne $current} {
