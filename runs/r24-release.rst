@@ -116,7 +116,9 @@ rehearsal on commit ``6d19f3a``, beside the release run, passed in 11.0
 minutes (658 s, EXIT 0), and a third on commit ``6ae6afc``, alone, in 10.7
 minutes (642 s, EXIT 0). The commits after ``c620334`` change documents,
 the tool notes, the pictures and the hand-off scripts, which CI does not
-run.
+run, and commit ``e21a6bc`` joins two pairs of copies in the flow without a
+change of behaviour. A rehearsal on it, alone, passed in 11.75 minutes (705
+s, EXIT 0) with the same final DEF sums as above.
 
 5 Not run
 =========
