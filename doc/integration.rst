@@ -290,11 +290,12 @@ raise ``reg_req`` again from the cycle after. ``reg_rdata`` is valid while
 ``reg_ack`` is 1. Both directions have 10 ns of the 20 ns period outside the
 block, counted from the mean arrival of ``clk_reg``.
 
-``ID`` and the log (0x1000 to 0x11FF) are served in ``clk_reg``. All other
-registers live in ``clk_acq``, and each edge of its handshake crosses the
-domains through a two-stage synchronizer, which takes two to three cycles of
-the receiving clock. While ``clk_acq`` is in reset, an access to one of those
-registers is held and acknowledged after the domain leaves reset.
+``ID``, the log (0x1000 to 0x11FF) and unused addresses are served in
+``clk_reg``. All other registers live in ``clk_acq``, and each edge of its
+handshake crosses the domains through a two-stage synchronizer, which takes two
+to three cycles of the receiving clock. While ``clk_acq`` is in reset, an access
+to one of those registers is held and acknowledged after the domain leaves
+reset.
 
 7.2 Configuring and applying
 ----------------------------
@@ -312,7 +313,7 @@ cycle. The sequence is as follows.
 
 The command takes effect on the first cycle whose low 16 bits equal T and that
 lies at least 32 cycles after the ``CMD`` write reaches ``clk_acq``. The
-interface specification asks for M of at least 64. Because the 32 cycles count
+interface specification asks for M of at least 256. Because the 32 cycles count
 from the write and not from the read, M must also cover the host's own time
 between steps 2 and 3, at 3 ``clk_acq`` cycles per ``clk_reg`` cycle. An M of
 1,024 (6.8 us) suits a software host. A target that is missed is not an error
@@ -370,10 +371,10 @@ high       [31:30] 0
 
 A write of any value to ``LOG_CLEAR`` empties the log as soon as it reaches
 ``clk_acq``. It is not scheduled on a target cycle. Which triggers near the
-clear are kept is free, but the log always holds a contiguous run of the
-trigger sequence. ``STATUS.log_full`` shows that later triggers were not
-logged. The 48-bit cycle count is read as ``TIMEBASE_LO`` followed by
-``TIMEBASE_HI``, which holds the upper bits latched by that read.
+clear are kept is free, but the log always holds a contiguous run of the trigger
+sequence. ``STATUS.log_full`` shows that the log holds 256 records, so later
+triggers are not logged. The 48-bit cycle count is read as ``TIMEBASE_LO``
+followed by ``TIMEBASE_HI``, which holds the upper bits latched by that read.
 
 7.5 After a reset of one domain
 -------------------------------

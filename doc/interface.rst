@@ -61,7 +61,8 @@ scan_out              4     out       scan chain outputs
 When ``trig_valid`` is 0, every other ``trig_`` output is 0. When ``reg_ack`` is
 0, ``reg_rdata`` is 0. Chains 0 and 1 pass through the four tiles, chain 2
 holds the top's ``clk_acq`` flip-flops and chain 3 its ``clk_reg`` flip-flops.
-In the RTL the chains are not yet stitched and ``scan_out`` is 0.
+In the RTL of both levels the chains are not yet stitched and ``scan_out``
+is 0.
 
 3 Ports of trg_tile
 ===================
@@ -127,7 +128,9 @@ all four tiles mark the same cycle. The marked word's bundle carries the mark on
 ``xing_cmd``.
 
 A configuration write on the ``cfg`` signals is taken by tile k when its address
-lies in the channel block of channel k (section 7).
+lies in the channel block of channel k (section 7). An apply mark on cycle c
+includes every configuration write sampled at edge c - 1 or earlier, and none
+sampled later. Edge c is the edge at which ``bcast_in_timebase`` is c.
 
 3.2 Tile latency
 ----------------
@@ -319,12 +322,13 @@ no earlier than the cycle after it sees ``reg_ack`` low. Writes to unused
 addresses are ignored, and reads of them return 0. A write returns
 ``reg_rdata`` = 0.
 
-Accesses to the log (0x1000 to 0x11FF) and to ``ID`` are served in ``clk_reg``.
-All other registers live in ``clk_acq`` and are reached through a four-phase
-handshake with two-stage synchronizers in each direction. The port carries one
-access at a time, so two accesses never reach ``clk_acq`` in the same cycle
-(a ``CMD`` write and a shadow write, for example), and they take effect in the
-order of the handshakes. The latency of the handshake is not specified.
+Accesses to the log (0x1000 to 0x11FF), to ``ID`` and to unused addresses are
+served in ``clk_reg``. All other registers live in ``clk_acq`` and are reached
+through a four-phase handshake with two-stage synchronizers in each direction.
+The port carries one access at a time, so two accesses never reach ``clk_acq``
+in the same cycle (a ``CMD`` write and a shadow write, for example), and they
+take effect in the order of the handshakes. The latency of the handshake is not
+specified.
 
 7.2 Shadow registers and commands
 ---------------------------------
@@ -406,12 +410,14 @@ Address  Name          Access Domain Fields
                                      high word (section 8.5)
 ======== ============= ====== ====== ==========================================
 
-In release 1.2, 0x000D is an unused address. ``TIMEBASE_LO`` returns a cycle
-count within a few cycles of the words then
-entering the tiles. ``TIMEBASE_HI`` returns the high part latched by the last
+In release 1.2, 0x000D is an unused address. ``TIMEBASE_LO`` returns the cycle
+of the word that enters the tiles at one edge between the request and the
+acknowledge. ``TIMEBASE_HI`` returns the high part latched by the last
 ``TIMEBASE_LO`` read, 0 after reset. A read of ``STATUS`` or ``LOG_COUNT`` while
-the value changes returns the value of one edge between the request and the
-acknowledge. Unwritten bits of a register read as 0.
+the value changes returns the value of one edge X between the request and the
+acknowledge. ``STATUS.armed`` at that edge X shows the engine after cycle
+X - 20, and ``STATUS.pending`` is 0 from edge c of the command's cycle c.
+Unwritten bits of a register read as 0.
 
 7.4 Resets of one domain
 ------------------------
@@ -421,7 +427,9 @@ whole ``clk_acq`` domain: the cycle count, every shadow and applied value, the
 tile and merge state, the pending command, a holdoff in progress and the log
 count. The triggers and
 records of the cycles before it are gone. The register port keeps working for
-``ID`` and the log, which then reads as empty. A ``clk_acq`` access that is
+``ID`` and the log, which then reads as empty. A log read requested within two
+``clk_reg`` cycles after ``rst_acq_n`` falls may still return a record logged
+before the reset, and later ones return 0. A ``clk_acq`` access that is
 waiting when the reset begins, or that is requested during it, is not
 acknowledged while the domain is in reset. It is carried out once, on the reset
 state, after the domain leaves reset, and then acknowledged. An access that
@@ -429,12 +437,14 @@ the port acknowledged before the reset began was carried out on the old state,
 which the reset then clears. Once the domain runs again, ``STATUS`` and
 ``LOG_COUNT`` read 0.
 
-A reset of ``clk_reg`` alone clears the register port: ``reg_ack`` falls and a
-transfer in progress ends. A write in progress takes effect once or not at
-all, and is never partly applied. The data of a read in progress is lost. The
-``clk_acq`` domain keeps running, with its configuration, commands, armed
-state, holdoff, triggers and log, and ``STATUS`` reads as before. A new access can be
-made in the first ``clk_reg`` cycle after the reset ends and is served normally.
+A reset of ``clk_reg`` alone clears the register port: ``reg_ack`` falls, a
+transfer in progress ends and the copy of the record count is 0. A write in
+progress takes effect once or not at all, and is never partly applied. The data
+of a read in progress is lost. The ``clk_acq`` domain keeps running, with its
+configuration, commands, armed state, holdoff, triggers and log, and ``STATUS``
+reads as before. Log reads return 0 until a ``clk_acq`` access reloads the copy
+(section 8.5). A new access can be made in the first ``clk_reg`` cycle after
+the reset ends and is served normally.
 
 Each domain sees the other's reset through a reset synchronizer in its own
 clock followed by a two-stage synchronizer, and uses it only as a synchronous
@@ -517,10 +527,10 @@ trigger latency, counted in registers from a tile's input register to the
 -------------
 
 Each trigger is written to the log as the next record, from index 0 after reset
-or a clear, until 256 records are held; later triggers are not logged and
-``STATUS.log_full`` is 1. A record holds, from bit 0: cycle [47:0], lane
-[51:48], fraction [56:52], kind [58:57], channel [60:59], overrun [61], and 0 in
-[63:62].
+or a clear, until 256 records are held. ``STATUS.log_full`` is 1 while 256
+records are held, and later triggers are not logged. A record holds, from
+bit 0: cycle [47:0], lane [51:48], fraction [56:52], kind [58:57], channel
+[60:59], overrun [61], and 0 in [63:62].
 
 ``LOG_CLEAR`` empties the log when the write reaches ``clk_acq``. A trigger in
 the same cycle as the clear is the first record of the emptied log. Which of
@@ -530,9 +540,9 @@ contiguous run of the trigger sequence.
 The register port keeps a copy of the record count in ``clk_reg``, which may lag
 the true count but never leads it. The copy is loaded from every completed
 ``clk_acq`` access, which also returns the count, and is set to 0 when a
-``LOG_CLEAR`` write is issued and while ``clk_acq`` is in reset. The
-``LOG_CLEAR`` write returns the count after the clear, so a record read next
-returns 0 until a later access reloads the copy. A log read at
+``LOG_CLEAR`` write is issued and while ``clk_acq`` is in reset. A
+``LOG_CLEAR`` access leaves the copy at 0, so a record read next returns 0
+until a later access reloads the copy. A log read at
 an index at or above the copy returns 0 without reading the SRAM, so a read
 never meets the write of the same record. A host reads ``LOG_COUNT`` first and
 then the records below it.
@@ -677,12 +687,12 @@ above holds with no test running.
 
 A write to ``MBIST_CTRL`` with ``START`` set requests a test. It is accepted
 only when no test runs, ``STATUS.armed`` is 0, ``STATUS.pending`` is 0, and
-no ``ARM`` has reached its cycle and no trigger has been issued in the 32
-cycles before, as seen when the write reaches ``clk_acq``. Otherwise it is
-ignored and nothing changes. A write with ``START`` clear does nothing. The
-32 cycles cover the time that an ``ARM`` takes to reach the merge, which sets
-``STATUS.armed`` about 20 cycles after ``pending`` falls, and the time that a
-trigger takes to reach the log.
+no ``ARM`` mark has reached tile 0 (edge c - 3 of the ``ARM``'s cycle c) and
+no trigger has been on ``trig_`` in the 32 cycles before, as seen when the
+write reaches ``clk_acq``. Otherwise it is ignored and nothing changes. A
+write with ``START`` clear starts nothing. The 32 cycles cover the time that
+an ``ARM`` takes to reach the merge, which sets ``STATUS.armed`` 20 cycles
+after ``pending`` falls, and the time that a trigger takes to reach the log.
 
 When a start is accepted, ``MBIST_STATUS`` becomes running with every other
 bit 0, and the log is emptied as by ``LOG_CLEAR``. The test begins on the

@@ -359,11 +359,12 @@ memory test words on the log      acq to reg two-port macro, port B read only wh
 
 The register file lives in ``clk_acq`` and sends each write on the
 configuration bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``) to the broadcast
-and to the merge. ``ID`` and the log are served in ``clk_reg`` without a
-crossing. The count copy is loaded from every completed ``clk_acq`` access, set
-to 0 when a ``LOG_CLEAR`` write is issued, and held at 0 while ``clk_acq`` is in
-reset. What a reset of one domain alone does at the ports is defined in the
-interface specification (section 7.4).
+and to the merge. ``ID``, the log and unused addresses are served in ``clk_reg``
+without a crossing. The count copy is loaded from every completed ``clk_acq``
+access, set to 0 when a ``LOG_CLEAR`` or ``MBIST_CTRL`` write is issued, left
+at 0 by that access, and held at 0 while either clock is in reset. What a
+reset of one domain alone does at the ports is defined in the interface
+specification (section 7.4).
 
 7 Floorplan
 ===========

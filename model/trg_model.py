@@ -740,16 +740,17 @@ def mbist_first_cycle(reached, value):
     return target_cycle(reached, value & 0xFFFE)
 
 
-# Cycles after an ARM reached its cycle or after a trigger in which a start
-# is ignored, as seen when the write reaches clk_acq
+# Cycles after an ARM mark reached tile 0 (three cycles before the ARM's
+# cycle) or a trigger was on trig_, in which a start is ignored, as seen when
+# the write reaches clk_acq
 MBIST_QUIET_CYCLES = 32
 
 
 def mbist_accepts(value, running, armed, pending, since=None):
     """Whether an MBIST_CTRL write starts a test. A write with START clear
-    does nothing, and a start is ignored while a test runs or waits, while
+    starts nothing, and a start is ignored while a test runs or waits, while
     the engine is armed or while a command is pending. since counts the
-    cycles from the last ARM that reached its cycle, or the last trigger, to
+    cycles from the last ARM mark at tile 0, or the last trigger on trig_, to
     the write's arrival in clk_acq, and a start within 32 of them is
     ignored too."""
     quiet = since is None or since > MBIST_QUIET_CYCLES
