@@ -360,11 +360,9 @@ memory test words on the log      acq to reg two-port macro, port B read only wh
 The register file lives in ``clk_acq`` and sends each write on the
 configuration bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``) to the broadcast
 and to the merge. ``ID``, the log and unused addresses are served in ``clk_reg``
-without a crossing. The count copy is loaded from every completed ``clk_acq``
-access, set to 0 when a ``LOG_CLEAR`` or ``MBIST_CTRL`` write is issued, left
-at 0 by that access, and held at 0 while either clock is in reset. What a
-reset of one domain alone does at the ports is defined in the interface
-specification (section 7.4).
+without a crossing. The interface specification defines the count copy
+(sections 8.5 and 11.4) and what a reset of one domain alone does at the ports
+(section 7.4).
 
 7 Floorplan
 ===========
