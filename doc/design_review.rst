@@ -96,7 +96,7 @@ was corrected for them (run r11), and pass on the RTL as it stands.
 |     | With the count at 5, a poll of index 5 met   |      | count that lags but never leads, and | while triggers arrive, and records     |
 |     | the write of the sixth trigger on the        |      | a read at or above it returns 0      | read right after a LOG_CLEAR, which    |
 |     | two-port macro, which has no collision       |      | without enabling port B. A           | failed while the clear loaded the copy |
-|     | handling, so the two words came from         |      | LOG_CLEAR access leaves the copy at  | with the count from before it)         |
+|     | handling, so the two words came from         |      | LOG_CLEAR write leaves the copy at   | with the count from before it)         |
 |     | different triggers.                          |      | 0.                                   |                                        |
 +-----+----------------------------------------------+------+--------------------------------------+----------------------------------------+
 | 10  | Five division steps did not fit two stages.  | H    | Three interpolate stages (2 + 2 + 1  | run r02 (placed and routed tile at the |

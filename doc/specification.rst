@@ -1088,7 +1088,7 @@ The RTL was first frozen at commit ``b9812e2`` with N = 8, and again at commit
 utilization targets under the 7 mm2 limit (run r08). It is frozen from the
 commit that corrects the register port for review rows 5 and 9 (run r11):
 the ``clk_reg`` acknowledge synchronizer is cleared as soon as ``clk_acq``
-enters reset, and a ``LOG_CLEAR`` access leaves the count copy at 0. That
+enters reset, and a ``LOG_CLEAR`` write leaves the count copy at 0. That
 commit is named in the run records and the README.
 Release 1.3's holdoff was made as an ECO on the frozen files, with a patch
 that the flow applied to a copy and a sign-off configuration of its own. The outlines at the freeze of

@@ -946,7 +946,7 @@ class RegisterPort:
         self.testing = False
 
     def clear(self):
-        """LOG_CLEAR, which has no effect on the log while a test runs."""
+        """A LOG_CLEAR write, which has no effect on the log while a test runs."""
         self.copy = 0
         if not self.testing:
             self.count = 0

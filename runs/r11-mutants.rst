@@ -124,7 +124,7 @@ This is the failing case of review row 5. The acknowledge copy takes
 shows the domain running, so only an acknowledge in the first synchronizer
 stage is cleared.
 
-The ``LOG_CLEAR`` access returns the count from before the clear, since the
+The ``LOG_CLEAR`` write returns the count from before the clear, since the
 read-data hold samples it at the edge that clears it, and the ``clk_reg``
 count copy is loaded from it on completion. The copy then leads the true
 count, against section 8.5 of the interface specification, and a record read
