@@ -540,12 +540,11 @@ contiguous run of the trigger sequence.
 The register port keeps a copy of the record count in ``clk_reg``, which may lag
 the true count but never leads it. Every completed ``clk_acq`` access returns
 the count and loads the copy with it, except a ``LOG_CLEAR`` or ``MBIST_CTRL``
-write (section 11.4). The copy is set to 0 when a ``LOG_CLEAR`` write is issued
-and while ``clk_acq`` is in reset. A ``LOG_CLEAR`` write leaves the copy at 0,
-so a record read next returns 0 until a later access reloads the copy. A log
-read at an index at or above the copy returns 0 without reading the SRAM, so a
-read never meets the write of the same record. A host reads ``LOG_COUNT`` first
-and then the records below it.
+write (section 11.4). The copy is held at 0 while ``clk_acq`` is in reset. A
+``LOG_CLEAR`` write leaves the copy at 0, so a record read next returns 0 until
+a later access reloads the copy. A log read at an index at or above the copy
+returns 0 without reading the SRAM, so a read never meets the write of the same
+record. A host reads ``LOG_COUNT`` first and then the records below it.
 
 8.6 Trigger holdoff (release 1.3)
 ---------------------------------
